@@ -1,0 +1,267 @@
+Chetwynd-OFE specification
+==========================
+
+Chetwynd-OFE tracks 4,800 features on an 80 x 60 grid between consecutive
+640 x 480 luma frames with pyramidal Lucas-Kanade, compares each flow vector
+with the motion that a road-plane homography predicts, and merges the
+outlying vectors into at most 32 boxes a frame. It is one flat block,
+``ofe``, in IHP SG13G2, clocked at 117.5 MHz (8.51 ns) with an asynchronous
+50 MHz APB domain, and it holds 15 two-port SRAM macros. The ports,
+registers, DRAM layout and record formats are given in :doc:`interface`.
+
+The Lucas-Kanade formulation follows *Reliable FPGA-based real-time optical
+flow estimation* (sections on the iterative solution and the pyramid), and
+the streamed gradient and window-sum hardware follows the line-buffered
+gradient stage of *Asynchronous high-speed feature extraction image sensor*
+(chapter on the feature-extraction pipeline).
+
+Frame flow
+----------
+
+Frame n enters on the pixel stream, one sample a beat in raster order. The
+pyramid builder frames itself on ``pix_tuser`` and ``pix_tlast``, builds
+three levels and writes them to DRAM slot n mod 3 for the next frame. The
+tensor unit sits on the same stream and writes one descriptor per feature
+and level beside the pyramid. The iteration engine tracks each feature of
+frame n back into frame n - 1, reading the current frame's templates and
+descriptors and the previous frame's pyramid from DRAM. The predictor gives
+the displacement that the homography predicts for each feature, and the
+clustering unit merges outlying features into boxes.
+
+Tracking of grid row j starts once the write responses of every row it needs
+have arrived: level 0 rows up to min(8j + 9, 479), level 1 rows up to
+min(4j + 7, 239), level 2 rows up to min(2j + 6, 119), and the descriptor row
+j of every level. The counters of committed rows are kept per slot, so the
+tail of frame n is tracked while frame n + 1 is built. Tracking of a frame
+also waits until every row of its previous slot is committed. Tracking runs
+in raster order of the grid.
+
+Framing
+~~~~~~~
+
+After ``rst_n``, and while the core holds no configuration, every beat is
+accepted and dropped. Once a configuration is held, beats are dropped
+(``UNFRAMED``) until one carries ``pix_tuser``. A line ends on
+``pix_tlast``. A line that ends before 640 beats is padded by repeating its
+last pixel (``SHORT_LINE``), and beats after the 640th of a line are dropped
+up to ``pix_tlast`` (``LONG_LINE``). A line without ``pix_tlast`` ends after
+its 640th beat as far as the builder is concerned, and later beats up to
+``pix_tlast`` count as a long line. A ``pix_tuser`` before 480 lines ends the
+frame: the missing rows repeat the last complete row (``SHORT_FRAME``), and
+the new frame starts after the padding. Lines beyond 480 are dropped up to
+the next ``pix_tuser`` (``LONG_FRAME``). Padding holds ``pix_tready`` low
+while the padded pixels are formed.
+
+Slots, overrun and the first frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each frame start the builder takes the stream copy and chooses the next
+slot, (previous slot + 1) mod 3, starting at slot 0 after ``rst_n``. If
+tracking still reads that slot, as the current or previous slot of a frame
+being tracked or queued, the frame is accepted and discarded, ``OVERRUN`` is
+set, and the next frame is built without tracking. Otherwise the slot's base
+address is stored with the slot from ``SLOT_BASE``, and every later read or
+write of the slot uses the stored address, so software can move the buffers
+at any commit.
+
+A frame is tracked when the frame before it in the stream was built, or,
+for the first frame built after ``rst_n``, when ``PREVIOUS_VALID`` is set in
+its stream copy. In that case slot 2 is taken as holding a complete pyramid
+at the address in ``SLOT_BASE2``. Each slot keeps an error bit, which is
+cleared when a frame starts in it and set by a write response other than
+OKAY for that slot.
+
+Pyramid
+~~~~~~~
+
+Each sample is reduced to eight bits with s = ``PIXEL_SHIFT``::
+
+    p = min(255, (tdata + (s > 0 ? 2^(s-1) : 0)) >> s)
+
+Level 0 is the reduced frame. Level k + 1 is level k filtered with the
+binomial kernel w = (1, 4, 6, 4, 1) in both directions and decimated by
+two, with edge replication::
+
+    L[k+1](x, y) = (sum over i, j in 0..4 of w[i] w[j] L[k](c(2x + j - 2), c(2y + i - 2)) + 128) >> 8
+
+where c clamps to the level's row or column range.
+
+Gradients, window and descriptor
+--------------------------------
+
+Feature (i, j) is centred at (8i + 4, 8j + 4) on level 0, (4i + 2, 4j + 2) on
+level 1 and (2i + 1, 2j + 1) on level 2. Its window on each level is the
+8 x 8 block from (cx - 3, cy - 3) to (cx + 4, cy + 4), and its template is the
+10 x 10 block from (cx - 4, cy - 4) to (cx + 5, cy + 5). Every read outside a
+level replicates the nearest edge pixel. The gradients at a window pixel are
+the plain central differences::
+
+    Ix = I(x + 1, y) - I(x - 1, y)
+    Iy = I(x, y + 1) - I(x, y - 1)
+
+The tensor unit sums a = sum Ix², b = sum Ix Iy and c = sum Iy² over the
+window (a and c below 2^22, b a signed 23-bit value) and forms the
+descriptor with the threshold t = ``EIGEN_THRESHOLD``::
+
+    valid_eig = (a + c > 2t) and ((a - t)(c - t) > b²)
+    det       = a c - b²
+    L         = bit length of det                       (det >= 1)
+    Dn        = det >> (L - 18) if L >= 18, else det << (18 - L)
+    R         = floor((2^35 - 1) / Dn)                  (2^17 <= R < 2^18)
+    K         = bit length of max(a, c, |b|)
+    m_xx      = (c R) >> (K + 1)                         (arithmetic shifts)
+    m_xy      = (-b R) >> (K + 1)
+    m_yy      = (a R) >> (K + 1)
+    E         = 16 + L - K
+
+The descriptor is valid when valid_eig holds, det > 0 and 0 <= E <= 63;
+otherwise it is all zero. The mantissas then satisfy \|m\| < 2^17, and
+m 2^-E approximates the entries of the inverse matrix [[c, -b], [-b, a]] / det.
+The smaller eigenvalue of the matrix exceeds t exactly when valid_eig holds,
+so no square root is needed.
+
+Prediction
+----------
+
+The homography maps a pixel of the current frame to the previous frame, both
+in level-0 coordinates. At the level-0 centre (X, Y) = (8i + 4, 8j + 4)::
+
+    U  = H0 X + H1 Y + H2
+    V  = H3 X + H4 Y + H5
+    W  = ((H6 X + H7 Y) >> 8) + H8
+    d0x = sat16(floor(64 U / W) - 64 X)
+    d0y = sat16(floor(64 V / W) - 64 Y)
+
+H0 to H5 and H8 carry 16 fraction bits and H6 and H7 carry 24. If W is below
+max(``W_MINIMUM``, 1) the feature has no prediction: d0 = (0, 0), its record
+carries the no-prediction bit, and it is never outlying. Displacements are
+signed 16-bit values in 1/64 pixel, and sat16 saturates to that range. The
+engine's displacement d points from the current frame into the previous one,
+so d0 is its prediction, and the reported flow is -d.
+
+Iteration
+---------
+
+The engine runs level 2, then 1, then 0. The start displacement is
+d0 >> 2 on level 2 and sat16(2 d) of the coarser level's result on levels 1
+and 0. A level whose descriptor is invalid is skipped: it runs no iteration
+and passes its start displacement on.
+
+Each level fetches from the previous frame the region around its own start
+displacement, so level 0 can follow the full reach of level 2. With
+base = ds >> 6 for the start displacement ds, the integer part of d is held
+within [base - 8, base + 8] on that level. The region is four 64-bit words
+(32 pixels) wide, starting at the word that holds pixel
+cx - 3 + base - 8, and 25 rows tall, starting at row cy - 3 + base_y - 8.
+Rows outside the level repeat the edge row, and words outside it hold eight
+copies of the edge pixel.
+
+One iteration, with d = (dx, dy), ix = dx >> 6, fx = dx & 63 and likewise
+for y, computes at every window pixel p = (cx - 3 + x, cy - 3 + y), for x
+and y from 0 to 7, with P the previous frame and T the template::
+
+    qx = px + ix,  qy = py + iy
+    h0 = P(qx, qy) (64 - fx) + P(qx + 1, qy) fx
+    h1 = P(qx, qy + 1) (64 - fx) + P(qx + 1, qy + 1) fx
+    J  = (h0 (64 - fy) + h1 fy + 128) >> 8               (1/16 grey level)
+    r  = 16 T(p) - J
+    ex = sum r Ix(p),  ey = sum r Iy(p)                   (gradients of T)
+
+and then, from the level's descriptor::
+
+    delta_x = sat16((m_xx ex + m_xy ey) >> (E - 3))
+    delta_y = sat16((m_xy ex + m_yy ey) >> (E - 3))
+
+where a negative shift count is a left shift. The new displacement is
+d + delta, each component saturated to 16 bits and then clamped: if its
+integer part is below base - 8 or above base + 8 it is set to that bound
+with a zero fraction, and the feature's clamp bit is set. The level ends
+after ``ITER_MAX`` iterations, or earlier after an iteration in which
+\|delta_x\| < ``EPSILON`` and \|delta_y\| < ``EPSILON`` (before clamping).
+
+Outliers and records
+--------------------
+
+After level 0 the residual is \|dx - d0x\| + \|dy - d0y\|. A feature is
+outlying when it is valid, has a prediction, and either its clamp bit is set
+or its residual exceeds ``OUTLIER_THRESHOLD``. The record carries the flow
+-d (saturated), the iteration counts, the flags and the error bit. The error
+bit is set when a read response for the feature's data was not OKAY, or when
+the error bit of the frame's current or previous slot is set at the time the
+record is formed. A record with the error bit set is not valid.
+
+Clustering
+~~~~~~~~~~
+
+The clustering unit labels outlying grid cells in raster order with
+4-connectivity. It keeps one label per column for the row above (80 entries)
+and the label of the cell to the left. For an outlying cell:
+
+* with no labelled neighbour, a box opens in the lowest free entry of the
+  32-entry table. If none is free, the cell joins the box whose bounding box
+  is nearest in Manhattan distance, the lowest index winning a tie, and the
+  frame's box overflow is set;
+* with one labelled neighbour, or two with the same label, the cell joins
+  that box;
+* with two different labels, the box with the higher index is merged into
+  the lower, every label that named it is rewritten, its entry is freed, and
+  the cell joins the merged box.
+
+A box keeps its bounding box in grid units, its cell count and the sums of
+its cells' flow. After grid row 59 the open boxes are sent in table order,
+then the summary record.
+
+Throughput and the loop
+-----------------------
+
+A feature takes at most 15 (64/LANES + 10) + 30 cycles with five iterations
+on every level, 420 cycles at four lanes. An iteration takes 64/LANES lane
+cycles, three lane stages and a seven-cycle loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop cycle
+     - stage
+   * - 0
+     - last row's products enter the accumulators
+   * - 1, 2
+     - update = inverse x sums, carry-save then final add
+   * - 3
+     - new displacement, convergence test, window origin and fraction, bank addresses
+   * - 4
+     - SRAM read
+   * - 5
+     - read data registered at the macro edge
+   * - 6
+     - row alignment into the lane registers
+   * - 7
+     - first patch row reaches the lanes
+
+The engine counts the cycles from loop cycle 0 to the cycle in which the next
+iteration's first patch row reaches the lanes, and keeps the largest count
+in ``LOOP_CYCLES_MAX``. The requirement's bound on the loop is 10 cycles.
+
+Each level begins with loading the level's 10 x 10 template from the tile
+cache into registers, one row a cycle (ten cycles), which with the record
+makes the 30 cycles a feature beyond the iterations. The model's cycle count
+of a feature is 30 + (64/LANES + 10) times the sum of its iteration counts.
+
+The engine works on two features at a time, in two cache contexts, and
+alternates them level by level: A on level 2, B on level 2, A on level 1, and
+so on. The fetch of A's level-1 region, which depends on A's level-2 result,
+runs while B iterates on level 2. A context's next feature is fetched while
+the other context finishes level 0.
+
+Tile cache
+~~~~~~~~~~
+
+The cache holds 1,024 64-bit words in four banks, each bank two
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros side by side (pixel k of a word in
+bits 8k + 7 to 8k). Word w of region row r lies in bank (w + 2r) mod 4, so
+any 2 x 2 block of words lies in four different banks and port B serves one
+such block a cycle. At four lanes a cycle's source pixels (five pixels of
+two rows) lie within such a block. Each context takes 128 addresses of every
+bank: 32 for each level's region (one per region row) and 32 for the
+templates (ten rows per level). Port A takes fills, port B serves the lanes
+and the template loads.
