@@ -244,8 +244,10 @@ transfer while the logic behind it is in reset:
   and ``irq`` is low. The core finishes the frame in progress on its committed
   configuration and goes on with later frames on the same configuration.
 * While only ``rst_n`` is asserted, APB accesses complete normally. ``COMMIT``
-  and ``STATUS`` read their reset values, a commit request is held pending,
-  and the shadow registers keep what software wrote.
+  and ``STATUS`` read their reset values, because the ``STATUS`` bits are
+  held cleared while the core is in reset. A commit request written then is
+  held pending until the core leaves reset, and the shadow registers keep
+  what software wrote.
 
 After ``rst_n`` is released the core has no configuration. It holds
 ``pix_tready`` high and drops every beat until a configuration has crossed
@@ -269,8 +271,12 @@ software and copied into the committed bank when ``COMMIT`` is written,
 which then crosses to the core by a four-phase request and acknowledge. A
 write to a shadowed register while ``COMMIT_PENDING`` is set completes with
 ``apb_pslverr`` high and changes nothing. An access to an address not listed
-completes with ``apb_pslverr`` high, reads zero and changes nothing. Reserved
-bits read zero.
+completes with ``apb_pslverr`` high, reads zero and changes nothing. A
+write of ``COMMIT`` while ``COMMIT_PENDING`` is set also fails with
+``apb_pslverr``. Writes to read-only registers are ignored without an error.
+Registers read back the value written. Out-of-range values of
+``PIXEL_SHIFT`` and ``ITER_MAX`` are mapped where the core uses them.
+Reserved bits read zero.
 
 The core keeps two committed copies. The stream copy is taken when a frame
 starts (``pix_tuser``). The tracking copy is taken at the same moment, queued
