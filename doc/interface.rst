@@ -462,11 +462,11 @@ raster order. Frame number k (counting built frames from zero after
      - level 0 descriptors, 80 x 60, 8 bytes each
      - 640
      - 38,400
-   * - 0x6BB00
+   * - 0x6BD00
      - level 1 descriptors
      - 640
      - 38,400
-   * - 0x74F00
+   * - 0x75300
      - level 2 descriptors
      - 640
      - 38,400

@@ -265,3 +265,164 @@ two rows) lie within such a block. Each context takes 128 addresses of every
 bank: 32 for each level's region (one per region row) and 32 for the
 templates (ten rows per level). Port A takes fills, port B serves the lanes
 and the template loads.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - everything except the APB register file
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - APB register file and ``irq``
+
+The clocks are asynchronous. Configuration crosses from ``pclk`` to ``clk``
+as one bank, qualified by a four-phase request and acknowledge whose two
+signals pass through two-flop synchronizers. Each side holds the handshake
+idle while the other domain's reset, synchronized into its own, is asserted.
+Single events cross as toggles through two-flop synchronizers, and
+multi-bit status through a second request and acknowledge handshake.
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+two-flop synchronizers in their own domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8.51 ns, ``pclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` 8.51 ns, ``pclk`` 20 ns
+
+In test mode the reset synchronizers are bypassed so that the reset ports
+drive the flops directly, and ``scan_en`` opens every clock gate. Every flop
+is a scan flop, on eight chains balanced by flop count and split by clock
+domain, with a lockup latch where a chain changes domain. No chain ends on
+a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` cells
+behind ``ofe_clock_gate``, one for each unit enable.
+
+Memories and stage budget
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um)
+     - 7
+     - level-0 row history (two), level-1 and level-2 rows (one), window sums (four)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um)
+     - 8
+     - tile cache, four 64-bit banks
+
+A stage has 8.51 ns less 0.26 ns of setup uncertainty, 5% derates on its
+clock and data paths (about 0.43 ns) and about 0.18 ns for the scan
+multiplexer, which leaves about 7.6 ns of logic and wire. A read takes
+6.56 ns at the slow corner on the 512x32 macro and 5.26 ns on the 256x32
+macro, leaving about 1.3 ns and 2.7 ns. Every read is therefore registered
+at the macro edge with no logic in front of the flop, inside the wrappers
+``ofe_sram_line`` and ``ofe_sram_tile``, which also tie ``A_DLY`` and
+``B_DLY`` high and route the memory test through the macros' own BIST pins,
+so no test multiplexer lies in a functional path.
+
+The macros' input hold times reach 1.07 ns at the slow corner and 0.40 ns at
+the fast one. Each macro's clock pin is therefore driven from an earlier tap
+of the clock tree, about 0.6 ns ahead of the registers that face it at the
+slow corner, which clears hold at its inputs and gives the read path the
+same margin. Nothing but wire lies between a register and a macro input.
+
+Memory test
+~~~~~~~~~~~
+
+The BIST controller runs March C- ({up w0} {up r0 w1} {up r1 w0} {down r0 w1}
+{down r1 w0} {up r0}) on every macro, the seven 512-word macros first and
+the eight 256-word macros after them. Writes go through port A's BIST pins
+and reads through port B's, with all-zero and all-one data. Each wrapper
+compares its registered read data and keeps a sticky fail bit. A run is
+started through ``BIST_CONTROL`` and read back through ``BIST_STATUS``.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle whose long north edge abuts the interconnect
+switch. Utilization is the standard-cell area of the scan-inserted netlist
+plus the macro area, over the core area, as ``initialize_floorplan
+-utilization`` counts it, and starts at 53%. The macros take 1.82 mm². With
+about 0.75 mm² of cells the core is about 4.85 mm², or 2,700 x 1,800 um. The
+outline is set from the first synthesis and frozen at RTL freeze.
+
+The eight tile-cache macros form two columns of two facing pairs in the
+north-east, bank k being two macros side by side. The upper macro of a pair
+is placed R0 and the lower MX, so that both pin edges face a shared channel.
+The seven line buffers form facing pairs in the south-west, four in the
+column at the west edge and three in the column beside it, so that the
+shorter column leaves room under the tile cache. Sides without pins get a
+40 um halo. A pin edge gets a 10 um keep-out for pin access, and the channel
+beyond it holds at least 60 um of rows for the logic that talks to the
+macros. The pixel path, the pyramid builder and the tensor unit sit north of
+the line buffers, next to the pixel port. The engine's solver, cache control
+and prefetcher and the predictor sit south of the tile cache. Placement
+regions keep unrelated logic out of the channels.
+
+Every north port is registered next to its pin. The north pin order, from
+west to east, is: pixel stream, write master, ``clk`` and ``rst_n``, read
+master, results. APB, ``irq`` and the test ports are on the west edge.
+Signals use Metal1 to Metal5.
+
+Power grid
+----------
+
+The block sits in the south-west corner of the die and takes supply from the
+core ring at six taps per rail, three on the south edge at W/6, W/2 and 5W/6
+and three on the west edge at H/6, H/2 and 5H/6, each a 20 um block pin on
+TopMetal1. Inside the block a TopMetal1 collector runs along the south and
+west edges, TopMetal1 straps run north and south across the block, Metal5
+straps run east and west over the cells and over the macros, where they
+cross the macros' Metal4 supply pins, and Metal1 rails follow the rows.
+TopMetal2 is left to the chip.
+
+The static drop limit is 24 mV (2%) at 1.25 times the virus power, which is
+1.6% at the virus power itself. The first estimate of virus power, 60 mW,
+gives 62.5 mA a rail at 1.25 times. The budget is 5 mV in the collector,
+12 mV in the TopMetal1 straps and 7 mV in Metal5, the vias and the rails,
+which needs about 140 um of TopMetal1 strap width per rail over the 1,800 um
+height. The hot north strip (AXI port registers, tile cache and lanes) gets
+extra straps and vias. The channels beside the macros take no decap cells,
+so their hot spots are cleared by straps, vias and spread clock buffers.
+
+Power workload
+~~~~~~~~~~~~~~
+
+The power virus is the bench run ``+test=virus``. It preloads the previous
+frame's pyramid, sets ``PREVIOUS_VALID``, sets ``EPSILON`` and the
+eigenvalue threshold to zero so that every feature is valid and runs five
+iterations on every level, drives random texture at a pixel every cycle and
+answers both AXI ports with no wait states. Tracking starts after about
+20,000 cycles, and the power window is the 40,000 cycles from the first
+feature record. The read port then carries every fill that the engine can
+issue. The write port can carry no more than the pyramid and descriptors of
+one pixel a cycle, about 13% of its beats, so it runs at that functional
+maximum rather than saturated, and no logic is added only to make traffic.
+The sustained workload ``+test=workload`` drives a textured road plane under
+a road-plane homography with one vehicle moving against it, also with
+``EPSILON`` at zero, so that it measures the throughput of features that run
+every iteration.
