@@ -257,6 +257,14 @@ since ``presetn`` was released; otherwise it sends nothing until the next
 ``COMMIT``. After ``presetn`` alone, the committed bank is lost, and the core
 keeps the configuration it holds until the next ``COMMIT``.
 
+``rst_n`` must stay low for at least 40 ns (two ``pclk`` periods), so that
+the ``pclk`` side sees the core reset and sends its committed bank again.
+``presetn`` must not be asserted while ``COMMIT_PENDING`` is set, because
+the bank that is crossing would be cleared under the core's capture. While
+the core is in reset, ``LOOP_CYCLES_MAX``, ``FRAME_COUNT`` and
+``BIST_STATUS`` read zero, and a ``START`` bit left set through ``rst_n``
+starts no BIST run. Software clears it and sets it again.
+
 An access in the first ``pclk`` cycle after the synchronized ``presetn`` is
 released completes normally, and a beat offered in the first ``clk`` cycle
 after the synchronized ``rst_n`` is released is dropped as unframed (or

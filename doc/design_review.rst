@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+readers who had no part in it, and again later on a second reading of the
+plan. Each finding below was fixed in the plan, and each names the bench
+run, model test or flow run that covers it. Bench runs are the entries of
+``design.json`` (``+test=NAME``), model tests are in ``tests/model``, and
+runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A vehicle whose flow differs from the prediction by 16 pixels leaves the prefetched region on level 0. The tile lookup misses, and the loop either waits for AXI or reads stale words without a flag.
+     - high
+     - The window is clamped to the fetched region on every iteration. A clamped feature carries a clamp bit and is outlying.
+     - ``margin`` (clamp and outlier bits on the far vehicle, loop length unchanged), ``workload`` (``loop_cycles``)
+   * - R2
+     - A frame of 470 lines never commits the last level-2 row, so the last grid rows wait for ever, and the overrun rule then stops the pixel stream for good. A SLVERR write response did the same if only OKAY counted.
+     - high
+     - The builder frames itself on ``pix_tuser`` and ``pix_tlast``, pads short lines and frames and drops the excess. Any write response counts as committed and sets a sticky error bit. An overrun discards the frame instead of holding the stream.
+     - ``framing`` (short frame, long line, missing ``pix_tuser``), ``errors`` (SLVERR and DECERR on both masters), ``overrun``
+   * - R3
+     - With a toggle-based commit, a reset of ``clk`` alone left the ``pclk`` toggle set, so after an even number of commits the core ran on reset values, and a reset of ``pclk`` alone looked like a commit.
+     - high
+     - A four-phase request and acknowledge, held idle while the other domain is in reset. Writes to shadowed registers while ``COMMIT_PENDING`` is set fail.
+     - ``resets`` (each reset alone in mid-traffic, an access in the first cycle after each reset), ``registers`` (write during ``COMMIT_PENDING``)
+   * - R4
+     - About 4,100 features of frame n remain when frame n + 1 starts. A commit at that frame start changed the homography under frame n's tail and marked it outlying.
+     - high
+     - A stream copy is taken at ``pix_tuser``, and a tracking copy is queued with its frame. Committed-row counters are kept per slot.
+     - ``boundary`` (frame 0's records after frame 1 has started match the model under frame 0's homography)
+   * - R5
+     - A zero or negative denominator of the homography overflowed the reciprocal and filled the boxes with a band of false outliers.
+     - high
+     - The homography resets to identity. Below ``W_MINIMUM`` a feature has no prediction, is tracked from zero and is never outlying.
+     - ``homography`` (denominator crossing zero in the image, reset values of ``H0`` to ``H8``)
+   * - R6
+     - With a one-row reuse buffer, each iteration waited two rows before its first output, which made 450 cycles a feature at four lanes.
+     - high
+     - Each lane has two horizontal lerps, so a cycle reads a 2 x 2 block of words, which the bank map spreads over four banks. The template is held in registers.
+     - ``virus`` and ``workload`` (``cycles_per_feature`` at five iterations on every level against the model's count)
+   * - R7
+     - Choosing the lane count by instance count alone could pick two lanes (660 cycles a feature) once the BIST is counted.
+     - high
+     - ``LANES`` is 4 or 8, and the BIST has its own line in the estimates.
+     - first synthesis, cell count per unit in ``runs/``
+   * - R8
+     - Two facing macros with 40 um halos left no rows in an 80 um channel, and the tile cache beside the line buffers needed 2,777 um of a 2,700 um width.
+     - high
+     - Halos only on sides without pins, 10 um keep-outs and 60 um of rows on pin edges, line buffers in a four-macro and a three-macro column with the tile cache over the shorter one.
+     - floorplan check in CI (``tests/flow``) and the placed layout picture
+   * - R9
+     - The first frame after reset only builds the pyramid, so a 40,000-cycle run from reset tracked no feature.
+     - high
+     - ``PREVIOUS_VALID`` declares a preloaded previous pyramid, and each run prints ``track_start_ns``, where the power and throughput windows begin.
+     - ``virus`` and ``workload`` windows, ``[power] from_ns`` in the sign-off configuration
+   * - R10
+     - Macro inputs need up to 1.07 ns of hold at the slow corner, which would take one or two delay cells on each of about 1,700 inputs.
+     - medium
+     - Each macro's clock pin is driven from an earlier tap of the tree, about 0.6 ns ahead of the registers facing it.
+     - hold at both corners in every mode at sign-off, macro clock arrivals in the clock-tree run record
+   * - R11
+     - The write port carries only the pyramid and the descriptors, about 13% of its beats, so it cannot be saturated by function.
+     - medium
+     - The virus runs both ports at their functional maximum with no wait states, and the specification records the difference.
+     - ``virus`` (``axi_read_busy_pct``, ``axi_write_busy_pct``)
+   * - R12
+     - Regions of levels 1 and 0 fetched around the prediction capped the measured motion at about 8 pixels from it, so a vehicle moving 20 pixels against the road got a wrong flow.
+     - high
+     - Each level fetches its region around its own start displacement, the coarser level's result, and two features alternate level by level to hide the fetch.
+     - ``margin`` (the near vehicle, about 20 pixels off the prediction, is tracked without clamping and matches the model)
+   * - R13
+     - After a reset the core took both copies at the first frame start even though no configuration had crossed, and wrote a pyramid at the reset-value address.
+     - high
+     - After ``rst_n`` the core drops every beat until a configuration has crossed by the handshake. The ``pclk`` side resends the committed bank, and sends nothing before the first ``COMMIT``.
+     - ``resets``
+   * - R14
+     - A failed pyramid write left a stale row in the slot, and the next frame, tracked against that slot, reported valid records.
+     - high
+     - Each slot keeps an error bit, cleared when a frame starts in it. Records carry the error bit when their current or previous slot has it set.
+     - ``errors`` (write error, then the next frame's records)
+   * - R15
+     - The workload stopped iterating early, so it passed an engine that would exceed 420 cycles at five iterations.
+     - high
+     - ``EPSILON`` is zero in the workload too, so every valid feature runs five iterations on every level, and the virus has at least the workload's clustering activity.
+     - ``workload`` (model: mean iterations 5.0 on every level), ``virus``
+   * - R16
+     - Slot addresses taken from the live registers redirected the reads of frames that were already in DRAM after a commit.
+     - high
+     - Each slot stores its base address when a frame starts in it, and every later access to the slot uses that address.
+     - ``boundary``
+   * - R17
+     - The direction of the homography was undefined, and the natural choice put every road feature outside the 8-pixel margin.
+     - medium
+     - The homography maps current-frame to previous-frame coordinates, d0 = H(p) - p, and d0 is compared with the engine's displacement before negation.
+     - ``workload`` (road features not outlying), model test of a known translation
