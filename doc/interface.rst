@@ -376,7 +376,7 @@ with that frame, and used when tracking of that frame begins.
      - RO
      - 0
      - none
-     - bits 15:0 frames built, bits 31:16 frames tracked (summary record sent)
+     - bits 15:0 frames built (counted at frame start), bits 31:16 frames tracked (counted when the summary record is sent)
    * - 0x070
      - ``BIST_CONTROL``
      - RW
@@ -429,7 +429,7 @@ cycles old when read.
      - lines beyond 480 were dropped
    * - 9
      - ``UNFRAMED``
-     - beats were dropped while waiting for ``pix_tuser``
+     - beats were dropped while waiting for ``pix_tuser`` (set again by each later run of dropped beats)
    * - 10
      - ``BIST_DONE``
      - a BIST run has finished

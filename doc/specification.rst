@@ -47,8 +47,9 @@ last pixel (``SHORT_LINE``), and beats after the 640th of a line are dropped
 up to ``pix_tlast`` (``LONG_LINE``). A line without ``pix_tlast`` ends after
 its 640th beat as far as the builder is concerned, and later beats up to
 ``pix_tlast`` count as a long line. A ``pix_tuser`` before 480 lines ends the
-frame: the missing rows repeat the last complete row (``SHORT_FRAME``), and
-the new frame starts after the padding. Lines beyond 480 are dropped up to
+frame: the beat that carries it is accepted at once and ``SHORT_FRAME`` is
+set, the missing rows repeat the last complete row, and the new frame starts
+after the padding. Lines beyond 480 are dropped up to
 the next ``pix_tuser`` (``LONG_FRAME``). Padding holds ``pix_tready`` low
 while the padded pixels are formed.
 

@@ -1,0 +1,1864 @@
+`timescale 1ns / 1ps
+
+module ofe_tb;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_COMMIT = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_STREAM_CONFIG = 12'h010;
+  localparam logic [11:0] REG_EIGEN_THRESHOLD = 12'h014;
+  localparam logic [11:0] REG_SLOT_BASE0 = 12'h018;
+  localparam logic [11:0] REG_SLOT_BASE1 = 12'h01C;
+  localparam logic [11:0] REG_SLOT_BASE2 = 12'h020;
+  localparam logic [11:0] REG_TRACK_CONFIG = 12'h024;
+  localparam logic [11:0] REG_OUTLIER_THRESHOLD = 12'h028;
+  localparam logic [11:0] REG_W_MINIMUM = 12'h02C;
+  localparam logic [11:0] REG_H0 = 12'h030;
+  localparam logic [11:0] REG_H2 = 12'h038;
+  localparam logic [11:0] REG_LOOP_CYCLES_MAX = 12'h060;
+  localparam logic [11:0] REG_FRAME_COUNT = 12'h064;
+  localparam logic [11:0] REG_BIST_CONTROL = 12'h070;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h074;
+
+  localparam int FRAME_DONE = 0;
+  localparam int WRITE_ERROR = 1;
+  localparam int READ_ERROR = 2;
+  localparam int OVERRUN = 3;
+  localparam int BOX_OVERFLOW = 4;
+  localparam int SHORT_LINE = 5;
+  localparam int LONG_LINE = 6;
+  localparam int SHORT_FRAME = 7;
+  localparam int UNFRAMED = 9;
+  localparam int BIST_DONE = 10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4F46_4531;
+  localparam logic [31:0] SLOT_BYTES = 32'h0007_E900;
+  localparam logic [31:0] DESCRIPTOR_OFFSET = 32'h0006_2700;
+  localparam int DESCRIPTOR_PITCH = 38400;
+  localparam int FEATURES = 4800;
+
+  localparam int MARGIN_RECORDS = 160;
+  localparam int HOMOGRAPHY_RECORDS = 120;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_CASE = 1;
+  localparam int CHECK_STATIC = 2;
+
+  localparam int ERRORS_NONE = 0;
+  localparam int ERRORS_ALL = 1;
+  localparam int ERRORS_ANY = 2;
+
+  localparam int TEXTURE_CASE = 0;
+  localparam int TEXTURE_BAND = 1;
+  localparam int TEXTURE_NOISE = 2;
+  localparam int TEXTURE_FLAT = 3;
+  localparam int TEXTURE_MARK = 4;
+
+  // clocks
+  real    period_ns = 8.51;
+  logic   clk = 1'b0;
+  logic   pclk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.51;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #10.0;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // design under test
+  logic         rst_n = 1'b0;
+  logic [15:0]  pix_tdata = '0;
+  logic         pix_tvalid = 1'b0;
+  logic         pix_tready;
+  logic         pix_tuser = 1'b0;
+  logic         pix_tlast = 1'b0;
+  logic [31:0]  axi_wr_awaddr;
+  logic [7:0]   axi_wr_awlen;
+  logic [2:0]   axi_wr_awsize;
+  logic [1:0]   axi_wr_awburst;
+  logic         axi_wr_awvalid;
+  logic         axi_wr_awready;
+  logic [127:0] axi_wr_wdata;
+  logic [15:0]  axi_wr_wstrb;
+  logic         axi_wr_wlast;
+  logic         axi_wr_wvalid;
+  logic         axi_wr_wready;
+  logic [1:0]   axi_wr_bresp;
+  logic         axi_wr_bvalid;
+  logic         axi_wr_bready;
+  logic [31:0]  axi_rd_araddr;
+  logic [7:0]   axi_rd_arlen;
+  logic [2:0]   axi_rd_arsize;
+  logic [1:0]   axi_rd_arburst;
+  logic         axi_rd_arvalid;
+  logic         axi_rd_arready;
+  logic [127:0] axi_rd_rdata;
+  logic [1:0]   axi_rd_rresp;
+  logic         axi_rd_rlast;
+  logic         axi_rd_rvalid;
+  logic         axi_rd_rready;
+  logic [63:0]  res_tdata;
+  logic         res_tvalid;
+  logic         res_tready = 1'b1;
+  logic         res_tlast;
+  logic         presetn = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  ofe dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pix_tdata      (pix_tdata),
+    .pix_tvalid     (pix_tvalid),
+    .pix_tready     (pix_tready),
+    .pix_tuser      (pix_tuser),
+    .pix_tlast      (pix_tlast),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_awsize  (axi_wr_awsize),
+    .axi_wr_awburst (axi_wr_awburst),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_bresp   (axi_wr_bresp),
+    .axi_wr_bvalid  (axi_wr_bvalid),
+    .axi_wr_bready  (axi_wr_bready),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_arsize  (axi_rd_arsize),
+    .axi_rd_arburst (axi_rd_arburst),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_rdata   (axi_rd_rdata),
+    .axi_rd_rresp   (axi_rd_rresp),
+    .axi_rd_rlast   (axi_rd_rlast),
+    .axi_rd_rvalid  (axi_rd_rvalid),
+    .axi_rd_rready  (axi_rd_rready),
+    .res_tdata      (res_tdata),
+    .res_tvalid     (res_tvalid),
+    .res_tready     (res_tready),
+    .res_tlast      (res_tlast),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .irq            (irq),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  ofe_tb_memory memory (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_awsize  (axi_wr_awsize),
+    .axi_wr_awburst (axi_wr_awburst),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_bresp   (axi_wr_bresp),
+    .axi_wr_bvalid  (axi_wr_bvalid),
+    .axi_wr_bready  (axi_wr_bready),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_arsize  (axi_rd_arsize),
+    .axi_rd_arburst (axi_rd_arburst),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_rdata   (axi_rd_rdata),
+    .axi_rd_rresp   (axi_rd_rresp),
+    .axi_rd_rlast   (axi_rd_rlast),
+    .axi_rd_rvalid  (axi_rd_rvalid),
+    .axi_rd_rready  (axi_rd_rready)
+  );
+
+  // verdict
+  string  test_name = "";
+  string  phase = "reset";
+  int     checks = 0;
+  logic   finished = 1'b0;
+  longint watchdog_limit = 100000;
+
+  function automatic void fail(string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s (cycle %0d, %0t)", phase, reason, cycle, $realtime);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(logic condition, string reason);
+    checks++;
+    if (!condition) begin
+      fail(reason);
+    end
+  endfunction
+
+  function automatic void set_phase(string name);
+    phase = name;
+    $display("cycle %0d: %s", cycle, name);
+  endfunction
+
+  function automatic void pass();
+    if (finished) begin
+      return;
+    end
+    if (checks == 0) begin
+      fail("no check ran");
+      return;
+    end
+    finished = 1'b1;
+    $display("checks %0d", checks);
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    if (deadline >= 0 && cycle > deadline) begin
+      fail(deadline_reason);
+    end
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog after %0d cycles", watchdog_limit));
+    end
+    if (memory.violation.len() != 0) begin
+      fail({"axi: ", memory.violation});
+    end
+    if (scan_out != 8'h00) begin
+      fail($sformatf("scan_out is %02h with scan_en low", scan_out));
+    end
+  end
+
+  // one timed wait instead of a wake-up every cycle
+  task automatic clocks(int count);
+    #((real'(count) - 0.5) * period_ns);
+    @(posedge clk);
+  endtask
+
+  // a wait with a limit, enforced every cycle by the clocked checks above
+  longint deadline = -1;
+  string  deadline_reason = "";
+
+  function automatic void set_deadline(longint limit, string reason);
+    deadline = cycle + limit;
+    deadline_reason = reason;
+  endfunction
+
+  // apb master, driving on the falling edge of pclk and sampling on the rising edge
+  real apb_drive_time = -1.0;
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    if ($realtime != apb_drive_time) begin
+      @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    if (!apb_pready) begin
+      fail($sformatf("apb_pready low in the access phase at %03h", address));
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_drive_time = $realtime;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    apb_access(1'b1, address, data, unused, error);
+    check(!error, $sformatf("pslverr on a write of %08h to %03h", data, address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    check(!error, $sformatf("pslverr on a read of %03h", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read_register(address, value);
+    check(value == expected, $sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    case (address)
+      REG_IRQ_ENABLE: return 32'h0000_07FF;
+      REG_STREAM_CONFIG: return 32'h0000_010F;
+      REG_EIGEN_THRESHOLD: return 32'h03FF_FFFF;
+      REG_SLOT_BASE0, REG_SLOT_BASE1, REG_SLOT_BASE2: return 32'hFFFF_F000;
+      REG_TRACK_CONFIG: return 32'h0000_FF07;
+      REG_OUTLIER_THRESHOLD: return 32'h0000_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // COMMIT reads CONFIGURED alone once the bank has crossed
+  task automatic wait_commit();
+    logic [31:0] value;
+    set_deadline(3000, "COMMIT never read CONFIGURED without COMMIT_PENDING");
+    do begin
+      read_register(REG_COMMIT, value);
+    end while (value != 32'h2);
+    deadline = -1;
+    checks++;
+  endtask
+
+  task automatic commit();
+    write_register(REG_COMMIT, 32'h1);
+    wait_commit();
+  endtask
+
+  // polls STATUS until the bits of mask are set, for up to limit clk cycles
+  task automatic wait_status(input logic [31:0] mask, input longint limit, input string name);
+    logic [31:0] value;
+    set_deadline(limit, {"STATUS never showed ", name});
+    read_register(REG_STATUS, value);
+    while ((value & mask) != mask) begin
+      if (limit > 10000) begin
+        clocks(1000);
+      end
+      read_register(REG_STATUS, value);
+    end
+    deadline = -1;
+    checks++;
+  endtask
+
+  task automatic clear_status();
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic expect_irq(input logic level, input string why);
+    repeat (3) @(posedge pclk);
+    check(irq == level, $sformatf("irq is %0b %s", irq, why));
+  endtask
+
+  // resets
+  task automatic release_resets();
+    clocks(4);
+    check(!pix_tready && !res_tvalid && !axi_wr_awvalid && !axi_wr_wvalid && !axi_wr_bready && !axi_rd_arvalid
+          && !axi_rd_rready && !apb_pready && !apb_pslverr && !irq, "a port is active while both resets are asserted");
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    #7.1;
+    presetn = 1'b1;
+    clocks(4);
+    repeat (3) @(posedge pclk);
+  endtask
+
+  // pixel stream
+  logic [127:0] frame_words [0:19199];
+  int           pixel_shift = 0;
+  int           pixel_gap = 1;
+  longint       beats_accepted = 0;
+  int           lines_done = 0;
+  int           frames_started = 0;
+  logic         stream_abort = 1'b0;
+  event         stream_event;
+
+  function automatic logic [31:0] hash(int texture, int x, int y);
+    logic [31:0] h;
+    h = 32'(x) * 32'h9E37_79B1 ^ 32'(y) * 32'h85EB_CA77 ^ 32'(texture) * 32'hC2B2_AE3D;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B_3C6D;
+    h = h ^ (h >> 12);
+    h = h * 32'h297A_2D39;
+    h = h ^ (h >> 15);
+    return h;
+  endfunction
+
+  // noise textures add coarse 8 x 8 blocks to fine noise in ten-bit samples, and the band is flat from x = 160
+  function automatic logic [15:0] sample(int texture, int x, int y);
+    logic [31:0] fine;
+    logic [31:0] coarse;
+    case (texture)
+      TEXTURE_CASE: begin
+        return 16'(frame_words[y * 40 + x / 16][8 * (x % 16) +: 8]) << pixel_shift;
+      end
+      TEXTURE_FLAT: begin
+        return 16'd500;
+      end
+      TEXTURE_MARK: begin
+        return 16'h03FC;
+      end
+      default: begin
+        if (texture == TEXTURE_BAND && x >= 160) begin
+          return 16'd500;
+        end
+        fine = hash(texture, x, y);
+        coarse = hash(texture + 100, x / 8, y / 8);
+        return 16'(fine[8:0] + coarse[9:0] / 2);
+      end
+    endcase
+  endfunction
+
+  // lines queued by the tests go out one beat every pixel_gap cycles, with tlast on beat last_beat
+  // (none if negative)
+  typedef struct {
+    int   texture;
+    int   y;
+    int   beats;
+    int   last_beat;
+    logic user;
+  } line_t;
+
+  line_t stream_lines [$];
+  int    stream_beat = 0;
+  int    stream_wait = 0;
+
+  always @(posedge clk) begin
+    if (pix_tvalid && pix_tready) begin
+      beats_accepted++;
+      frames_started += int'(pix_tuser);
+      stream_beat++;
+      if (stream_beat >= stream_lines[0].beats) begin
+        void'(stream_lines.pop_front());
+        stream_beat = 0;
+        lines_done++;
+      end
+      if (pix_tuser || stream_beat == 0) begin
+        ->stream_event;
+      end
+      stream_wait = pixel_gap - 1;
+    end else if (stream_wait > 0) begin
+      stream_wait--;
+    end
+    if (stream_abort) begin
+      stream_lines.delete();
+      stream_beat = 0;
+      stream_wait = 0;
+      pix_tvalid <= 1'b0;
+    end else if (!pix_tvalid || pix_tready) begin
+      if (stream_lines.size() > 0 && stream_wait == 0) begin
+        pix_tdata <= sample(stream_lines[0].texture, stream_beat, stream_lines[0].y);
+        pix_tuser <= stream_lines[0].user && stream_beat == 0;
+        pix_tlast <= stream_beat == stream_lines[0].last_beat;
+        pix_tvalid <= 1'b1;
+      end else begin
+        pix_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic void queue_line(int texture, int y, int beats, int last_beat, logic user);
+    stream_lines.push_back('{texture: texture, y: y, beats: beats, last_beat: last_beat, user: user});
+  endfunction
+
+  function automatic void queue_frame(int texture, int rows);
+    for (int y = 0; y < rows; y++) begin
+      queue_line(texture, y, 640, 639, y == 0);
+    end
+  endfunction
+
+  task automatic wait_lines(input int count, input longint limit);
+    set_deadline(limit, $sformatf("%0d lines sent of %0d", lines_done, count));
+    while (lines_done < count) begin
+      @(stream_event);
+    end
+    deadline = -1;
+  endtask
+
+  task automatic wait_stream(input longint limit);
+    wait_lines(lines_done + stream_lines.size(), limit);
+  endtask
+
+  task automatic wait_frame_start(input int count, input longint limit);
+    set_deadline(limit, $sformatf("%0d frames started of %0d", frames_started, count));
+    while (frames_started < count) begin
+      @(stream_event);
+    end
+    deadline = -1;
+  endtask
+
+  // res_mode 0 keeps res_tready high, 1 holds it low and 2 randomises it
+  int res_mode = 0;
+
+  always @(posedge clk) begin
+    res_tready <= res_mode == 0 || (res_mode == 2 && $urandom_range(1) == 1);
+  end
+
+  // reference pyramid and descriptors of one frame
+  logic [7:0]  level0 [0:479][0:639];
+  logic [7:0]  level1 [0:239][0:319];
+  logic [7:0]  level2 [0:119][0:159];
+  logic [63:0] descriptor [0:2][0:59][0:79];
+  int          eigen_threshold = 32'h1000;
+
+  function automatic logic [7:0] reduce(logic [15:0] value, int shift);
+    int s;
+    int r;
+    s = shift > 8 ? 8 : shift;
+    r = (int'(value) + (s > 0 ? 1 << (s - 1) : 0)) >> s;
+    return r > 255 ? 8'd255 : 8'(r);
+  endfunction
+
+  function automatic int level_pixel(int level, int x, int y);
+    int width;
+    int height;
+    width = 640 >> level;
+    height = 480 >> level;
+    x = x < 0 ? 0 : (x >= width ? width - 1 : x);
+    y = y < 0 ? 0 : (y >= height ? height - 1 : y);
+    case (level)
+      0: return int'(level0[y][x]);
+      1: return int'(level1[y][x]);
+      default: return int'(level2[y][x]);
+    endcase
+  endfunction
+
+  function automatic int bit_length(longint value);
+    int length;
+    length = 0;
+    while (value > 0) begin
+      value = value >> 1;
+      length++;
+    end
+    return length;
+  endfunction
+
+  function automatic logic [63:0] make_descriptor(int level, int i, int j);
+    longint a;
+    longint b;
+    longint c;
+    longint t;
+    longint det;
+    longint normalized;
+    longint reciprocal;
+    longint largest;
+    longint m_xx;
+    longint m_xy;
+    longint m_yy;
+    int     cx;
+    int     cy;
+    int     gx;
+    int     gy;
+    int     length;
+    int     magnitude;
+    int     exponent;
+    a = 0;
+    b = 0;
+    c = 0;
+    cx = (8 * i + 4) >> level;
+    cy = (8 * j + 4) >> level;
+    for (int y = cy - 3; y <= cy + 4; y++) begin
+      for (int x = cx - 3; x <= cx + 4; x++) begin
+        gx = level_pixel(level, x + 1, y) - level_pixel(level, x - 1, y);
+        gy = level_pixel(level, x, y + 1) - level_pixel(level, x, y - 1);
+        a += gx * gx;
+        b += gx * gy;
+        c += gy * gy;
+      end
+    end
+    t = eigen_threshold;
+    if (!(a + c > 2 * t && (a - t) * (c - t) > b * b)) begin
+      return '0;
+    end
+    det = a * c - b * b;
+    if (det <= 0) begin
+      return '0;
+    end
+    length = bit_length(det);
+    normalized = length >= 18 ? det >> (length - 18) : det << (18 - length);
+    reciprocal = ((64'sd1 <<< 35) - 1) / normalized;
+    largest = a > c ? a : c;
+    largest = largest > (b < 0 ? -b : b) ? largest : (b < 0 ? -b : b);
+    magnitude = bit_length(largest);
+    exponent = 16 + length - magnitude;
+    if (exponent < 0 || exponent > 63) begin
+      return '0;
+    end
+    m_xx = (c * reciprocal) >>> (magnitude + 1);
+    m_xy = (-b * reciprocal) >>> (magnitude + 1);
+    m_yy = (a * reciprocal) >>> (magnitude + 1);
+    return {3'b000, 1'b1, 6'(exponent), 18'(m_yy), 18'(m_xy), 18'(m_xx)};
+  endfunction
+
+  function automatic void fill_level0(int texture, int shift);
+    for (int y = 0; y < 480; y++) begin
+      for (int x = 0; x < 640; x++) begin
+        level0[y][x] = reduce(sample(texture, x, y), shift);
+      end
+    end
+  endfunction
+
+  function automatic void build_pyramid();
+    int weight [0:4];
+    int sum;
+    weight = '{1, 4, 6, 4, 1};
+    for (int y = 0; y < 240; y++) begin
+      for (int x = 0; x < 320; x++) begin
+        sum = 128;
+        for (int i = 0; i < 5; i++) begin
+          for (int j = 0; j < 5; j++) begin
+            sum += weight[i] * weight[j] * level_pixel(0, 2 * x + j - 2, 2 * y + i - 2);
+          end
+        end
+        level1[y][x] = 8'(sum >> 8);
+      end
+    end
+    for (int y = 0; y < 120; y++) begin
+      for (int x = 0; x < 160; x++) begin
+        sum = 128;
+        for (int i = 0; i < 5; i++) begin
+          for (int j = 0; j < 5; j++) begin
+            sum += weight[i] * weight[j] * level_pixel(1, 2 * x + j - 2, 2 * y + i - 2);
+          end
+        end
+        level2[y][x] = 8'(sum >> 8);
+      end
+    end
+    for (int level = 0; level < 3; level++) begin
+      for (int j = 0; j < 60; j++) begin
+        for (int i = 0; i < 80; i++) begin
+          descriptor[level][j][i] = make_descriptor(level, i, j);
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic feature_valid(int i, int j);
+    return descriptor[0][j][i][60] && descriptor[1][j][i][60] && descriptor[2][j][i][60];
+  endfunction
+
+  // bench memory access
+  function automatic logic [7:0] dram_byte(logic [31:0] address);
+    logic [127:0] word;
+    word = memory.mem[address[21:4]];
+    return word[8 * address[3:0] +: 8];
+  endfunction
+
+  function automatic void dram_write_byte(logic [31:0] address, logic [7:0] value);
+    memory.mem[address[21:4]][8 * address[3:0] +: 8] = value;
+  endfunction
+
+  function automatic void preload_slot(logic [31:0] base);
+    for (int y = 0; y < 480; y++) begin
+      for (int x = 0; x < 640; x++) begin
+        dram_write_byte(base + 32'(640 * y + x), level0[y][x]);
+      end
+    end
+    for (int y = 0; y < 240; y++) begin
+      for (int x = 0; x < 320; x++) begin
+        dram_write_byte(base + 32'h4B000 + 32'(320 * y + x), level1[y][x]);
+      end
+    end
+    for (int y = 0; y < 120; y++) begin
+      for (int x = 0; x < 160; x++) begin
+        dram_write_byte(base + 32'h5DC00 + 32'(160 * y + x), level2[y][x]);
+      end
+    end
+  endfunction
+
+  // compares the pyramid rows and descriptor rows that level-0 rows below rows0 determine
+  function automatic void check_slot(logic [31:0] base, int rows0, string name);
+    int rows1;
+    int rows2;
+    int needed;
+    logic [63:0] stored;
+    rows1 = rows0 >= 480 ? 240 : (rows0 - 1) / 2;
+    rows2 = rows1 >= 240 ? 120 : (rows1 - 1) / 2;
+    for (int y = 0; y < rows0; y++) begin
+      for (int x = 0; x < 640; x++) begin
+        if (dram_byte(base + 32'(640 * y + x)) != level0[y][x]) begin
+          fail($sformatf("%s level 0 pixel (%0d, %0d) is %0d in DRAM, expected %0d", name, x, y,
+                         dram_byte(base + 32'(640 * y + x)), level0[y][x]));
+          return;
+        end
+      end
+    end
+    for (int y = 0; y < rows1; y++) begin
+      for (int x = 0; x < 320; x++) begin
+        if (dram_byte(base + 32'h4B000 + 32'(320 * y + x)) != level1[y][x]) begin
+          fail($sformatf("%s level 1 pixel (%0d, %0d) is %0d in DRAM, expected %0d", name, x, y,
+                         dram_byte(base + 32'h4B000 + 32'(320 * y + x)), level1[y][x]));
+          return;
+        end
+      end
+    end
+    for (int y = 0; y < rows2; y++) begin
+      for (int x = 0; x < 160; x++) begin
+        if (dram_byte(base + 32'h5DC00 + 32'(160 * y + x)) != level2[y][x]) begin
+          fail($sformatf("%s level 2 pixel (%0d, %0d) is %0d in DRAM, expected %0d", name, x, y,
+                         dram_byte(base + 32'h5DC00 + 32'(160 * y + x)), level2[y][x]));
+          return;
+        end
+      end
+    end
+    for (int level = 0; level < 3; level++) begin
+      for (int j = 0; j < 60; j++) begin
+        needed = level == 0 ? 8 * j + 9 : (level == 1 ? 4 * j + 7 : 2 * j + 6);
+        needed = needed > (479 >> level) ? (479 >> level) : needed;
+        if (needed >= (level == 0 ? rows0 : (level == 1 ? rows1 : rows2))) begin
+          break;
+        end
+        for (int i = 0; i < 80; i++) begin
+          for (int k = 0; k < 8; k++) begin
+            stored[8 * k +: 8] = dram_byte(base + DESCRIPTOR_OFFSET + 32'(DESCRIPTOR_PITCH * level + 8 * (80 * j + i) + k));
+          end
+          if (stored != descriptor[level][j][i]) begin
+            fail($sformatf("%s level %0d descriptor (%0d, %0d) is %016h in DRAM, expected %016h", name, level, i, j,
+                           stored, descriptor[level][j][i]));
+            return;
+          end
+        end
+      end
+    end
+    checks++;
+  endfunction
+
+  function automatic void set_regions(logic [31:0] base0, logic [31:0] base1, logic [31:0] base2);
+    memory.region_low[0] = base0;
+    memory.region_high[0] = base0 + SLOT_BYTES;
+    memory.region_low[1] = base1;
+    memory.region_high[1] = base1 + SLOT_BYTES;
+    memory.region_low[2] = base2;
+    memory.region_high[2] = base2 + SLOT_BYTES;
+    memory.region_count = 3;
+  endfunction
+
+  // result stream
+  logic [63:0] expected_records [0:FEATURES-1];
+  int          expected_count = 0;
+  int          record_check = CHECK_NONE;
+  int          error_policy [0:7];
+  int          records_total = 0;
+  int          frame_position = 0;
+  int          frames_done = 0;
+  logic        record_error [0:3][0:FEATURES-1];
+  real         record_time [0:3][0:FEATURES-1];
+  longint      feature_cycle [0:FEATURES-1];
+  int          features_seen = 0;
+  logic        frame_error = 1'b0;
+  event        record_event;
+  logic        held_valid = 1'b0;
+  logic [63:0] held_data = '0;
+  logic        held_last = 1'b0;
+  int          stream_iter_max = 5;
+
+  // reference clustering of the outlying cells
+  int          cluster_above [0:79];
+  int          cluster_left = -1;
+  logic        box_open [0:31];
+  int          box_first_column [0:31];
+  int          box_last_column [0:31];
+  int          box_first_row [0:31];
+  int          box_last_row [0:31];
+  int          box_cells [0:31];
+  longint      box_flow_x [0:31];
+  longint      box_flow_y [0:31];
+  logic        box_overflow = 1'b0;
+  int          box_next = 0;
+  logic        box_second = 1'b0;
+  int          boxes_sent = 0;
+
+  function automatic void cluster_clear();
+    for (int k = 0; k < 80; k++) begin
+      cluster_above[k] = -1;
+    end
+    for (int k = 0; k < 32; k++) begin
+      box_open[k] = 1'b0;
+    end
+    cluster_left = -1;
+    box_overflow = 1'b0;
+    box_next = 0;
+    box_second = 1'b0;
+    boxes_sent = 0;
+  endfunction
+
+  function automatic void box_join(int box, int i, int j, longint flow_x, longint flow_y);
+    box_first_column[box] = i < box_first_column[box] ? i : box_first_column[box];
+    box_last_column[box] = i > box_last_column[box] ? i : box_last_column[box];
+    box_first_row[box] = j < box_first_row[box] ? j : box_first_row[box];
+    box_last_row[box] = j > box_last_row[box] ? j : box_last_row[box];
+    box_cells[box]++;
+    box_flow_x[box] += flow_x;
+    box_flow_y[box] += flow_y;
+  endfunction
+
+  function automatic void cluster_cell(int i, int j, logic outlying, longint flow_x, longint flow_y);
+    int up;
+    int left;
+    int box;
+    int low;
+    int high;
+    int best;
+    int distance;
+    int dx;
+    int dy;
+    if (i == 0) begin
+      cluster_left = -1;
+    end
+    if (!outlying) begin
+      cluster_above[i] = -1;
+      cluster_left = -1;
+      return;
+    end
+    up = cluster_above[i];
+    left = cluster_left;
+    if (up < 0 && left < 0) begin
+      box = -1;
+      for (int k = 0; k < 32; k++) begin
+        if (!box_open[k]) begin
+          box = k;
+          break;
+        end
+      end
+      if (box >= 0) begin
+        box_open[box] = 1'b1;
+        box_first_column[box] = i;
+        box_last_column[box] = i;
+        box_first_row[box] = j;
+        box_last_row[box] = j;
+        box_cells[box] = 0;
+        box_flow_x[box] = 0;
+        box_flow_y[box] = 0;
+      end else begin
+        best = 1 << 30;
+        for (int k = 0; k < 32; k++) begin
+          dx = box_first_column[k] - i > i - box_last_column[k] ? box_first_column[k] - i : i - box_last_column[k];
+          dy = box_first_row[k] - j > j - box_last_row[k] ? box_first_row[k] - j : j - box_last_row[k];
+          distance = (dx > 0 ? dx : 0) + (dy > 0 ? dy : 0);
+          if (distance < best) begin
+            best = distance;
+            box = k;
+          end
+        end
+        box_overflow = 1'b1;
+      end
+    end else if (up < 0 || left < 0 || up == left) begin
+      box = up >= 0 ? up : left;
+    end else begin
+      low = up < left ? up : left;
+      high = up < left ? left : up;
+      box_first_column[low] = box_first_column[high] < box_first_column[low] ? box_first_column[high] : box_first_column[low];
+      box_last_column[low] = box_last_column[high] > box_last_column[low] ? box_last_column[high] : box_last_column[low];
+      box_first_row[low] = box_first_row[high] < box_first_row[low] ? box_first_row[high] : box_first_row[low];
+      box_last_row[low] = box_last_row[high] > box_last_row[low] ? box_last_row[high] : box_last_row[low];
+      box_cells[low] += box_cells[high];
+      box_flow_x[low] += box_flow_x[high];
+      box_flow_y[low] += box_flow_y[high];
+      box_open[high] = 1'b0;
+      for (int k = 0; k < 80; k++) begin
+        if (cluster_above[k] == high) begin
+          cluster_above[k] = low;
+        end
+      end
+      box = low;
+    end
+    box_join(box, i, j, flow_x, flow_y);
+    cluster_above[i] = box;
+    cluster_left = box;
+  endfunction
+
+  function automatic int open_boxes();
+    int count;
+    count = 0;
+    for (int k = 0; k < 32; k++) begin
+      count += int'(box_open[k]);
+    end
+    return count;
+  endfunction
+
+  function automatic logic [63:0] expected_static(int i, int j);
+    logic [2:0] level2;
+    logic [2:0] level1;
+    logic [2:0] level0;
+    level2 = {2'b00, descriptor[2][j][i][60]};
+    level1 = {2'b00, descriptor[1][j][i][60]};
+    level0 = {2'b00, descriptor[0][j][i][60]};
+    return {9'b0, feature_valid(i, j), level0, level1, level2, 6'(j), 7'(i), 32'h0};
+  endfunction
+
+  function automatic void feature_record(logic [63:0] data, logic last);
+    int   i;
+    int   j;
+    int   frame;
+    logic error;
+    i = frame_position % 80;
+    j = frame_position / 80;
+    frame = frames_done > 3 ? 3 : frames_done;
+    error = data[58];
+    if (data[63:62] != 2'b00 || last) begin
+      fail($sformatf("record %0d of frame %0d is %016h (tlast %0b), expected a feature record", frame_position, frames_done, data, last));
+      return;
+    end
+    if (data[38:32] != 7'(i) || data[44:39] != 6'(j)) begin
+      fail($sformatf("record %0d of frame %0d names cell (%0d, %0d), expected (%0d, %0d)", frame_position, frames_done,
+                     data[38:32], data[44:39], i, j));
+      return;
+    end
+    if (data[61:59] != 3'b000 || (data[54] && error) || (data[55] && (!data[54] || data[57]))
+        || (data[54] && !data[57] && data[56] && !data[55])
+        || data[47:45] > 3'(stream_iter_max) || data[50:48] > 3'(stream_iter_max) || data[53:51] > 3'(stream_iter_max)) begin
+      fail($sformatf("feature record %016h of frame %0d breaks the record rules", data, frames_done));
+      return;
+    end
+    record_error[frame][frame_position] = error;
+    record_time[frame][frame_position] = $realtime;
+    frame_error = frame_error | error;
+    if (frames_done == 0) begin
+      feature_cycle[frame_position] = cycle;
+      features_seen = frame_position + 1;
+    end
+    if (record_check == CHECK_CASE && frames_done == 0 && frame_position < expected_count) begin
+      if (data != expected_records[frame_position]) begin
+        fail($sformatf("feature record %0d (%0d, %0d) is %016h, expected %016h", frame_position, i, j, data,
+                       expected_records[frame_position]));
+        return;
+      end
+    end
+    if (error && error_policy[frame] == ERRORS_NONE) begin
+      fail($sformatf("feature record %016h of frame %0d carries the error bit", data, frames_done));
+      return;
+    end
+    if (!error && error_policy[frame] == ERRORS_ALL) begin
+      fail($sformatf("feature record %016h of frame %0d lacks the error bit", data, frames_done));
+      return;
+    end
+    if (record_check == CHECK_STATIC && !error && data != expected_static(i, j)) begin
+      fail($sformatf("feature record %016h of frame %0d, expected %016h on a still scene", data, frames_done,
+                     expected_static(i, j)));
+      return;
+    end
+    cluster_cell(i, j, data[55], longint'($signed(data[15:0])), longint'($signed(data[31:16])));
+    frame_position++;
+    checks++;
+  endfunction
+
+  function automatic void box_record(logic [63:0] data, logic last);
+    int box;
+    while (box_next < 32 && !box_open[box_next]) begin
+      box_next++;
+    end
+    if (last || box_next >= 32) begin
+      fail($sformatf("box record %016h of frame %0d is not expected", data, frames_done));
+      return;
+    end
+    box = box_next;
+    if (!box_second) begin
+      if (data[63:62] != 2'b10 || data[61:57] != 5'(box) || data[56:50] != 7'(box_first_column[box])
+          || data[49:43] != 7'(box_last_column[box]) || data[42:37] != 6'(box_first_row[box])
+          || data[36:31] != 6'(box_last_row[box]) || data[30:18] != 13'(box_cells[box]) || data[17:0] != '0) begin
+        fail($sformatf("box record %016h of frame %0d, expected box %0d columns %0d to %0d rows %0d to %0d with %0d cells",
+                       data, frames_done, box, box_first_column[box], box_last_column[box], box_first_row[box],
+                       box_last_row[box], box_cells[box]));
+        return;
+      end
+      box_second = 1'b1;
+    end else begin
+      if (data[63:62] != 2'b11 || data[61:31] != 31'(box_flow_x[box]) || data[30:0] != 31'(box_flow_y[box])) begin
+        fail($sformatf("box record %016h of frame %0d, expected box %0d flow sums %0d and %0d", data, frames_done, box,
+                       box_flow_x[box], box_flow_y[box]));
+        return;
+      end
+      box_second = 1'b0;
+      box_next++;
+      boxes_sent++;
+    end
+    checks++;
+  endfunction
+
+  function automatic void summary_record(logic [63:0] data, logic last);
+    logic [63:0] expected;
+    expected = {2'b01, 30'h0, 16'(frames_done), 8'h0, frame_error, box_overflow, 6'(open_boxes())};
+    if (boxes_sent != open_boxes() || box_second) begin
+      fail($sformatf("summary record %016h of frame %0d after %0d of %0d boxes", data, frames_done, boxes_sent, open_boxes()));
+      return;
+    end
+    if (data != expected || !last) begin
+      fail($sformatf("summary record %016h (tlast %0b) of frame %0d, expected %016h", data, last, frames_done, expected));
+      return;
+    end
+    frames_done++;
+    frame_position = 0;
+    frame_error = 1'b0;
+    cluster_clear();
+    checks++;
+  endfunction
+
+  function automatic void take_record(logic [63:0] data, logic last);
+    records_total++;
+    if (frame_position < FEATURES) begin
+      feature_record(data, last);
+    end else if (data[63:62] == 2'b01 && !box_second) begin
+      summary_record(data, last);
+    end else begin
+      box_record(data, last);
+    end
+  endfunction
+
+  // clears the record bookkeeping after rst_n, whose frames restart from zero
+  function automatic void restart_records();
+    records_total = 0;
+    frame_position = 0;
+    frames_done = 0;
+    frame_error = 1'b0;
+    features_seen = 0;
+    cluster_clear();
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      if (held_valid && (!res_tvalid || res_tdata != held_data || res_tlast != held_last)) begin
+        fail($sformatf("result record %016h changed or withdrawn before res_tready", held_data));
+      end
+      held_valid <= res_tvalid && !res_tready;
+      held_data <= res_tdata;
+      held_last <= res_tlast;
+      if (res_tvalid && res_tready) begin
+        take_record(res_tdata, res_tlast);
+        ->record_event;
+      end
+    end
+  end
+
+  task automatic wait_records(input int count, input longint limit, input string name);
+    set_deadline(limit, $sformatf("fewer than %0d records after %0d cycles, waiting for %s", count, limit, name));
+    while (records_total < count) begin
+      @(record_event);
+    end
+    deadline = -1;
+  endtask
+
+  // case files
+  logic [31:0] case_facts [0:4];
+  logic [43:0] case_writes [0:255];
+  logic [31:0] written [0:31];
+  int          case_rows = 0;
+
+  function automatic void require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"missing case file ", path});
+      return;
+    end
+    $fclose(handle);
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    require_file({folder, "case.hex"});
+    require_file({folder, "registers.hex"});
+    require_file({folder, "frame.hex"});
+    require_file({folder, "expected.hex"});
+    require_file({folder, "previous.hex"});
+    $readmemh({folder, "case.hex"}, case_facts);
+    $readmemh({folder, "frame.hex"}, frame_words);
+    $readmemh({folder, "expected.hex"}, expected_records);
+    memory.load_previous({folder, "previous.hex"}, 32'h0030_0000);
+    case_rows = int'(case_facts[0]);
+    expected_count = int'(case_facts[1]);
+    check(case_rows > 0 && case_rows <= 480 && expected_count > 0 && expected_count <= FEATURES,
+          $sformatf("case %s holds %0d rows and %0d records", name, case_rows, expected_count));
+  endtask
+
+  // performs the writes of a registers file, remembering each value
+  task automatic write_file_registers(input string path);
+    logic [11:0] address;
+    require_file(path);
+    for (int k = 0; k < 256; k++) begin
+      case_writes[k] = {12'hFFF, 32'h0};
+    end
+    $readmemh(path, case_writes);
+    for (int k = 0; k < 256; k++) begin
+      address = case_writes[k][43:32];
+      if (address == 12'hFFF) begin
+        return;
+      end
+      write_register(address, case_writes[k][31:0]);
+      written[address[6:2]] = case_writes[k][31:0];
+    end
+    fail({"no end line in ", path});
+  endtask
+
+  function automatic void defaults_written();
+    for (int k = 0; k < 32; k++) begin
+      written[k] = '0;
+    end
+    written[REG_EIGEN_THRESHOLD[6:2]] = 32'h1000;
+    written[REG_TRACK_CONFIG[6:2]] = 32'h0405;
+    written[REG_OUTLIER_THRESHOLD[6:2]] = 32'h0080;
+    written[REG_W_MINIMUM[6:2]] = 32'h8000;
+    written[REG_H0[6:2]] = 32'h0001_0000;
+    written[REG_H0[6:2] + 4] = 32'h0001_0000;
+    written[REG_H0[6:2] + 8] = 32'h0001_0000;
+  endfunction
+
+  function automatic int count_expected(int bit_index);
+    int count;
+    count = 0;
+    for (int k = 0; k < expected_count; k++) begin
+      count += int'(expected_records[k][bit_index]);
+    end
+    return count;
+  endfunction
+
+  // level 0 of the first rows of a case frame in slot 0
+  function automatic void check_case_level0(int rows);
+    for (int y = 0; y < rows; y++) begin
+      for (int x = 0; x < 640; x++) begin
+        level0[y][x] = frame_words[y * 40 + x / 16][8 * (x % 16) +: 8];
+      end
+    end
+    for (int y = 0; y < rows; y++) begin
+      for (int x = 0; x < 640; x++) begin
+        if (dram_byte(32'h0010_0000 + 32'(640 * y + x)) != level0[y][x]) begin
+          fail($sformatf("slot 0 level 0 pixel (%0d, %0d) is %0d, expected %0d", x, y,
+                         dram_byte(32'h0010_0000 + 32'(640 * y + x)), level0[y][x]));
+          return;
+        end
+      end
+    end
+    checks++;
+  endfunction
+
+  task automatic start_case(input string name, input longint limit);
+    watchdog_limit = limit;
+    load_case(name);
+    release_resets();
+    configure_case(name);
+  endtask
+
+  task automatic configure_case(input string name);
+    set_phase("configuration");
+    defaults_written();
+    write_file_registers({"tests/cases/", name, "/registers.hex"});
+    pixel_shift = int'(written[REG_STREAM_CONFIG[6:2]][3:0]);
+    stream_iter_max = written[REG_TRACK_CONFIG[6:2]][2:0] == 3'd0 ? 1 :
+                      (written[REG_TRACK_CONFIG[6:2]][2:0] > 3'd5 ? 5 : int'(written[REG_TRACK_CONFIG[6:2]][2:0]));
+    check(written[REG_STREAM_CONFIG[6:2]][8], "case does not set PREVIOUS_VALID");
+    set_regions(written[REG_SLOT_BASE0[6:2]], written[REG_SLOT_BASE1[6:2]], written[REG_SLOT_BASE2[6:2]]);
+    commit();
+    record_check = CHECK_CASE;
+  endtask
+
+  // the model's count of outlying and clamped features in its records
+  function automatic void check_case_counts(string name);
+    check(count_expected(55) == int'(case_facts[3]) && count_expected(56) == int'(case_facts[4]),
+          $sformatf("case %s expects %0d outlying and %0d clamped records but case.hex says %0d and %0d", name,
+                    count_expected(55), count_expected(56), case_facts[3], case_facts[4]));
+  endfunction
+
+  // throughput runs
+  task automatic run_throughput(input logic virus);
+    string       name;
+    longint      first;
+    longint      last;
+    longint      reads;
+    longint      writes;
+    int          count;
+    int          per_feature;
+    logic [31:0] loop_cycles;
+    name = virus ? "virus" : "workload";
+    start_case(name, 200000);
+    check_case_counts(name);
+    set_phase("stream");
+    queue_frame(TEXTURE_CASE, case_rows);
+    wait_records(1, 120000, "the first record");
+    first = cycle;
+    reads = memory.read_handshakes;
+    writes = memory.write_handshakes;
+    $display("FIGURE track_start_ns %0d", longint'($realtime));
+    if (!virus) begin
+      pixel_gap = 6;
+      set_phase("commit during tracking");
+      write_register(REG_H2, written[REG_H2[6:2]] + 32'h0004_0000);
+      commit();
+    end
+    set_phase("tracking window");
+    clocks(int'(first + 40000 - cycle));
+    count = features_seen;
+    last = feature_cycle[count - 1];
+    reads = memory.read_handshakes - reads;
+    writes = memory.write_handshakes - writes;
+    check(count >= 2, $sformatf("only %0d records in 40000 cycles", count));
+    check(memory.region_write_bursts[1] == 0 && memory.region_write_bursts[2] == 0,
+          "the first frame wrote outside slot 0");
+    check(memory.region_read_bursts[1] == 0, "tracking of the first frame read slot 1");
+    check_case_level0(8 * ((count - 1) / 80) + 10);
+    set_phase("figures");
+    read_register(REG_LOOP_CYCLES_MAX, loop_cycles);
+    $display("records %0d, compared %0d", count, count < expected_count ? count : expected_count);
+    $display("FIGURE loop_cycles %0d", loop_cycles);
+    check(loop_cycles[31:5] == '0 && loop_cycles >= 1 && loop_cycles <= 10,
+          $sformatf("LOOP_CYCLES_MAX is %0d", loop_cycles));
+    if (virus) begin
+      $display("FIGURE axi_read_busy_pct %0d", (reads * 100 + 20000) / 40000);
+      $display("FIGURE axi_write_busy_pct %0d", (writes * 100 + 20000) / 40000);
+    end else begin
+      per_feature = int'((last - first + longint'(count) - 2) / longint'(count - 1));
+      $display("FIGURE cycles_per_feature %0d", per_feature);
+      check(per_feature <= 420, $sformatf("%0d cycles a feature", per_feature));
+    end
+  endtask
+
+  // LOOP_CYCLES_MAX over a stretch of unclamped features, then also over the clamped ones
+  task automatic run_margin();
+    int          first;
+    int          last;
+    int          run_first;
+    int          run_last;
+    logic [31:0] loop_unclamped;
+    logic [31:0] loop_all;
+    logic [31:0] cleared;
+    start_case("margin", 200000);
+    check_case_counts("margin");
+    check(count_expected(56) > 0 && count_expected(55) >= count_expected(56), "margin case has no clamped outlying feature");
+    check(count_expected(54) > count_expected(55), "margin case has no valid feature that is tracked without an outlier");
+    run_first = 0;
+    run_last = -1;
+    first = 0;
+    for (int k = 0; k <= MARGIN_RECORDS; k++) begin
+      if (k == MARGIN_RECORDS || expected_records[k][56]) begin
+        last = k - 1;
+        if (last - first > run_last - run_first) begin
+          run_first = first;
+          run_last = last;
+        end
+        first = k + 1;
+      end
+    end
+    check(run_first > 0 && run_last - run_first >= 16, $sformatf("margin case has no stretch of unclamped features after a clamped one (%0d to %0d)", run_first, run_last));
+
+    // rows for grid rows 0 and 1 alone, so that the engine is idle after them
+    set_phase("stream");
+    queue_frame(TEXTURE_CASE, 40);
+    wait_records(run_first + 1, 300000, "the first record of the unclamped stretch");
+    write_register(REG_LOOP_CYCLES_MAX, 32'h0);
+    wait_records(run_last - 3, 300000, "the end of the unclamped stretch");
+    read_register(REG_LOOP_CYCLES_MAX, loop_unclamped);
+    wait_records(MARGIN_RECORDS, 200000, "two grid rows");
+    set_phase("loop after clamping");
+    repeat (20) @(posedge pclk);
+    read_register(REG_LOOP_CYCLES_MAX, loop_all);
+    $display("FIGURE loop_cycles %0d", loop_all);
+    check(loop_unclamped >= 1 && loop_unclamped <= 10 && loop_all == loop_unclamped,
+          $sformatf("LOOP_CYCLES_MAX %0d over unclamped features and %0d with clamped ones", loop_unclamped, loop_all));
+    write_register(REG_LOOP_CYCLES_MAX, 32'h0);
+    clocks(200);
+    repeat (20) @(posedge pclk);
+    read_register(REG_LOOP_CYCLES_MAX, cleared);
+    check(cleared == 0, $sformatf("LOOP_CYCLES_MAX reads %0d after a clear with the engine idle", cleared));
+  endtask
+
+  task automatic run_homography();
+    int          unpredicted;
+    watchdog_limit = 200000;
+    load_case("homography");
+    release_resets();
+    set_phase("homography reset values");
+    expect_register(REG_W_MINIMUM, 32'h0000_8000);
+    for (int k = 0; k < 9; k++) begin
+      expect_register(REG_H0 + 12'(4 * k), (k == 0 || k == 4 || k == 8) ? 32'h0001_0000 : 32'h0);
+    end
+    configure_case("homography");
+    check_case_counts("homography");
+    unpredicted = 0;
+    for (int k = 0; k < HOMOGRAPHY_RECORDS; k++) begin
+      unpredicted += int'(expected_records[k][57]);
+      check(!(expected_records[k][57] && expected_records[k][55]), "homography case marks an unpredicted feature outlying");
+    end
+    check(unpredicted > 0 && unpredicted < HOMOGRAPHY_RECORDS, $sformatf("homography case has %0d unpredicted features", unpredicted));
+    // both masters see wait states on every channel
+    set_phase("stream");
+    memory.write_stall_percent = 30;
+    memory.read_stall_percent = 30;
+    queue_frame(TEXTURE_CASE, case_rows);
+    wait_records(HOMOGRAPHY_RECORDS, 200000, "the compared records");
+  endtask
+
+  // frame 0 is the boundary case, preceded by unframed beats. Frame 1 takes the second
+  // configuration, carries a short line and two long lines, stalls the results and ends after
+  // 20 lines, so that frame 2 finds slot 2 still read by frame 0 and is discarded.
+  task automatic run_boundary();
+    int          after_start;
+    int          lines;
+    longint      slot2_writes;
+    logic [31:0] value;
+    start_case("boundary", 750000);
+    check(case_rows == 480 && expected_count == FEATURES, "boundary case is not a whole frame");
+    check_case_counts("boundary");
+    write_register(REG_IRQ_ENABLE, 32'h7FF & ~(32'h1 << FRAME_DONE) & ~(32'h1 << BOX_OVERFLOW));
+
+    set_phase("unframed beats");
+    queue_line(TEXTURE_NOISE, 900, 50, 49, 1'b0);
+    wait_stream(1000);
+    expect_event(UNFRAMED);
+
+    set_phase("frame 0");
+    queue_frame(TEXTURE_CASE, 480);
+    wait_lines(201, 200000);
+    set_phase("second configuration");
+    write_file_registers("tests/cases/boundary/registers2.hex");
+    commit();
+    for (int k = 0; k < 256 && case_writes[k][43:32] != 12'hFFF; k++) begin
+      expect_register(case_writes[k][43:32], written[case_writes[k][38:34]] & field_mask(case_writes[k][43:32]));
+    end
+    check(frames_started == 1, "second configuration committed after frame 0 ended");
+
+    set_phase("frame 1 lines");
+    queue_line(TEXTURE_NOISE, 0, 640, 639, 1'b1);
+    queue_line(TEXTURE_NOISE, 1, 600, 599, 1'b0);
+    wait_frame_start(2, 300000);
+    after_start = features_seen;
+    check(after_start < FEATURES - 160, "frame 0 was tracked before frame 1 started");
+    wait_stream(5000);
+    expect_status(SHORT_LINE);
+    queue_line(TEXTURE_NOISE, 2, 700, 699, 1'b0);
+    wait_stream(5000);
+    expect_status(LONG_LINE);
+    queue_line(TEXTURE_NOISE, 3, 645, 644, 1'b0);
+    wait_stream(5000);
+    expect_status(LONG_LINE);
+
+    // the pixel port goes on while results are held
+    set_phase("back-pressure");
+    for (int y = 4; y < 20; y++) begin
+      queue_line(TEXTURE_NOISE, y, 640, 639, 1'b0);
+    end
+    res_mode = 1;
+    lines = lines_done;
+    after_start = records_total;
+    clocks(8000);
+    check(lines_done - lines >= 11, $sformatf("%0d lines in 8000 cycles with the results held", lines_done - lines));
+    check(records_total == after_start && res_tvalid, "records moved while res_tready was low");
+    res_mode = 2;
+    clocks(6000);
+    res_mode = 0;
+    wait_stream(20000);
+    wait_records(after_start + 160, 60000, "records of frame 0 after frame 1 started");
+
+    // results stay held through the padding, which keeps frame 0 in slot 2 and the engine idle
+    set_phase("short frame");
+    res_mode = 1;
+    slot2_writes = memory.region_write_bursts[2];
+    queue_frame(TEXTURE_NOISE + 4, 20);
+    wait_status(32'h1 << SHORT_FRAME, 450000, "SHORT_FRAME");
+    expect_status(SHORT_FRAME, 32'h1 << OVERRUN);
+    set_phase("overrun");
+    wait_stream(450000);
+    expect_event(OVERRUN);
+    clocks(2000);
+    check(memory.region_write_bursts[2] == slot2_writes, "the discarded frame wrote to slot 2");
+    check(frames_done == 0 && records_total < FEATURES, "frame 0 finished before the overrun");
+    read_register(REG_FRAME_COUNT, value);
+    check(value == {16'd0, 16'd2}, $sformatf("FRAME_COUNT is %08h, expected 00000002", value));
+    fill_level0(TEXTURE_CASE, pixel_shift);
+    eigen_threshold = int'(written[REG_EIGEN_THRESHOLD[6:2]][25:0]);
+    build_pyramid();
+    check_slot(32'h0010_0000, 480, "slot 0");
+    fill_level0(TEXTURE_NOISE, int'(written[REG_STREAM_CONFIG[6:2]][3:0]));
+    for (int x = 600; x < 640; x++) begin
+      level0[1][x] = level0[1][599];
+    end
+    for (int y = 20; y < 480; y++) begin
+      level0[y] = level0[19];
+    end
+    build_pyramid();
+    check_slot(32'h0020_0000, 480, "slot 1");
+    $display("frame 0 records compared: %0d", features_seen);
+  endtask
+
+  // the bench's own frames show a still scene, so every valid level converges in one
+  // iteration at zero flow
+  task automatic still_setup(input int texture, input int threshold, input logic previous, input longint limit);
+    watchdog_limit = limit;
+    release_resets();
+    set_phase("configuration");
+    pixel_shift = 2;
+    eigen_threshold = threshold;
+    fill_level0(texture, pixel_shift);
+    build_pyramid();
+    if (previous) begin
+      preload_slot(32'h0030_0000);
+    end
+    set_regions(32'h0010_0000, 32'h0020_0000, 32'h0030_0000);
+    still_configure(previous);
+    commit();
+    for (int k = 0; k < 8; k++) begin
+      error_policy[k] = ERRORS_NONE;
+    end
+    record_check = CHECK_STATIC;
+  endtask
+
+  task automatic still_configure(input logic previous);
+    write_register(REG_STREAM_CONFIG, {23'h0, previous, 4'h0, 4'(pixel_shift)});
+    write_register(REG_EIGEN_THRESHOLD, 32'(eigen_threshold));
+    write_register(REG_SLOT_BASE0, 32'h0010_0000);
+    write_register(REG_SLOT_BASE1, 32'h0020_0000);
+    write_register(REG_SLOT_BASE2, 32'h0030_0000);
+  endtask
+
+  // frame 0 errors start after the write error of its slot, apart from the features read with errors
+  function automatic int error_switch(int frame, int skip_a, int skip_b, int count);
+    int first;
+    first = -1;
+    for (int k = 0; k < count; k++) begin
+      if (k == skip_a || k == (skip_a ^ 1) || k == skip_b || k == (skip_b ^ 1)) begin
+        continue;
+      end
+      if (record_error[frame][k] && first < 0) begin
+        first = k;
+      end
+      if (first >= 0 && !record_error[frame][k]) begin
+        fail($sformatf("frame %0d record %0d has no error bit after record %0d had it", frame, k, first));
+      end
+    end
+    return first;
+  endfunction
+
+  // read errors on two features' descriptors and a write error in the frame's own slot
+  task automatic run_errors();
+    int a_index;
+    int b_index;
+    int first;
+    still_setup(TEXTURE_BAND, 32'h100, 1'b1, 150000);
+    a_index = 80 * 0 + 4;
+    b_index = 80 * 1 + 12;
+    check(feature_valid(4, 0) && feature_valid(12, 1), "the error features are not valid on the texture");
+    error_policy[0] = ERRORS_ANY;
+    memory.read_error_address[0] = 32'h0010_0000 + DESCRIPTOR_OFFSET + 32'(8 * a_index);
+    memory.read_error_response[0] = 2'b10;
+    memory.read_error_armed[0] = 1'b1;
+    memory.read_error_address[1] = 32'h0010_0000 + DESCRIPTOR_OFFSET + 32'(DESCRIPTOR_PITCH + 8 * b_index);
+    memory.read_error_response[1] = 2'b11;
+    memory.read_error_armed[1] = 1'b1;
+    memory.write_error_address[0] = 32'h0010_0000 + 32'(640 * 96);
+    memory.write_error_response[0] = 2'b11;
+    memory.write_error_armed[0] = 1'b1;
+    set_phase("stream");
+    queue_frame(TEXTURE_BAND, 480);
+
+    set_phase("read slverr");
+    wait_records(a_index + 2, 60000, "the slverr feature");
+    check(memory.read_error_cycle[0] >= 0, "the descriptor read of the slverr feature was never issued");
+    expect_event(READ_ERROR);
+
+    set_phase("read decerr");
+    wait_records(b_index + 2, 60000, "the decerr feature");
+    check(memory.read_error_cycle[1] >= 0, "the descriptor read of the decerr feature was never issued");
+    expect_event(READ_ERROR);
+
+    set_phase("write decerr");
+    set_deadline(60000, "the write decerr was never answered");
+    while (memory.write_error_cycle[0] < 0) begin
+      clocks(64);
+    end
+    deadline = -1;
+    expect_event(WRITE_ERROR);
+    wait_records(records_total + 40, 40000, "records after the write error");
+    check(record_error[0][a_index] && record_error[0][b_index], "a feature read with an error response lacks the error bit");
+    first = error_switch(0, a_index, b_index, records_total);
+    check(first > b_index + 1 && first < records_total - 8, $sformatf("frame 0 error bits start at record %0d", first));
+    check(first >= 0 && record_time[0][first] > memory.write_error_time[0], "an error bit came before the write error response");
+  endtask
+
+  // a write error in a frame that is built only marks every record of the next frame, which is
+  // tracked against that slot
+  task automatic run_slot_error();
+    still_setup(TEXTURE_BAND, 32'h100, 1'b0, 400000);
+    error_policy[0] = ERRORS_ALL;
+    memory.write_error_address[0] = 32'h0010_0000 + 32'(640 * 100);
+    memory.write_error_response[0] = 2'b10;
+    memory.write_error_armed[0] = 1'b1;
+    set_phase("frame 0");
+    queue_frame(TEXTURE_BAND, 480);
+    queue_frame(TEXTURE_BAND, 40);
+    set_deadline(80000, "the write slverr was never answered");
+    while (memory.write_error_cycle[0] < 0) begin
+      clocks(64);
+    end
+    deadline = -1;
+    expect_event(WRITE_ERROR);
+    set_phase("frame 1");
+    wait_frame_start(2, 300000);
+    check(records_total == 0, "frame 0 was tracked without PREVIOUS_VALID");
+    wait_records(81, 60000, "a grid row of frame 1");
+  endtask
+
+  // an event raises irq, STATUS shows its bit alone and a write of one clears it
+  task automatic expect_event(input int event_bit);
+    wait_status(32'h1 << event_bit, 300, $sformatf("bit %0d", event_bit));
+    expect_irq(1'b1, $sformatf("with STATUS bit %0d set", event_bit));
+    expect_status(event_bit);
+    expect_irq(1'b0, "after STATUS is cleared");
+  endtask
+
+  // frame and box events of tracking may come at any time and are left out
+  task automatic expect_status(input int event_bit, input logic [31:0] allowed = 32'h0);
+    logic [31:0] value;
+    logic [31:0] ignored;
+    ignored = allowed | (32'h1 << FRAME_DONE) | (32'h1 << BOX_OVERFLOW);
+    wait_status(32'h1 << event_bit, 300, $sformatf("bit %0d", event_bit));
+    read_register(REG_STATUS, value);
+    check((value & ~ignored) == (32'h1 << event_bit), $sformatf("STATUS is %08h, expected bit %0d alone", value, event_bit));
+    write_register(REG_STATUS, 32'h1 << event_bit);
+  endtask
+
+  // resets of either domain in mid-traffic
+  task automatic expect_core_quiet();
+    for (int k = 0; k < 6; k++) begin
+      @(posedge clk);
+      check(!pix_tready && !res_tvalid && !axi_wr_awvalid && !axi_wr_wvalid && !axi_wr_bready && !axi_rd_arvalid
+            && !axi_rd_rready, "a core port is active while rst_n is asserted");
+    end
+  endtask
+
+  task automatic abort_stream();
+    stream_abort = 1'b1;
+    clocks(3);
+    stream_abort = 1'b0;
+  endtask
+
+  // drives one beat in the first clk cycle after the synchronized release of rst_n
+  task automatic release_core_with_beat();
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    queue_line(TEXTURE_MARK, 0, 1, -1, 1'b1);
+    @(negedge clk);
+    check(pix_tvalid, "the beat is not offered in the first cycle after rst_n");
+    clocks(3);
+    check(stream_lines.size() == 0, "pix_tready stays low after rst_n is released");
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic        error;
+    longint      writes;
+    still_setup(TEXTURE_BAND, 32'h100, 1'b1, 200000);
+
+    set_phase("traffic before rst_n");
+    queue_frame(TEXTURE_BAND, 480);
+    wait_records(20, 40000, "records before rst_n");
+
+    set_phase("rst_n alone");
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    abort_stream();
+    expect_core_quiet();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_COMMIT, 32'h0);
+    expect_register(REG_STATUS, 32'h0);
+    write_register(REG_H2, 32'h0000_1234);
+    expect_register(REG_H2, 32'h0000_1234);
+    write_register(REG_H2, 32'h0);
+    expect_core_quiet();
+    check(frames_done == 0 && records_total < FEATURES, "a summary came before rst_n");
+    restart_records();
+    writes = memory.region_write_bursts[0];
+    release_core_with_beat();
+
+    set_phase("committed bank sent again");
+    repeat (3) @(posedge pclk);
+    wait_commit();
+    clocks(1000);
+    check(memory.region_write_bursts[0] == writes, "the beat in the first cycle after rst_n started a frame");
+    queue_line(TEXTURE_BAND, 700, 5, -1, 1'b0);
+    wait_stream(1000);
+    wait_status(32'h1 << UNFRAMED, 300, "UNFRAMED");
+    queue_frame(TEXTURE_BAND, 480);
+    wait_records(20, 40000, "records after rst_n");
+
+    set_phase("presetn alone");
+    check(irq, "irq is low with UNFRAMED set");
+    #3.1;
+    presetn = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      @(posedge pclk);
+      check(!apb_pready && !apb_pslverr && !irq, "the apb side is active while presetn is asserted");
+    end
+    #4.2;
+    presetn = 1'b1;
+    @(posedge pclk);
+    @(posedge pclk);
+    apb_access(1'b1, REG_H2, 32'h0000_0ABC, unused, error);
+    check(!error, "pslverr on the first access after presetn");
+    expect_register(REG_H2, 32'h0000_0ABC);
+    expect_register(REG_STATUS, 32'h0);
+    check(!irq, "irq is high after presetn");
+    expect_register(REG_H0, 32'h0001_0000);
+    expect_register(REG_STREAM_CONFIG, 32'h0);
+    expect_register(REG_COMMIT, 32'h2);
+    wait_records(100, 40000, "records after presetn");
+    check_slot(32'h0010_0000, 38, "slot 0 after presetn");
+
+    set_phase("rst_n after presetn");
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    abort_stream();
+    expect_core_quiet();
+    restart_records();
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    repeat (300) @(posedge pclk);
+    expect_register(REG_COMMIT, 32'h0);
+    writes = memory.region_write_bursts[0];
+    queue_frame(TEXTURE_BAND, 2);
+    wait_stream(5000);
+    clocks(1000);
+    check(memory.region_write_bursts[0] == writes && records_total == 0, "the core acted without a configuration");
+
+    set_phase("commit during rst_n");
+    still_configure(1'b1);
+    write_register(REG_H2, 32'h0);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    write_register(REG_COMMIT, 32'h1);
+    expect_register(REG_COMMIT, 32'h0);
+    expect_core_quiet();
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    clocks(4);
+    wait_commit();
+    queue_frame(TEXTURE_BAND, 480);
+    wait_records(20, 40000, "records after the held commit");
+    check_slot(32'h0010_0000, 31, "slot 0 after the held commit");
+  endtask
+
+  // register file
+  task automatic expect_error_access(input logic write, input logic [11:0] address);
+    logic [31:0] value;
+    logic        error;
+    apb_access(write, address, 32'hFFFF_FFFF, value, error);
+    check(error && (write || value == 32'h0), $sformatf("access to %03h: pslverr %0b, data %08h", address, error, value));
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic        error;
+    watchdog_limit = 80000;
+    release_resets();
+
+    set_phase("reset values");
+    check(!irq, "irq is high after reset");
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_COMMIT, 32'h0);
+    expect_register(REG_STATUS, 32'h0);
+    expect_register(REG_IRQ_ENABLE, 32'h7FF);
+    expect_register(REG_STREAM_CONFIG, 32'h0);
+    expect_register(REG_EIGEN_THRESHOLD, 32'h1000);
+    expect_register(REG_SLOT_BASE0, 32'h0);
+    expect_register(REG_SLOT_BASE1, 32'h0);
+    expect_register(REG_SLOT_BASE2, 32'h0);
+    expect_register(REG_TRACK_CONFIG, 32'h0405);
+    expect_register(REG_OUTLIER_THRESHOLD, 32'h0080);
+    expect_register(REG_W_MINIMUM, 32'h8000);
+    for (int k = 0; k < 9; k++) begin
+      expect_register(REG_H0 + 12'(4 * k), (k == 0 || k == 4 || k == 8) ? 32'h0001_0000 : 32'h0);
+    end
+    expect_register(REG_LOOP_CYCLES_MAX, 32'h0);
+    expect_register(REG_FRAME_COUNT, 32'h0);
+    expect_register(REG_BIST_CONTROL, 32'h0);
+    expect_register(REG_BIST_STATUS, 32'h0);
+
+    set_phase("fields");
+    for (int k = 3; k <= 20; k++) begin
+      address = 12'(4 * k);
+      mask = field_mask(address);
+      write_register(address, 32'hFFFF_FFFF);
+      expect_register(address, mask);
+      write_register(address, 32'h5A3C_96E1 ^ 32'(k * 32'h0101_0101));
+      expect_register(address, (32'h5A3C_96E1 ^ 32'(k * 32'h0101_0101)) & mask);
+    end
+    write_register(REG_IRQ_ENABLE, 32'h7FF);
+
+    set_phase("addresses not listed");
+    expect_error_access(1'b0, 12'h054);
+    expect_error_access(1'b1, 12'h058);
+    expect_error_access(1'b0, 12'h05C);
+    expect_error_access(1'b1, 12'h068);
+    expect_error_access(1'b0, 12'h06C);
+    expect_error_access(1'b1, 12'h078);
+    expect_error_access(1'b0, 12'h100);
+    expect_error_access(1'b1, 12'hFFC);
+    expect_register(REG_H0 + 12'h20, (32'h5A3C_96E1 ^ 32'(20 * 32'h0101_0101)));
+    expect_register(REG_IRQ_ENABLE, 32'h7FF);
+
+    set_phase("read-only registers");
+    write_register(REG_ID, 32'h0);
+    write_register(REG_FRAME_COUNT, 32'hFFFF_FFFF);
+    write_register(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_FRAME_COUNT, 32'h0);
+    expect_register(REG_BIST_STATUS, 32'h0);
+
+    set_phase("write during COMMIT_PENDING");
+    still_configure(1'b0);
+    write_register(REG_H2, 32'h0000_0077);
+    apb_access(1'b1, REG_COMMIT, 32'h1, unused, error);
+    check(!error, "pslverr on COMMIT");
+    apb_access(1'b1, REG_H2, 32'h0000_0099, unused, error);
+    check(error, "a shadowed register was written while COMMIT_PENDING was set");
+    wait_commit();
+    expect_register(REG_H2, 32'h0000_0077);
+    apb_access(1'b1, REG_COMMIT, 32'h1, unused, error);
+    check(!error, "pslverr on COMMIT");
+    apb_access(1'b1, REG_COMMIT, 32'h1, unused, error);
+    check(error, "COMMIT was written again while COMMIT_PENDING was set");
+    wait_commit();
+    write_register(REG_H2, 32'h0000_0055);
+    expect_register(REG_H2, 32'h0000_0055);
+
+    set_phase("irq");
+    set_regions(32'h0010_0000, 32'h0020_0000, 32'h0030_0000);
+    queue_line(TEXTURE_FLAT, 0, 5, -1, 1'b0);
+    wait_stream(1000);
+    expect_irq(1'b0, "before any event");
+    wait_status(32'h1 << UNFRAMED, 300, "UNFRAMED");
+    expect_register(REG_STATUS, 32'h1 << UNFRAMED);
+    expect_irq(1'b1, "with UNFRAMED set and enabled");
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "with every enable clear");
+    write_register(REG_IRQ_ENABLE, 32'h1 << UNFRAMED);
+    expect_irq(1'b1, "with the UNFRAMED enable alone");
+    write_register(REG_IRQ_ENABLE, 32'h7FF & ~(32'h1 << UNFRAMED));
+    expect_irq(1'b0, "with every enable but UNFRAMED");
+    write_register(REG_IRQ_ENABLE, 32'h7FF);
+    write_register(REG_STATUS, 32'h0);
+    expect_register(REG_STATUS, 32'h1 << UNFRAMED);
+    expect_irq(1'b1, "after writing zeros to STATUS");
+    write_register(REG_STATUS, 32'h1 << UNFRAMED);
+    expect_register(REG_STATUS, 32'h0);
+    expect_irq(1'b0, "after STATUS is cleared");
+    expect_register(REG_COMMIT, 32'h2);
+  endtask
+
+  // memory test
+  task automatic run_bist();
+    logic [31:0] value;
+    int          polls;
+    watchdog_limit = 150000;
+    release_resets();
+    set_phase("bist");
+    write_register(REG_BIST_CONTROL, 32'h1);
+    expect_register(REG_BIST_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      repeat (50) @(posedge pclk);
+      read_register(REG_BIST_STATUS, value);
+      polls++;
+      if (polls > 300) begin
+        fail($sformatf("BIST_STATUS is %08h after %0d polls", value, polls));
+      end
+    end while (value[14:0] != 15'h7FFF);
+    repeat (20) @(posedge pclk);
+    expect_register(REG_BIST_STATUS, 32'h3FFF_FFFF);
+    expect_register(REG_STATUS, 32'h1 << BIST_DONE);
+    expect_irq(1'b1, "after BIST_DONE");
+    write_register(REG_BIST_CONTROL, 32'h0);
+    clear_status();
+
+    set_phase("rst_n after bist");
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    clocks(5);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    repeat (40) @(posedge pclk);
+    expect_register(REG_BIST_STATUS, 32'h0);
+
+    set_phase("frame after bist");
+    pixel_shift = 2;
+    eigen_threshold = 32'h100;
+    fill_level0(TEXTURE_NOISE, pixel_shift);
+    build_pyramid();
+    set_regions(32'h0010_0000, 32'h0020_0000, 32'h0030_0000);
+    still_configure(1'b0);
+    commit();
+    queue_frame(TEXTURE_NOISE, 24);
+    wait_stream(30000);
+    clocks(2000);
+    check_slot(32'h0010_0000, 24, "slot 0 after bist");
+  endtask
+
+  initial begin
+    for (int k = 0; k < 8; k++) begin
+      error_policy[k] = ERRORS_NONE;
+    end
+    $timeformat(-9, 1, " ns", 0);
+    defaults_written();
+    cluster_clear();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test given");
+    end
+    case (test_name)
+      "workload": run_throughput(1'b0);
+      "virus": run_throughput(1'b1);
+      "margin": run_margin();
+      "homography": run_homography();
+      "boundary": run_boundary();
+      "errors": run_errors();
+      "slot_error": run_slot_error();
+      "resets": run_resets();
+      "registers": run_registers();
+      "bist": run_bist();
+      default: fail({"unknown test ", test_name});
+    endcase
+    pass();
+  end
+
+endmodule
