@@ -223,14 +223,24 @@ module ofe_pyramid_writer
     .gated_clk   (beat_clock)
   );
 
+  // words are selected by constant indices because Yosys writes a variable part-select
+  // assignment as a select at a negative offset, which Verilator evaluates wrongly
   always_ff @(posedge beat_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= '0;
     end else if (return_valid[3] && return_line0[3]) begin
-      write_data[64 * return_index[3][0] +: 32] <= line0_read_data[row_slot[0]];
-      write_data[64 * return_index[3][0] + 32 +: 32] <= line0_read_data[!row_slot[0]];
+      for (int half = 0; half < 2; half++) begin
+        if (return_index[3][0] == 1'(half)) begin
+          write_data[64 * half +: 32] <= line0_read_data[row_slot[0]];
+          write_data[64 * half + 32 +: 32] <= line0_read_data[!row_slot[0]];
+        end
+      end
     end else if (return_valid[3]) begin
-      write_data[32 * return_index[3] +: 32] <= line1_read_data;
+      for (int word = 0; word < 4; word++) begin
+        if (return_index[3] == 2'(word)) begin
+          write_data[32 * word +: 32] <= line1_read_data;
+        end
+      end
     end
   end
 

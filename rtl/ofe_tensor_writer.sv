@@ -191,11 +191,16 @@ module ofe_tensor_writer
     .gated_clk   (beat_clock)
   );
 
+  // constant word indices, since Verilator misreads the negative-offset select Yosys writes for a variable one
   always_ff @(posedge beat_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= '0;
     end else if (active && read_data_valid[bank]) begin
-      write_data[32 * received[1:0] +: 32] <= read_data[bank];
+      for (int word = 0; word < 4; word++) begin
+        if (received[1:0] == 2'(word)) begin
+          write_data[32 * word +: 32] <= read_data[bank];
+        end
+      end
     end
   end
 
