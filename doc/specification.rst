@@ -216,8 +216,12 @@ Throughput and the loop
 -----------------------
 
 A feature takes at most 15 (64/LANES + 10) + 30 cycles with five iterations
-on every level, 420 cycles at four lanes. An iteration takes 64/LANES lane
-cycles, three lane stages and a seven-cycle loop:
+on every level, 420 cycles at four lanes. An iteration takes 64/LANES + 10
+cycles: the seven-cycle loop below brings the first patch row to the lanes,
+one beat of LANES pixels enters the lanes each cycle, and the last beat
+needs three more stages (the lerps and the residual, the products, their
+final add) before its products enter the accumulators, which is loop cycle 0
+of the next iteration.
 
 .. list-table::
    :header-rows: 1
