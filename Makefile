@@ -1,0 +1,119 @@
+DESIGN ?= design.json
+BUILD ?= build/ofe
+EFFORT ?= full
+MODES := func shift capture
+export OUT_DIR := $(BUILD)
+export EFFORT
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+OPENROAD := openroad -no_init -exit
+OPENROAD_PYTHON := openroad -no_init -python
+
+.PHONY: all synth floorplan place image checks $(MODES:%=check-%) early check-floorplan ci-flow ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place image
+
+# a stamp is rewritten only when the checksums of its inputs change, so that make follows content, not dates
+stamp = @mkdir -p $(@D) && (echo "effort $(EFFORT)"; sha1sum $(1)) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run a stage into its log, and show the log's tail when it fails
+run = $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+image: $(BUILD)/3_place.png
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$(DESIGN) $(RTL) flow/synth.tcl)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	$(call run,RTL_FILES="$(RTL)" yosys -c flow/synth.tcl,$(BUILD)/1_synth.log)
+
+$(BUILD)/floorplan.sum: FORCE | $(BUILD)/1_synth.v
+	$(call stamp,$(BUILD)/1_synth.v flow/kit.tcl flow/floorplan.tcl)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run,$(OPENROAD) flow/floorplan.tcl,$(BUILD)/2_1_floorplan.log)
+
+$(BUILD)/macros.sum: FORCE | $(BUILD)/2_1_floorplan.odb
+	$(call stamp,$(BUILD)/2_1_floorplan.odb flow/floorplan.py)
+
+$(BUILD)/2_2_macros.odb: $(BUILD)/macros.sum
+	$(call run,$(OPENROAD_PYTHON) flow/floorplan.py $(BUILD)/2_1_floorplan.odb $@,$(BUILD)/2_2_macros.log)
+
+$(BUILD)/pdn.sum: FORCE | $(BUILD)/2_2_macros.odb
+	$(call stamp,$(BUILD)/2_2_macros.odb flow/kit.tcl flow/pdn.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/pdn.sum
+	$(call run,$(OPENROAD) flow/pdn.tcl,$(BUILD)/2_3_pdn.log)
+
+$(BUILD)/global.sum: FORCE | $(BUILD)/2_floorplan.odb
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/kit.tcl flow/place_global.tcl $(SDC))
+
+$(BUILD)/3_1_global.odb: $(BUILD)/global.sum
+	$(call run,$(OPENROAD) flow/place_global.tcl,$(BUILD)/3_1_global.log)
+
+$(BUILD)/scan.sum: FORCE | $(BUILD)/3_1_global.odb
+	$(call stamp,$(BUILD)/3_1_global.odb flow/scan.py)
+
+$(BUILD)/3_2_stitch.odb: $(BUILD)/scan.sum
+	$(call run,$(OPENROAD_PYTHON) flow/scan.py $(BUILD)/3_1_global.odb $@,$(BUILD)/3_2_stitch.log)
+
+$(BUILD)/trees.sum: FORCE | $(BUILD)/3_2_stitch.odb
+	$(call stamp,$(BUILD)/3_2_stitch.odb flow/fanout.py)
+
+$(BUILD)/3_3_trees.odb: $(BUILD)/trees.sum
+	$(call run,$(OPENROAD_PYTHON) flow/fanout.py $(BUILD)/3_2_stitch.odb $@,$(BUILD)/3_3_trees.log)
+
+$(BUILD)/regions.sum: FORCE | $(BUILD)/3_3_trees.odb
+	$(call stamp,$(BUILD)/3_3_trees.odb flow/regions.py)
+
+$(BUILD)/3_4_regions.odb: $(BUILD)/regions.sum
+	$(call run,$(OPENROAD_PYTHON) flow/regions.py $(BUILD)/3_3_trees.odb $@,$(BUILD)/3_4_regions.log)
+
+$(BUILD)/detail.sum: FORCE | $(BUILD)/3_4_regions.odb
+	$(call stamp,$(BUILD)/3_4_regions.odb flow/kit.tcl flow/place_detail.tcl $(SDC))
+
+$(BUILD)/3_place.odb: $(BUILD)/detail.sum
+	$(call run,$(OPENROAD) flow/place_detail.tcl,$(BUILD)/3_5_place.log)
+
+$(BUILD)/image.sum: FORCE | $(BUILD)/3_place.odb
+	$(call stamp,$(BUILD)/3_place.odb flow/image.tcl flow/image.py)
+
+$(BUILD)/3_place.png: $(BUILD)/image.sum
+	$(call run,$(OPENROAD) flow/image.tcl,$(BUILD)/3_place_def.log)
+	$(call run,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/3_place.def -rd png=$@,$(BUILD)/3_place_image.log)
+
+# constraints read strictly in every mode, unconstrained endpoints, legal macros, connected supplies
+checks: $(MODES:%=check-%)
+
+$(MODES:%=check-%): check-%: $(BUILD)/3_place.odb
+	$(call run,MODE=$* DATABASE=$(BUILD)/3_place.odb $(OPENROAD) flow/checks.tcl,$(BUILD)/checks_$*.log)
+	@grep -E "^check" $(BUILD)/checks_$*.log
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/ofe.toml --early $(BUILD)/3_place.odb
+
+# a miss passes only while signoff/pending lists it under check_floorplan
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD_PYTHON) tests/flow/check_floorplan.py $(BUILD)/3_place.odb > $(BUILD)/check_floorplan.log 2>&1 || \
+	  (grep -E '^(FAIL|PASS)' $(BUILD)/check_floorplan.log; grep '^check_floorplan ' signoff/pending)
+	grep -E '^(FAIL|PASS|ok)' $(BUILD)/check_floorplan.log || true
+	sh tests/flow/bad_input.sh $(BUILD)/3_place.odb
+
+# the quick run skips timing-driven placement and repair, and keeps every check
+ci-flow:
+	$(MAKE) BUILD=build/ci EFFORT=quick build/ci/3_place.odb
+	$(MAKE) -j3 BUILD=build/ci EFFORT=quick checks early check-floorplan
+
+# the model's tests, the bench and its mutants, then the flow through placement
+ci:
+	python3 -m pytest tests/model -q
+	signoff run signoff/ofe.toml --only lock,design,bench,mutants --out build/signoff/ci -j 12
+	$(MAKE) ci-flow
+
+clean-flow:
+	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/1_synth.v

@@ -1,0 +1,72 @@
+include = "signoff/ofe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ofe/1_synth.v"
+odb = "build/ofe/6_final.odb"
+gds = "build/ofe/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/electrical.sdc", "constraints/interface_at_speed.sdc", "constraints/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/electrical.sdc", "constraints/interface_shift.sdc", "constraints/crossings.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc", "constraints/electrical.sdc", "constraints/interface_at_speed.sdc", "constraints/crossings.sdc"]
+
+[power]
+from_ns = "track_start_ns"
+
+[[goal]]
+figure = "bench_loop_cycles"
+max = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops at the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through ofe_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every flop's reset from the port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.bank_request*", "u_registers.bank_acknowledge*", "u_registers.status_request*", "u_registers.status_acknowledge*", "u_registers.event_toggle*", "u_registers.cfg_valid*", "u_registers.loop_clear_toggle*", "u_registers.bist_start_inverted*", "u_core_reset.stage2*", "u_apb_reset.stage2*"]
+reason = "requests, acknowledges, event toggles, START and each side's reset level, one bit each into an ofe_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.bank_*"]
+reason = "the committed bank holds still in pclk from the request until the acknowledge, and the core takes it only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.*_hold*"]
+reason = "loop, frame and BIST counters are held in clk while the status request is up, and the register file takes them only when the synchronized request is seen"
