@@ -51,10 +51,10 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/pdn.sum
 	$(call run,$(OPENROAD) flow/pdn.tcl,$(BUILD)/2_3_pdn.log)
 
 $(BUILD)/global.sum: FORCE | $(BUILD)/2_floorplan.odb
-	$(call stamp,$(BUILD)/2_floorplan.odb flow/kit.tcl flow/place_global.tcl $(SDC))
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/kit.tcl flow/place.tcl $(SDC))
 
 $(BUILD)/3_1_global.odb: $(BUILD)/global.sum
-	$(call run,$(OPENROAD) flow/place_global.tcl,$(BUILD)/3_1_global.log)
+	$(call run,$(OPENROAD) flow/place.tcl,$(BUILD)/3_1_global.log)
 
 $(BUILD)/scan.sum: FORCE | $(BUILD)/3_1_global.odb
 	$(call stamp,$(BUILD)/3_1_global.odb flow/scan.py)

@@ -45,7 +45,7 @@ floorplan_tcl = open("flow/floorplan.tcl").read()
 match = re.search(r"set utilization ([0-9.]+)", floorplan_tcl)
 check(match and abs(float(match.group(1)) - UTILIZATION) < 1e-6, "flow/floorplan.tcl does not start from 53% utilization")
 layers = set()
-for script in ("flow/place_global.tcl", "flow/place_detail.tcl"):
+for script in ("flow/place.tcl", "flow/place_repair.tcl"):
     for low, high in re.findall(r"set_routing_layers -signal (\w+)-(\w+)", open(script).read()):
         layers.add((low, high))
 check(layers, "no set_routing_layers -signal in the placement stages")
@@ -176,7 +176,7 @@ def through_buffers(net):
         current = nets.pop()
         for iterm in current.getITerms():
             cell = iterm.getInst()
-            if iterm.isInputSignal() and cell.getMaster().getName().startswith("sg13g2_buf") and not cell.getName().startswith("u_"):
+            if iterm.isInputSignal() and cell.getMaster().getName().startswith("sg13g2_buf"):
                 out = cell.findITerm("X").getNet()
                 if out:
                     nets.append(out)

@@ -1,0 +1,32 @@
+source flow/kit.tcl
+set out $::env(OUT_DIR)
+
+load_stage $out/2_floorplan.odb
+set_dont_use $dont_use
+set_routing_layers -signal Metal2-Metal5
+
+# a buffer at every port, placed beside its pin
+buffer_ports
+
+# the unit groups are not used by the placer: legalization inside their boxes failed (DPL-0017)
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+
+# timing-driven placement, except in the quick CI run that only checks legality and constraints
+if {$::env(EFFORT) eq "full"} {
+  global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+} else {
+  global_placement -density 0.65 -pad_left 1 -pad_right 1
+}
+estimate_parasitics -placement
+report_design_area
+global_connect
+write_db $out/3_1_global.odb
