@@ -62,23 +62,11 @@ $(BUILD)/scan.sum: FORCE | $(BUILD)/3_1_global.odb
 $(BUILD)/3_2_stitch.odb: $(BUILD)/scan.sum
 	$(call run,$(OPENROAD_PYTHON) flow/scan.py $(BUILD)/3_1_global.odb $@,$(BUILD)/3_2_stitch.log)
 
-$(BUILD)/trees.sum: FORCE | $(BUILD)/3_2_stitch.odb
-	$(call stamp,$(BUILD)/3_2_stitch.odb flow/fanout.py)
+$(BUILD)/repair.sum: FORCE | $(BUILD)/3_2_stitch.odb
+	$(call stamp,$(BUILD)/3_2_stitch.odb flow/kit.tcl flow/place_repair.tcl $(SDC))
 
-$(BUILD)/3_3_trees.odb: $(BUILD)/trees.sum
-	$(call run,$(OPENROAD_PYTHON) flow/fanout.py $(BUILD)/3_2_stitch.odb $@,$(BUILD)/3_3_trees.log)
-
-$(BUILD)/regions.sum: FORCE | $(BUILD)/3_3_trees.odb
-	$(call stamp,$(BUILD)/3_3_trees.odb flow/regions.py)
-
-$(BUILD)/3_4_regions.odb: $(BUILD)/regions.sum
-	$(call run,$(OPENROAD_PYTHON) flow/regions.py $(BUILD)/3_3_trees.odb $@,$(BUILD)/3_4_regions.log)
-
-$(BUILD)/detail.sum: FORCE | $(BUILD)/3_4_regions.odb
-	$(call stamp,$(BUILD)/3_4_regions.odb flow/kit.tcl flow/place_detail.tcl $(SDC))
-
-$(BUILD)/3_place.odb: $(BUILD)/detail.sum
-	$(call run,$(OPENROAD) flow/place_detail.tcl,$(BUILD)/3_5_place.log)
+$(BUILD)/3_place.odb: $(BUILD)/repair.sum
+	$(call run,$(OPENROAD) flow/place_repair.tcl,$(BUILD)/3_3_place.log)
 
 $(BUILD)/image.sum: FORCE | $(BUILD)/3_place.odb
 	$(call stamp,$(BUILD)/3_place.odb flow/image.tcl flow/image.py)
