@@ -5,8 +5,11 @@ The plan was reviewed against the requirements before design work began, by
 readers who had no part in it, and again later on a second reading of the
 plan. Each finding below was fixed in the plan, and each names the bench
 run, model test or flow run that covers it. Bench runs are the entries of
-``design.json`` (``+test=NAME``), model tests are in ``tests/model``, and
-runs are recorded in ``runs/``.
+``design.json`` (``+test=NAME``), model tests are in ``tests/model``, unit
+benches are in ``tests/unit``, and runs are recorded in ``runs/``. The
+checks named for R10 (hold after the clock tree) have not been run yet, and
+R8's floorplan check fails on the unit regions, which placement does not
+apply (``runs/p0-unit-regions.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,7 @@ runs are recorded in ``runs/``.
      - A frame of 470 lines never commits the last level-2 row, so the last grid rows wait for ever, and the overrun rule then stops the pixel stream for good. A SLVERR write response did the same if only OKAY counted.
      - high
      - The builder frames itself on ``pix_tuser`` and ``pix_tlast``, pads short lines and frames and drops the excess. Any write response counts as committed and sets a sticky error bit. An overrun discards the frame instead of holding the stream.
-     - ``framing`` (short frame, long line, missing ``pix_tuser``), ``errors`` (SLVERR and DECERR on both masters), ``overrun``
+     - ``boundary`` (beats before the first ``pix_tuser``, a short line, long lines, a short frame, an overrun), ``errors`` and ``slot_error`` (SLVERR and DECERR on both masters). A frame longer than 480 lines is not run
    * - R3
      - With a toggle-based commit, a reset of ``clk`` alone left the ``pclk`` toggle set, so after an even number of commits the core ran on reset values, and a reset of ``pclk`` alone looked like a commit.
      - high
@@ -86,7 +89,7 @@ runs are recorded in ``runs/``.
      - A failed pyramid write left a stale row in the slot, and the next frame, tracked against that slot, reported valid records.
      - high
      - Each slot keeps an error bit, cleared when a frame starts in it. Records carry the error bit when their current or previous slot has it set.
-     - ``errors`` (write error, then the next frame's records)
+     - ``errors`` (write error in the frame's own slot), ``slot_error`` (write error, then the next frame's records)
    * - R15
      - The workload stopped iterating early, so it passed an engine that would exceed 420 cycles at five iterations.
      - high
@@ -96,7 +99,7 @@ runs are recorded in ``runs/``.
      - Slot addresses taken from the live registers redirected the reads of frames that were already in DRAM after a commit.
      - high
      - Each slot stores its base address when a frame starts in it, and every later access to the slot uses that address.
-     - ``boundary``
+     - stream unit bench (slot bases moved between frames). No top-level run moves a slot base while tracking still reads the slot, which is open
    * - R17
      - The direction of the homography was undefined, and the natural choice put every road feature outside the 8-pixel margin.
      - medium
