@@ -29,6 +29,16 @@ area without the macros.
      -
      - 1,767,843
      - ``s1-first-synthesis.rst``
+   * - M1
+     - d495e88
+     - bench and mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1-mutants.rst``
    * - P0
      - de44eef
      - placement with unit regions

@@ -21,8 +21,8 @@ named beside it (runs are recorded in [runs/](runs/)).
 | throughput, cycles a feature at four lanes | at most 420 | 418 | bench `+test=workload`, signoff bench check |
 | Gauss-Newton loop | at most 10 cycles | 7 | bench `+test=workload` and `+test=virus` |
 | virus AXI read / write port busy | functional maximum | 58% / 11% | bench `+test=virus` |
-| bench runs on the RTL | all pass | 10 of 10 | signoff `--only design,bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | signoff `--only mutants` |
+| bench runs on the RTL | all pass, under 40 s together | 10 of 10, 51 s | M1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | M1 |
 | synthesized size | 93,000 logic cells (1.5 x 62,000) | 126,380 | S1 |
 | placed setup slack, func, slow corner | -0.43 ns at placement | -0.118 ns | P1 |
 | setup and hold, every mode, both corners, routed | 0 ns | not run | |
