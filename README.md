@@ -18,9 +18,9 @@ named beside it (runs are recorded in [runs/](runs/)).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, cycles a feature at four lanes | at most 420 | 418 | bench `+test=workload`, signoff bench check |
-| Gauss-Newton loop | at most 10 cycles | 7 | bench `+test=workload` and `+test=virus` |
-| virus AXI read / write port busy | functional maximum | 58% / 11% | bench `+test=virus` |
+| throughput, cycles a feature at four lanes | at most 420 | 418 | M1 (`+test=workload`) |
+| Gauss-Newton loop | at most 10 cycles | 7 | M1 (`+test=workload`, `+test=virus`) |
+| virus AXI read / write port busy | functional maximum | 58% / 11% | M1 (`+test=virus`) |
 | bench runs on the RTL | all pass, under 40 s together | 10 of 10, 51 s | M1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | M1 |
 | synthesized size | 93,000 logic cells (1.5 x 62,000) | 126,380 | S1 |
@@ -75,7 +75,7 @@ signed off. These items are open, each with its run:
 - Mutants: 24 of 30 caught where 26 are needed. Two survivors change only the
   box records, which appear after a fully tracked frame, and no bench run
   tracks a whole frame within the 40 s budget. The bench's ten runs take
-  about 47 s together, over that budget.
+  51 s together (M1), over that budget.
 - Not covered at the top level by any bench run: box and summary records,
   `FRAME_DONE`, `BOX_OVERFLOW`, the tracked-frame count of `FRAME_COUNT`, and
   a frame longer than 480 lines. The clustering unit's own bench covers the
