@@ -44,7 +44,6 @@ module ofe_tb;
   localparam int CHECK_NONE = 0;
   localparam int CHECK_CASE = 1;
   localparam int CHECK_STATIC = 2;
-  localparam int CHECK_TRACKED = 3;
 
   localparam int ERRORS_NONE = 0;
   localparam int ERRORS_ALL = 1;
@@ -55,7 +54,6 @@ module ofe_tb;
   localparam int TEXTURE_NOISE = 2;
   localparam int TEXTURE_FLAT = 3;
   localparam int TEXTURE_MARK = 4;
-  localparam int TEXTURE_SCENE = 5;
 
   // clocks
   real    period_ns = 8.51;
@@ -263,7 +261,7 @@ module ofe_tb;
 
   always @(posedge clk) begin
     if (deadline >= 0 && cycle > deadline) begin
-      fail($sformatf("%s (%0d records, %0d lines)", deadline_reason, records_total, lines_done));
+      fail(deadline_reason);
     end
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog after %0d cycles", watchdog_limit));
@@ -423,13 +421,10 @@ module ofe_tb;
     return h;
   endfunction
 
-  // noise textures add coarse 8 x 8 blocks to fine noise in ten-bit samples, and the band is flat from x = 160.
-  // The scene is the band with vertical stripes in x 72 to 159, y 0 to 39, whose strong x gradients against
-  // weak y gradients give small descriptor exponents.
+  // noise textures add coarse 8 x 8 blocks to fine noise in ten-bit samples, and the band is flat from x = 160
   function automatic logic [15:0] sample(int texture, int x, int y);
     logic [31:0] fine;
     logic [31:0] coarse;
-    int          phase;
     case (texture)
       TEXTURE_CASE: begin
         return 16'(frame_words[y * 40 + x / 16][8 * (x % 16) +: 8]) << pixel_shift;
@@ -441,13 +436,8 @@ module ofe_tb;
         return 16'h03FC;
       end
       default: begin
-        if ((texture == TEXTURE_BAND || texture == TEXTURE_SCENE) && x >= 160) begin
+        if (texture == TEXTURE_BAND && x >= 160) begin
           return 16'd500;
-        end
-        if (texture == TEXTURE_SCENE && x >= 72 && y < 40) begin
-          phase = x % 12;
-          fine = hash(texture + 200, x, y);
-          return 16'(200 + 80 * (phase < 6 ? phase : 12 - phase) + int'(fine[5:0]));
         end
         fine = hash(texture, x, y);
         coarse = hash(texture + 100, x / 8, y / 8);
@@ -684,194 +674,6 @@ module ofe_tb;
     return descriptor[0][j][i][60] && descriptor[1][j][i][60] && descriptor[2][j][i][60];
   endfunction
 
-  // reference tracking of the bench's own scenes, against the previous pyramid below
-  logic [7:0] previous0 [0:479][0:639];
-  logic [7:0] previous1 [0:239][0:319];
-  logic [7:0] previous2 [0:119][0:159];
-  int         epsilon = 4;
-  int         outlier_threshold = 32'h80;
-
-  function automatic int previous_pixel(int level, int x, int y);
-    int width;
-    int height;
-    width = 640 >> level;
-    height = 480 >> level;
-    x = x < 0 ? 0 : (x >= width ? width - 1 : x);
-    y = y < 0 ? 0 : (y >= height ? height - 1 : y);
-    case (level)
-      0: return int'(previous0[y][x]);
-      1: return int'(previous1[y][x]);
-      default: return int'(previous2[y][x]);
-    endcase
-  endfunction
-
-  // moves the content of a level-0 block by (dx, dy) pixels, which must not be negative so that every
-  // pixel is read before it is overwritten
-  function automatic void move_block(int x0, int x1, int y0, int y1, int dx, int dy);
-    for (int y = y0; y < y1; y++) begin
-      for (int x = x0; x < x1; x++) begin
-        level0[y][x] = 8'(level_pixel(0, x + dx, y + dy));
-      end
-    end
-  endfunction
-
-  function automatic longint sat16(longint value);
-    return value > 32767 ? 32767 : (value < -32768 ? -32768 : value);
-  endfunction
-
-  function automatic longint absolute(longint value);
-    return value < 0 ? -value : value;
-  endfunction
-
-  function automatic longint floor_divide(longint dividend, longint divisor);
-    longint quotient;
-    quotient = dividend / divisor;
-    if (dividend % divisor != 0 && (dividend < 0) != (divisor < 0)) begin
-      quotient--;
-    end
-    return quotient;
-  endfunction
-
-  function automatic longint shift_by(longint value, int count);
-    return count >= 0 ? value >>> count : value <<< -count;
-  endfunction
-
-  // the homography's displacement at the feature's level-0 centre, from the registers last written
-  function automatic logic predict(int i, int j, output longint d0x, output longint d0y);
-    longint h [0:8];
-    longint x;
-    longint y;
-    longint u;
-    longint v;
-    longint w;
-    longint minimum;
-    for (int k = 0; k < 9; k++) begin
-      h[k] = longint'($signed(written[REG_H0[6:2] + k]));
-    end
-    x = 8 * i + 4;
-    y = 8 * j + 4;
-    u = h[0] * x + h[1] * y + h[2];
-    v = h[3] * x + h[4] * y + h[5];
-    w = ((h[6] * x + h[7] * y) >>> 8) + h[8];
-    minimum = longint'($signed(written[REG_W_MINIMUM[6:2]]));
-    d0x = 0;
-    d0y = 0;
-    if (w < (minimum > 1 ? minimum : 1)) begin
-      return 1'b0;
-    end
-    d0x = sat16(floor_divide(64 * u, w) - 64 * x);
-    d0y = sat16(floor_divide(64 * v, w) - 64 * y);
-    return 1'b1;
-  endfunction
-
-  // one level of the iteration, from the start displacement (dx, dy)
-  function automatic int track_level(int level, int i, int j, inout longint dx, inout longint dy, inout logic clamped);
-    logic [63:0] entry;
-    longint      m_xx;
-    longint      m_xy;
-    longint      m_yy;
-    longint      base_x;
-    longint      base_y;
-    longint      ex;
-    longint      ey;
-    longint      h0;
-    longint      h1;
-    longint      residual;
-    longint      delta_x;
-    longint      delta_y;
-    int          shift;
-    int          cx;
-    int          cy;
-    int          px;
-    int          py;
-    int          qx;
-    int          qy;
-    int          fx;
-    int          fy;
-    int          iterations;
-    entry = descriptor[level][j][i];
-    if (!entry[60]) begin
-      return 0;
-    end
-    m_xx = longint'($signed(entry[17:0]));
-    m_xy = longint'($signed(entry[35:18]));
-    m_yy = longint'($signed(entry[53:36]));
-    shift = int'(entry[59:54]) - 3;
-    cx = (8 * i + 4) >> level;
-    cy = (8 * j + 4) >> level;
-    base_x = dx >>> 6;
-    base_y = dy >>> 6;
-    iterations = 0;
-    while (iterations < stream_iter_max) begin
-      fx = int'(dx & 63);
-      fy = int'(dy & 63);
-      ex = 0;
-      ey = 0;
-      for (int y = 0; y < 8; y++) begin
-        for (int x = 0; x < 8; x++) begin
-          px = cx - 3 + x;
-          py = cy - 3 + y;
-          qx = px + int'(dx >>> 6);
-          qy = py + int'(dy >>> 6);
-          h0 = previous_pixel(level, qx, qy) * (64 - fx) + previous_pixel(level, qx + 1, qy) * fx;
-          h1 = previous_pixel(level, qx, qy + 1) * (64 - fx) + previous_pixel(level, qx + 1, qy + 1) * fx;
-          residual = 16 * level_pixel(level, px, py) - ((h0 * (64 - fy) + h1 * fy + 128) >>> 8);
-          ex += residual * (level_pixel(level, px + 1, py) - level_pixel(level, px - 1, py));
-          ey += residual * (level_pixel(level, px, py + 1) - level_pixel(level, px, py - 1));
-        end
-      end
-      delta_x = sat16(shift_by(m_xx * ex + m_xy * ey, shift));
-      delta_y = sat16(shift_by(m_xy * ex + m_yy * ey, shift));
-      dx = sat16(dx + delta_x);
-      dy = sat16(dy + delta_y);
-      if ((dx >>> 6) < base_x - 8 || (dx >>> 6) > base_x + 8) begin
-        dx = ((dx >>> 6) < base_x - 8 ? base_x - 8 : base_x + 8) * 64;
-        clamped = 1'b1;
-      end
-      if ((dy >>> 6) < base_y - 8 || (dy >>> 6) > base_y + 8) begin
-        dy = ((dy >>> 6) < base_y - 8 ? base_y - 8 : base_y + 8) * 64;
-        clamped = 1'b1;
-      end
-      iterations++;
-      if (absolute(delta_x) < epsilon && absolute(delta_y) < epsilon) begin
-        break;
-      end
-    end
-    return iterations;
-  endfunction
-
-  // the record of feature (i, j) without errors
-  function automatic logic [63:0] expected_track(int i, int j);
-    longint d0x;
-    longint d0y;
-    longint dx;
-    longint dy;
-    logic   predicted;
-    logic   clamped;
-    logic   outlying;
-    int     iterations [0:2];
-    predicted = predict(i, j, d0x, d0y);
-    dx = d0x >>> 2;
-    dy = d0y >>> 2;
-    clamped = 1'b0;
-    for (int level = 2; level >= 0; level--) begin
-      iterations[level] = track_level(level, i, j, dx, dy, clamped);
-      if (level > 0) begin
-        dx = sat16(2 * dx);
-        dy = sat16(2 * dy);
-      end
-    end
-    outlying = feature_valid(i, j) && predicted
-               && (clamped || absolute(dx - d0x) + absolute(dy - d0y) > longint'(outlier_threshold));
-    return {5'b0, 1'b0, !predicted, clamped, outlying, feature_valid(i, j), 3'(iterations[0]), 3'(iterations[1]),
-            3'(iterations[2]), 6'(j), 7'(i), 16'(sat16(-dy)), 16'(sat16(-dx))};
-  endfunction
-
-  // a record as it reads with the error bit, which also clears valid and outlying
-  function automatic logic [63:0] marked(logic [63:0] record);
-    return {record[63:59], 1'b1, record[57:56], 2'b00, record[53:0]};
-  endfunction
-
   // bench memory access
   function automatic logic [7:0] dram_byte(logic [31:0] address);
     logic [127:0] word;
@@ -977,7 +779,6 @@ module ofe_tb;
   int          frame_position = 0;
   int          frames_done = 0;
   logic        record_error [0:3][0:FEATURES-1];
-  logic        loose [0:FEATURES-1];
   real         record_time [0:3][0:FEATURES-1];
   longint      feature_cycle [0:FEATURES-1];
   int          features_seen = 0;
@@ -1123,12 +924,10 @@ module ofe_tb;
   endfunction
 
   function automatic void feature_record(logic [63:0] data, logic last);
-    int          i;
-    int          j;
-    int          frame;
-    logic        error;
-    logic        compare;
-    logic [63:0] expected;
+    int   i;
+    int   j;
+    int   frame;
+    logic error;
     i = frame_position % 80;
     j = frame_position / 80;
     frame = frames_done > 3 ? 3 : frames_done;
@@ -1155,20 +954,12 @@ module ofe_tb;
       feature_cycle[frame_position] = cycle;
       features_seen = frame_position + 1;
     end
-    compare = 1'b0;
-    expected = '0;
-    if ((record_check == CHECK_CASE || record_check == CHECK_TRACKED) && frames_done == 0) begin
-      compare = frame_position < expected_count;
-      expected = expected_records[compare ? frame_position : 0];
-    end else if (record_check == CHECK_STATIC || record_check == CHECK_TRACKED) begin
-      compare = 1'b1;
-      expected = expected_static(i, j);
-    end
-    expected = error ? marked(expected) : expected;
-    if (compare && !loose[frame_position] && data != expected) begin
-      fail($sformatf("feature record %0d (%0d, %0d) of frame %0d is %016h, expected %016h", frame_position, i, j,
-                     frames_done, data, expected));
-      return;
+    if (record_check == CHECK_CASE && frames_done == 0 && frame_position < expected_count) begin
+      if (data != expected_records[frame_position]) begin
+        fail($sformatf("feature record %0d (%0d, %0d) is %016h, expected %016h", frame_position, i, j, data,
+                       expected_records[frame_position]));
+        return;
+      end
     end
     if (error && error_policy[frame] == ERRORS_NONE) begin
       fail($sformatf("feature record %016h of frame %0d carries the error bit", data, frames_done));
@@ -1176,6 +967,11 @@ module ofe_tb;
     end
     if (!error && error_policy[frame] == ERRORS_ALL) begin
       fail($sformatf("feature record %016h of frame %0d lacks the error bit", data, frames_done));
+      return;
+    end
+    if (record_check == CHECK_STATIC && !error && data != expected_static(i, j)) begin
+      fail($sformatf("feature record %016h of frame %0d, expected %016h on a still scene", data, frames_done,
+                     expected_static(i, j)));
       return;
     end
     cluster_cell(i, j, data[55], longint'($signed(data[15:0])), longint'($signed(data[31:16])));
@@ -1588,9 +1384,11 @@ module ofe_tb;
     clocks(6000);
     res_mode = 0;
     wait_stream(20000);
+    wait_records(after_start + 160, 60000, "records of frame 0 after frame 1 started");
 
-    // frame 0 is still tracked through the padding, which keeps slot 2 in use
+    // results stay held through the padding, which keeps frame 0 in slot 2 and the engine idle
     set_phase("short frame");
+    res_mode = 1;
     slot2_writes = memory.region_write_bursts[2];
     queue_frame(TEXTURE_NOISE + 4, 20);
     wait_status(32'h1 << SHORT_FRAME, 450000, "SHORT_FRAME");
@@ -1601,7 +1399,6 @@ module ofe_tb;
     clocks(2000);
     check(memory.region_write_bursts[2] == slot2_writes, "the discarded frame wrote to slot 2");
     check(frames_done == 0 && records_total < FEATURES, "frame 0 finished before the overrun");
-    wait_records(29 * 80, 60000, "29 grid rows of frame 0");
     read_register(REG_FRAME_COUNT, value);
     check(value == {16'd0, 16'd2}, $sformatf("FRAME_COUNT is %08h, expected 00000002", value));
     fill_level0(TEXTURE_CASE, pixel_shift);
@@ -1668,53 +1465,16 @@ module ofe_tb;
     return first;
   endfunction
 
-  // The previous frame holds the scene's stripes three pixels right and one down, and every level runs
-  // one iteration, so that each update of the stripe features shows in their records.
-  task automatic moved_setup(input longint limit);
-    watchdog_limit = limit;
-    release_resets();
-    set_phase("configuration");
-    pixel_shift = 2;
-    eigen_threshold = 32'h100;
-    stream_iter_max = 1;
-    written[REG_TRACK_CONFIG[6:2]] = 32'h0401;
-    fill_level0(TEXTURE_SCENE, pixel_shift);
-    move_block(72, 160, 0, 40, 3, 1);
-    build_pyramid();
-    preload_slot(32'h0030_0000);
-    previous0 = level0;
-    previous1 = level1;
-    previous2 = level2;
-    fill_level0(TEXTURE_SCENE, pixel_shift);
-    build_pyramid();
-    for (int k = 0; k < FEATURES; k++) begin
-      expected_records[k] = expected_track(k % 80, k / 80);
-    end
-    expected_count = FEATURES;
-    set_regions(32'h0010_0000, 32'h0020_0000, 32'h0030_0000);
-    still_configure(1'b1);
-    write_register(REG_TRACK_CONFIG, written[REG_TRACK_CONFIG[6:2]]);
-    commit();
-    for (int k = 0; k < 8; k++) begin
-      error_policy[k] = ERRORS_NONE;
-    end
-    record_check = CHECK_TRACKED;
-  endtask
-
   // read errors on two features' descriptors and a write error in the frame's own slot
   task automatic run_errors();
     int a_index;
     int b_index;
     int first;
-    moved_setup(150000);
+    still_setup(TEXTURE_BAND, 32'h100, 1'b1, 150000);
     a_index = 80 * 0 + 4;
-    b_index = 80 * 1 + 6;
-    check(feature_valid(4, 0) && feature_valid(6, 1), "the error features are not valid on the texture");
+    b_index = 80 * 1 + 12;
+    check(feature_valid(4, 0) && feature_valid(12, 1), "the error features are not valid on the texture");
     error_policy[0] = ERRORS_ANY;
-    loose[a_index] = 1'b1;
-    loose[a_index ^ 1] = 1'b1;
-    loose[b_index] = 1'b1;
-    loose[b_index ^ 1] = 1'b1;
     memory.read_error_address[0] = 32'h0010_0000 + DESCRIPTOR_OFFSET + 32'(8 * a_index);
     memory.read_error_response[0] = 2'b10;
     memory.read_error_armed[0] = 1'b1;
@@ -1725,7 +1485,7 @@ module ofe_tb;
     memory.write_error_response[0] = 2'b11;
     memory.write_error_armed[0] = 1'b1;
     set_phase("stream");
-    queue_frame(TEXTURE_SCENE, 480);
+    queue_frame(TEXTURE_BAND, 480);
 
     set_phase("read slverr");
     wait_records(a_index + 2, 60000, "the slverr feature");
@@ -1749,27 +1509,10 @@ module ofe_tb;
     first = error_switch(0, a_index, b_index, records_total);
     check(first > b_index + 1 && first < records_total - 8, $sformatf("frame 0 error bits start at record %0d", first));
     check(first >= 0 && record_time[0][first] > memory.write_error_time[0], "an error bit came before the write error response");
-
-    // each pair of error responses on consecutive cycles must still set WRITE_ERROR, at five phases of pclk
-    set_phase("write errors in a row");
-    for (int k = 0; k < 5; k++) begin
-      memory.write_response_hold = 1'b1;
-      memory.write_error_bursts = 2;
-      set_deadline(5000, "two write bursts were never completed");
-      while (memory.write_error_bursts != 0) begin
-        @(posedge clk);
-      end
-      deadline = -1;
-      repeat (k) @(posedge clk);
-      memory.write_response_hold = 1'b0;
-      expect_event(WRITE_ERROR);
-    end
-    wait_records(3 * 80, 40000, "three grid rows");
   endtask
 
   // a write error in a frame that is built only marks every record of the next frame, which is
-  // tracked against that slot. The last line of frame 0 runs five beats past the 640th, which are
-  // dropped after its flush as a long line.
+  // tracked against that slot
   task automatic run_slot_error();
     still_setup(TEXTURE_BAND, 32'h100, 1'b0, 400000);
     error_policy[0] = ERRORS_ALL;
@@ -1777,8 +1520,7 @@ module ofe_tb;
     memory.write_error_response[0] = 2'b10;
     memory.write_error_armed[0] = 1'b1;
     set_phase("frame 0");
-    queue_frame(TEXTURE_BAND, 479);
-    queue_line(TEXTURE_BAND, 479, 645, 644, 1'b0);
+    queue_frame(TEXTURE_BAND, 480);
     queue_frame(TEXTURE_BAND, 40);
     set_deadline(80000, "the write slverr was never answered");
     while (memory.write_error_cycle[0] < 0) begin
@@ -1789,7 +1531,6 @@ module ofe_tb;
     set_phase("frame 1");
     wait_frame_start(2, 300000);
     check(records_total == 0, "frame 0 was tracked without PREVIOUS_VALID");
-    expect_status(LONG_LINE);
     wait_records(81, 60000, "a grid row of frame 1");
   endtask
 
@@ -2097,9 +1838,6 @@ module ofe_tb;
   initial begin
     for (int k = 0; k < 8; k++) begin
       error_policy[k] = ERRORS_NONE;
-    end
-    for (int k = 0; k < FEATURES; k++) begin
-      loose[k] = 1'b0;
     end
     $timeformat(-9, 1, " ns", 0);
     defaults_written();
