@@ -60,6 +60,7 @@ must deliver the supply at those pins without further drop.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, Liberty views at the
-slow, typical and fast corners, the final netlist, the SPEF of each corner
-and the SDC of each mode into ``build/handoff``.
+The block is delivered as its GDS, LEF abstract, Liberty views at the slow,
+typical and fast corners, final netlist, SPEF of each corner and SDC of each
+mode. The flow reaches placement so far, and none of these views is built
+yet. The SDC of each mode is in ``constraints``.
