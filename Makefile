@@ -1,16 +1,17 @@
 DESIGN ?= design.json
 BUILD ?= build/ofe
 EFFORT ?= full
+THREADS ?= 8
 MODES := func shift capture
 export OUT_DIR := $(BUILD)
-export EFFORT
+export EFFORT THREADS
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -no_init -python
 
-.PHONY: all synth floorplan place image checks $(MODES:%=check-%) early check-floorplan ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place cts global_route route final signoff own-checks image checks $(MODES:%=check-%) early check-floorplan ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place image
@@ -19,12 +20,17 @@ all: place image
 stamp = @mkdir -p $(@D) && (echo "effort $(EFFORT)"; sha1sum $(1)) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # run a stage into its log, and show the log's tail when it fails
-run = $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+# through a pipe, since OpenROAD's logger and Tcl's puts would otherwise write the file at two offsets
+run = { $(1) 2>&1; echo "exit $$?"; } | cat > $(2); tail -1 $(2) | grep -qx "exit 0" || (tail -30 $(2); exit 1)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 image: $(BUILD)/3_place.png
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(DESIGN) $(RTL) flow/synth.tcl)
@@ -68,6 +74,45 @@ $(BUILD)/repair.sum: FORCE | $(BUILD)/3_2_stitch.odb
 $(BUILD)/3_place.odb: $(BUILD)/repair.sum
 	$(call run,$(OPENROAD) flow/place_repair.tcl,$(BUILD)/3_3_place.log)
 
+$(BUILD)/tree.sum: FORCE | $(BUILD)/3_place.odb
+	$(call stamp,$(BUILD)/3_place.odb flow/kit.tcl flow/cts.tcl flow/sram_clock.tcl $(SDC))
+
+$(BUILD)/4_1_tree.odb: $(BUILD)/tree.sum
+	$(call run,$(OPENROAD) flow/cts.tcl,$(BUILD)/4_1_tree.log)
+
+$(BUILD)/taps.sum: FORCE | $(BUILD)/4_1_tree.odb
+	$(call stamp,$(BUILD)/4_1_tree.odb flow/kit.tcl flow/cts_taps.tcl flow/sram_clock.tcl flow/sram_tune.tcl $(SDC))
+
+$(BUILD)/4_2_taps.odb: $(BUILD)/taps.sum
+	$(call run,$(OPENROAD) flow/cts_taps.tcl,$(BUILD)/4_2_taps.log)
+
+$(BUILD)/cts.sum: FORCE | $(BUILD)/4_2_taps.odb
+	$(call stamp,$(BUILD)/4_2_taps.odb flow/kit.tcl flow/cts_repair.tcl flow/sram_clock.tcl $(SDC))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sum
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,$(BUILD)/4_3_cts.log)
+
+$(BUILD)/grt.sum: FORCE | $(BUILD)/4_cts.odb
+	$(call stamp,$(BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl flow/sram_clock.tcl $(SDC))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.sum
+	$(call run,$(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.log)
+
+$(BUILD)/route.sum: FORCE | $(BUILD)/5_1_grt.odb
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/kit.tcl flow/detail_route.tcl)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.sum
+	$(call run,$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)
+
+$(BUILD)/final.sum: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sum
+	$(call run,$(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(BUILD)/6_2_gds.log)
+
 $(BUILD)/image.sum: FORCE | $(BUILD)/3_place.odb
 	$(call stamp,$(BUILD)/3_place.odb flow/image.tcl flow/image.py)
 
@@ -97,11 +142,22 @@ ci-flow:
 	$(MAKE) BUILD=build/ci EFFORT=quick build/ci/3_place.odb
 	$(MAKE) -j3 BUILD=build/ci EFFORT=quick checks early check-floorplan
 
-# the model's tests, the bench and its mutants, then the flow through placement
+# the model's tests, the bench with its mutants and coverage, then the flow through placement
 ci:
 	python3 -m pytest tests/model -q
-	signoff run signoff/ofe.toml --only lock,design,bench,mutants --out build/signoff/ci -j 12
+	signoff run signoff/ofe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 12
 	$(MAKE) ci-flow
+
+# the whole layout from a clean checkout, the sign-off command on it, then the project's own checks
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/ofe.toml -j 12 --record || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift four-state ir-map unit-power figures check-final
+
+-include tests/gates.mk tests/power.mk
 
 clean-flow:
 	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.log $(BUILD)/1_synth.v

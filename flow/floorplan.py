@@ -9,6 +9,9 @@ HALO = 40.0
 KEEP_OUT = 10.0
 CHANNEL_ROWS = 60.0
 CHANNEL = KEEP_OUT + CHANNEL_ROWS + KEEP_OUT
+TILE_CHANNEL_ROWS = 120.0
+TILE_CHANNEL = KEEP_OUT + TILE_CHANNEL_ROWS + KEEP_OUT
+TILE_GAP = 160.0
 UNIT_DENSITY = 0.5
 
 NORTH_GROUPS = [["pix_"], ["axi_wr_"], ["clk", "rst_n"], ["axi_rd_"], ["res_"]]
@@ -79,9 +82,11 @@ def place(inst, x, y, orient):
 
 
 # tile cache, north-east: banks in rows, halves in columns, pins facing shared channels
+# each tile channel holds about 3,000 nets that run along it and leave by its west mouth and the gap
+# between the columns, so both are wider than the plan's minimum (80 um channels overflowed at global route)
 tile_width = to_um(tiles[0].getMaster().getWidth())
 tile_height = to_um(tiles[0].getMaster().getHeight())
-tile_x0 = core_x1 - 2 * tile_width - HALO
+tile_x0 = core_x1 - 2 * tile_width - TILE_GAP
 tile_rows = []
 top = core_y1 - HALO
 for row in range(len(tiles) // 2):
@@ -90,8 +95,8 @@ for row in range(len(tiles) // 2):
     tile_rows.append(bottom)
     for column in range(2):
         inst = tiles[2 * row + column]
-        place(inst, tile_x0 + column * (tile_width + HALO), bottom, "MX" if facing_up else "R0")
-    top = bottom - (CHANNEL if not facing_up else HALO)
+        place(inst, tile_x0 + column * (tile_width + TILE_GAP), bottom, "MX" if facing_up else "R0")
+    top = bottom - (TILE_CHANNEL if not facing_up else HALO)
 tile_bottom = tile_rows[-1]
 
 # line buffers, south-west: four in the west column, three beside, in facing pairs
@@ -159,17 +164,18 @@ for inst, orient in placed:
         continue
     edge = pin_edge(inst, orient)
     x0, x1 = to_um(inst.getBBox().xMin()), to_um(inst.getBBox().xMax())
+    width = TILE_CHANNEL if inst in tiles else CHANNEL
     facing = [other for other, other_orient in placed
-              if other_orient == "R0" and abs(pin_edge(other, other_orient) - edge - CHANNEL) < 1.0
+              if other_orient == "R0" and abs(pin_edge(other, other_orient) - edge - width) < 1.0
               and to_um(other.getBBox().xMin()) < x1 and to_um(other.getBBox().xMax()) > x0]
-    channels.append({"edge": edge, "x0": x0, "x1": x1, "macros": [inst] + facing})
+    channels.append({"edge": edge, "x0": x0, "x1": x1, "rows": width - 2 * KEEP_OUT, "macros": [inst] + facing})
 
 # neighbours on one pin edge share a channel
 channels.sort(key=lambda channel: (channel["edge"], channel["x0"]))
 merged = []
 for channel in channels:
     last = merged[-1] if merged else None
-    if last and abs(last["edge"] - channel["edge"]) < 1.0 and channel["x0"] - last["x1"] <= HALO + 1.0:
+    if last and abs(last["edge"] - channel["edge"]) < 1.0 and channel["x0"] - last["x1"] <= TILE_GAP + 1.0:
         last["x1"] = channel["x1"]
         last["macros"].extend(channel["macros"])
     else:
@@ -268,7 +274,7 @@ for inst in block.getInsts():
         members[assigned[inst.getName()]].append(inst)
 for index, channel in enumerate(channels):
     y0 = channel["edge"] + KEEP_OUT
-    make_region(f"channel_{index}", channel["x0"], y0, channel["x1"], y0 + CHANNEL_ROWS, members[index], "EXCLUSIVE")
+    make_region(f"channel_{index}", channel["x0"], y0, channel["x1"], y0 + channel["rows"], members[index], "EXCLUSIVE")
 
 units = {name: [] for name in UNIT_GROUPS}
 for inst in block.getInsts():

@@ -1,5 +1,7 @@
 include = "signoff/ofe.limits.toml"
 design = "design.json"
+# 140,000 cells flat: every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/ofe/1_synth.v"
@@ -20,6 +22,9 @@ sdc = ["constraints/capture.sdc", "constraints/electrical.sdc", "constraints/int
 
 [power]
 from_ns = "track_start_ns"
+# the six block pins of each rail, three on the south edge and three on the west edge
+sources.VDD = [["TopMetal1", 540.24, 10.0], ["TopMetal1", 1644.72, 10.0], ["TopMetal1", 2749.2, 10.0], ["TopMetal1", 14.8, 376.11], ["TopMetal1", 14.8, 1128.33], ["TopMetal1", 14.8, 1880.55]]
+sources.VSS = [["TopMetal1", 564.24, 10.0], ["TopMetal1", 1668.72, 10.0], ["TopMetal1", 2773.2, 10.0], ["TopMetal1", 44.6, 376.11], ["TopMetal1", 44.6, 1128.33], ["TopMetal1", 44.6, 1880.55]]
 
 [[goal]]
 figure = "bench_loop_cycles"
