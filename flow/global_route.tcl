@@ -40,6 +40,10 @@ foreach macro [$block getInsts] {
   }
 }
 puts "macro diodes: $diodes"
+
+# slew and load from placement parasitics, with the case analysis of func in place
+estimate_parasitics -placement
+repair_design
 detailed_placement
 global_connect
 
@@ -50,19 +54,8 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 15 -congestion_report_file $out/5_1_congestion.rpt -allow_congestion -verbose
 
-# setup reads pessimistic from global routes, so only slew, load and hold are repaired here
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-global_route -start_incremental
-repair_design
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt -allow_congestion
-
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# repair at global route took over 25 minutes without finishing a pass, and the antenna repair's
+# incremental reroute took 20 minutes for 1,051 nets, so both are left to the routed database
 check_placement -verbose
 global_connect
 
