@@ -383,10 +383,11 @@ column at the west edge and three in the column beside it, so that the
 shorter column leaves room under the tile cache. Sides without pins get a
 40 um halo. A pin edge gets a 10 um keep-out for pin access, and the channel
 beyond it holds at least 60 um of rows for the logic that talks to the
-macros. The tile-cache channels hold 120 um of rows and the two tile-cache
-columns stand 160 um apart, because each of the two channels carries about
-3,000 nets (run G0) that can leave only by its west mouth and the gap between the
-columns. The pixel path, the pyramid builder and the tensor unit sit north of
+macros. Every channel holds 120 um of rows and the two columns of each
+block stand 160 um apart, because a channel of the tile cache carries about
+3,000 nets that can leave it only by its open end and the gap between the
+columns (run G0), and the line-buffer channels showed the same overflow at
+their open end (run G1). The pixel path, the pyramid builder and the tensor unit sit north of
 the line buffers, next to the pixel port. The engine's solver, cache control
 and prefetcher and the predictor sit south of the tile cache. Placement
 regions keep unrelated logic out of the channels.

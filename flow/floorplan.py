@@ -12,6 +12,8 @@ CHANNEL = KEEP_OUT + CHANNEL_ROWS + KEEP_OUT
 TILE_CHANNEL_ROWS = 120.0
 TILE_CHANNEL = KEEP_OUT + TILE_CHANNEL_ROWS + KEEP_OUT
 TILE_GAP = 160.0
+LINE_CHANNEL = TILE_CHANNEL
+LINE_GAP = TILE_GAP
 UNIT_DENSITY = 0.5
 
 NORTH_GROUPS = [["pix_"], ["axi_wr_"], ["clk", "rst_n"], ["axi_rd_"], ["res_"]]
@@ -102,15 +104,15 @@ tile_bottom = tile_rows[-1]
 # line buffers, south-west: four in the west column, three beside, in facing pairs
 line_width = to_um(lines[0].getMaster().getWidth())
 line_height = to_um(lines[0].getMaster().getHeight())
-second_x0 = core_x0 + line_width + HALO
-pair_lower = [core_y0, core_y0 + 2 * line_height + CHANNEL + HALO]
+second_x0 = core_x0 + line_width + LINE_GAP
+pair_lower = [core_y0, core_y0 + 2 * line_height + LINE_CHANNEL + HALO]
 slots = [
-    (core_x0, pair_lower[1] + line_height + CHANNEL, "R0"),
+    (core_x0, pair_lower[1] + line_height + LINE_CHANNEL, "R0"),
     (core_x0, pair_lower[1], "MX"),
     (second_x0, pair_lower[1], "MX"),
-    (core_x0, pair_lower[0] + line_height + CHANNEL, "R0"),
+    (core_x0, pair_lower[0] + line_height + LINE_CHANNEL, "R0"),
     (core_x0, pair_lower[0], "MX"),
-    (second_x0, pair_lower[0] + line_height + CHANNEL, "R0"),
+    (second_x0, pair_lower[0] + line_height + LINE_CHANNEL, "R0"),
     (second_x0, pair_lower[0], "MX"),
 ]
 for inst, (x, y, orient) in zip(lines, slots):
@@ -164,7 +166,7 @@ for inst, orient in placed:
         continue
     edge = pin_edge(inst, orient)
     x0, x1 = to_um(inst.getBBox().xMin()), to_um(inst.getBBox().xMax())
-    width = TILE_CHANNEL if inst in tiles else CHANNEL
+    width = TILE_CHANNEL if inst in tiles else LINE_CHANNEL
     facing = [other for other, other_orient in placed
               if other_orient == "R0" and abs(pin_edge(other, other_orient) - edge - width) < 1.0
               and to_um(other.getBBox().xMin()) < x1 and to_um(other.getBBox().xMax()) > x0]
@@ -175,7 +177,7 @@ channels.sort(key=lambda channel: (channel["edge"], channel["x0"]))
 merged = []
 for channel in channels:
     last = merged[-1] if merged else None
-    if last and abs(last["edge"] - channel["edge"]) < 1.0 and channel["x0"] - last["x1"] <= TILE_GAP + 1.0:
+    if last and abs(last["edge"] - channel["edge"]) < 1.0 and channel["x0"] - last["x1"] <= max(TILE_GAP, LINE_GAP) + 1.0:
         last["x1"] = channel["x1"]
         last["macros"].extend(channel["macros"])
     else:

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is at
-the slow corner in ``func``, with 0.26 ns of setup uncertainty and 5%
-derates, estimated from placement parasitics. Area is the standard-cell
-area without the macros.
+Each run that decided something has a record beside this table. Slack is
+setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
+5% derates, from placement parasitics up to C1 and from global routes in G1;
+hold is the worst hold slack at the fast corner. Area is the standard-cell
+area without the macros (1,824,684 um²).
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,73 @@ area without the macros.
      - not run
      - 2,124,650
      - ``p1-placement.rst``
+   * - G0
+     - b219163
+     - global route trials after the tree
+     - -1.660
+     -
+     - -1.967
+     - 6,729
+     - not run
+     -
+     - ``g0-tile-channels.rst``
+   * - P2
+     - efd06d1
+     - placement, wider tile-cache channels
+     - -0.524
+     - -17.24
+     - not run
+     -
+     - not run
+     - 2,124,459
+     - ``c1-clock-tree.rst``
+   * - C1
+     - efd06d1
+     - clock tree, SRAM taps, repair
+     - -0.094
+     - -0.27
+     - 0.023
+     -
+     - not run
+     - 2,396,109
+     - ``c1-clock-tree.rst``
+   * - G1
+     - 191eab4
+     - global route
+     - -2.118
+     - -231.79
+     - -0.303
+     - 1,292
+     - not run
+     - 2,423,229
+     - ``g1-global-route.rst``
+   * - P3
+     - see record
+     - placement, wider line-buffer channels
+     - -0.39
+     - -3.24
+     - not run
+     -
+     - not run
+     - 2,121,602
+     - ``g2-line-channels.rst``
+   * - C2
+     - see record
+     - clock tree with split roots, SRAM taps, repair
+     - 0.014
+     - 0
+     - 0.013
+     -
+     - not run
+     - 2,400,254
+     - ``g2-line-channels.rst``
+   * - G2
+     - see record
+     - global route
+     - -1.294
+     - -131.25
+     - -0.111
+     - 0
+     - not run
+     - 2,427,348
+     - ``g2-line-channels.rst``
