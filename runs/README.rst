@@ -101,7 +101,7 @@ area without the macros (1,824,684 um²).
      - 2,423,229
      - ``g1-global-route.rst``
    * - P3
-     - see record
+     - 321b4ea
      - placement, wider line-buffer channels
      - -0.39
      - -3.24
@@ -111,7 +111,7 @@ area without the macros (1,824,684 um²).
      - 2,121,602
      - ``g2-line-channels.rst``
    * - C2
-     - see record
+     - 321b4ea
      - clock tree with split roots, SRAM taps, repair
      - 0.014
      - 0
@@ -121,7 +121,7 @@ area without the macros (1,824,684 um²).
      - 2,400,254
      - ``g2-line-channels.rst``
    * - G2
-     - see record
+     - 321b4ea
      - global route
      - -1.294
      - -131.25
