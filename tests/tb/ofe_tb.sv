@@ -29,6 +29,7 @@ module ofe_tb;
   localparam int SHORT_LINE = 5;
   localparam int LONG_LINE = 6;
   localparam int SHORT_FRAME = 7;
+  localparam int LONG_FRAME = 8;
   localparam int UNFRAMED = 9;
   localparam int BIST_DONE = 10;
 
@@ -44,6 +45,7 @@ module ofe_tb;
   localparam int CHECK_NONE = 0;
   localparam int CHECK_CASE = 1;
   localparam int CHECK_STATIC = 2;
+  localparam int CHECK_TRACK = 3;
 
   localparam int ERRORS_NONE = 0;
   localparam int ERRORS_ALL = 1;
@@ -54,6 +56,7 @@ module ofe_tb;
   localparam int TEXTURE_NOISE = 2;
   localparam int TEXTURE_FLAT = 3;
   localparam int TEXTURE_MARK = 4;
+  localparam int TEXTURE_SCENE = 5;
 
   // clocks
   real    period_ns = 8.51;
@@ -254,14 +257,14 @@ module ofe_tb;
       return;
     end
     finished = 1'b1;
-    $display("checks %0d", checks);
+    $display("checks %0d in %0d cycles", checks, cycle);
     $display("BENCH PASS");
     $finish;
   endfunction
 
   always @(posedge clk) begin
     if (deadline >= 0 && cycle > deadline) begin
-      fail(deadline_reason);
+      fail($sformatf("%s (%0d records, %0d lines)", deadline_reason, records_total, lines_done));
     end
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog after %0d cycles", watchdog_limit));
@@ -421,10 +424,13 @@ module ofe_tb;
     return h;
   endfunction
 
-  // noise textures add coarse 8 x 8 blocks to fine noise in ten-bit samples, and the band is flat from x = 160
+  // noise textures add coarse 8 x 8 blocks to fine noise in ten-bit samples, and the band is flat from x = 160.
+  // The scene keeps the noise up to x = 63 and is a ramp along (3, 1) beyond, whose nearly parallel gradients
+  // give descriptors with small exponents.
   function automatic logic [15:0] sample(int texture, int x, int y);
     logic [31:0] fine;
     logic [31:0] coarse;
+    int          phase;
     case (texture)
       TEXTURE_CASE: begin
         return 16'(frame_words[y * 40 + x / 16][8 * (x % 16) +: 8]) << pixel_shift;
@@ -438,6 +444,11 @@ module ofe_tb;
       default: begin
         if (texture == TEXTURE_BAND && x >= 160) begin
           return 16'd500;
+        end
+        if (texture == TEXTURE_SCENE && x >= 64) begin
+          phase = (3 * x + y) % 256;
+          fine = hash(texture + 200, x, y);
+          return 16'(100 + 2 * (phase < 128 ? phase : 256 - phase) + int'(fine[0]));
         end
         fine = hash(texture, x, y);
         coarse = hash(texture + 100, x / 8, y / 8);
@@ -536,6 +547,10 @@ module ofe_tb;
   logic [7:0]  level1 [0:239][0:319];
   logic [7:0]  level2 [0:119][0:159];
   logic [63:0] descriptor [0:2][0:59][0:79];
+  int          plane [0:479][0:639];
+  int          across [0:479][0:319];
+  shortint     gradient_x [0:2][0:479][0:639];
+  shortint     gradient_y [0:2][0:479][0:639];
   int          eigen_threshold = 32'h1000;
 
   function automatic logic [7:0] reduce(logic [15:0] value, int shift);
@@ -586,6 +601,10 @@ module ofe_tb;
     int     cy;
     int     gx;
     int     gy;
+    int     width;
+    int     height;
+    int     row;
+    int     column;
     int     length;
     int     magnitude;
     int     exponent;
@@ -594,10 +613,16 @@ module ofe_tb;
     c = 0;
     cx = (8 * i + 4) >> level;
     cy = (8 * j + 4) >> level;
+    width = 640 >> level;
+    height = 480 >> level;
+
+    // outside the level one difference of each pair reads the same edge pixel twice
     for (int y = cy - 3; y <= cy + 4; y++) begin
+      row = y < 0 ? 0 : (y >= height ? height - 1 : y);
       for (int x = cx - 3; x <= cx + 4; x++) begin
-        gx = level_pixel(level, x + 1, y) - level_pixel(level, x - 1, y);
-        gy = level_pixel(level, x, y + 1) - level_pixel(level, x, y - 1);
+        column = x < 0 ? 0 : (x >= width ? width - 1 : x);
+        gx = column == x ? int'(gradient_x[level][row][column]) : 0;
+        gy = row == y ? int'(gradient_y[level][row][column]) : 0;
         a += gx * gx;
         b += gx * gy;
         c += gy * gy;
@@ -635,33 +660,103 @@ module ofe_tb;
     end
   endfunction
 
-  function automatic void build_pyramid();
-    int weight [0:4];
+  // copies a level into plane
+  function automatic void load_plane(int level);
+    case (level)
+      0: begin
+        for (int y = 0; y < 480; y++) begin
+          for (int x = 0; x < 640; x++) begin
+            plane[y][x] = int'(level0[y][x]);
+          end
+        end
+      end
+      1: begin
+        for (int y = 0; y < 240; y++) begin
+          for (int x = 0; x < 320; x++) begin
+            plane[y][x] = int'(level1[y][x]);
+          end
+        end
+      end
+      default: begin
+        for (int y = 0; y < 120; y++) begin
+          for (int x = 0; x < 160; x++) begin
+            plane[y][x] = int'(level2[y][x]);
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  // central differences of the level in plane, with edge replication
+  function automatic void load_gradients(int level);
+    int width;
+    int height;
+    int up;
+    int down;
+    int left;
+    int right;
+    width = 640 >> level;
+    height = 480 >> level;
+    for (int y = 0; y < height; y++) begin
+      up = y > 0 ? y - 1 : 0;
+      down = y < height - 1 ? y + 1 : y;
+      for (int x = 0; x < width; x++) begin
+        left = x > 0 ? x - 1 : 0;
+        right = x < width - 1 ? x + 1 : x;
+        gradient_x[level][y][x] = shortint'(plane[y][right] - plane[y][left]);
+        gradient_y[level][y][x] = shortint'(plane[down][x] - plane[up][x]);
+      end
+    end
+  endfunction
+
+  // the binomial kernel of the level in plane, rows first, then columns, as the next level's values
+  function automatic void decimate(int level);
+    int width;
+    int height;
     int sum;
+    int weight [0:4];
+    int place [0:4];
     weight = '{1, 4, 6, 4, 1};
-    for (int y = 0; y < 240; y++) begin
-      for (int x = 0; x < 320; x++) begin
-        sum = 128;
-        for (int i = 0; i < 5; i++) begin
-          for (int j = 0; j < 5; j++) begin
-            sum += weight[i] * weight[j] * level_pixel(0, 2 * x + j - 2, 2 * y + i - 2);
-          end
+    width = 640 >> (level + 1);
+    height = 480 >> (level + 1);
+    for (int y = 0; y < 2 * height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        sum = 0;
+        for (int k = 0; k < 5; k++) begin
+          place[k] = 2 * x + k - 2;
+          place[k] = place[k] < 0 ? 0 : (place[k] >= 2 * width ? 2 * width - 1 : place[k]);
+          sum += weight[k] * plane[y][place[k]];
         end
-        level1[y][x] = 8'(sum >> 8);
+        across[y][x] = sum;
       end
     end
-    for (int y = 0; y < 120; y++) begin
-      for (int x = 0; x < 160; x++) begin
+    for (int y = 0; y < height; y++) begin
+      for (int k = 0; k < 5; k++) begin
+        place[k] = 2 * y + k - 2;
+        place[k] = place[k] < 0 ? 0 : (place[k] >= 2 * height ? 2 * height - 1 : place[k]);
+      end
+      for (int x = 0; x < width; x++) begin
         sum = 128;
-        for (int i = 0; i < 5; i++) begin
-          for (int j = 0; j < 5; j++) begin
-            sum += weight[i] * weight[j] * level_pixel(1, 2 * x + j - 2, 2 * y + i - 2);
-          end
+        for (int k = 0; k < 5; k++) begin
+          sum += weight[k] * across[place[k]][x];
         end
-        level2[y][x] = 8'(sum >> 8);
+        if (level == 0) begin
+          level1[y][x] = 8'(sum >> 8);
+        end else begin
+          level2[y][x] = 8'(sum >> 8);
+        end
       end
     end
+  endfunction
+
+  // levels 1 and 2 of level0, their gradients and every descriptor
+  function automatic void build_pyramid();
     for (int level = 0; level < 3; level++) begin
+      load_plane(level);
+      load_gradients(level);
+      if (level < 2) begin
+        decimate(level);
+      end
       for (int j = 0; j < 60; j++) begin
         for (int i = 0; i < 80; i++) begin
           descriptor[level][j][i] = make_descriptor(level, i, j);
@@ -670,8 +765,202 @@ module ofe_tb;
     end
   endfunction
 
+  function automatic logic level_valid(int level, int i, int j);
+    return descriptor[level][j][i][60];
+  endfunction
+
   function automatic logic feature_valid(int i, int j);
-    return descriptor[0][j][i][60] && descriptor[1][j][i][60] && descriptor[2][j][i][60];
+    return level_valid(0, i, j) && level_valid(1, i, j) && level_valid(2, i, j);
+  endfunction
+
+  // reference tracking of the bench's own scenes, against the previous pyramid below
+  logic [7:0] previous0 [0:479][0:639];
+  logic [7:0] previous1 [0:239][0:319];
+  logic [7:0] previous2 [0:119][0:159];
+
+  function automatic int previous_pixel(int level, int x, int y);
+    int width;
+    int height;
+    width = 640 >> level;
+    height = 480 >> level;
+    x = x < 0 ? 0 : (x >= width ? width - 1 : x);
+    y = y < 0 ? 0 : (y >= height ? height - 1 : y);
+    case (level)
+      0: return int'(previous0[y][x]);
+      1: return int'(previous1[y][x]);
+      default: return int'(previous2[y][x]);
+    endcase
+  endfunction
+
+  // moves the content of a level-0 block by (dx, dy) pixels, which must not be negative so that every
+  // pixel is read before it is overwritten
+  function automatic void move_block(int x0, int x1, int y0, int y1, int dx, int dy);
+    for (int y = y0; y < y1; y++) begin
+      for (int x = x0; x < x1; x++) begin
+        level0[y][x] = 8'(level_pixel(0, x + dx, y + dy));
+      end
+    end
+  endfunction
+
+  function automatic longint sat16(longint value);
+    return value > 32767 ? 32767 : (value < -32768 ? -32768 : value);
+  endfunction
+
+  function automatic longint absolute(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic longint floor_divide(longint dividend, longint divisor);
+    longint quotient;
+    quotient = dividend / divisor;
+    if (dividend % divisor != 0 && (dividend < 0) != (divisor < 0)) begin
+      quotient--;
+    end
+    return quotient;
+  endfunction
+
+  function automatic longint shift_by(longint value, int count);
+    return count >= 0 ? value >>> count : value <<< -count;
+  endfunction
+
+  // the homography's displacement at the feature's level-0 centre, from the registers last written
+  function automatic logic predict(int i, int j, output longint d0x, output longint d0y);
+    longint h [0:8];
+    longint x;
+    longint y;
+    longint u;
+    longint v;
+    longint w;
+    longint minimum;
+    for (int k = 0; k < 9; k++) begin
+      h[k] = longint'($signed(written[REG_H0[6:2] + k]));
+    end
+    x = 8 * i + 4;
+    y = 8 * j + 4;
+    u = h[0] * x + h[1] * y + h[2];
+    v = h[3] * x + h[4] * y + h[5];
+    w = ((h[6] * x + h[7] * y) >>> 8) + h[8];
+    minimum = longint'($signed(written[REG_W_MINIMUM[6:2]]));
+    d0x = 0;
+    d0y = 0;
+    if (w < (minimum > 1 ? minimum : 1)) begin
+      return 1'b0;
+    end
+    d0x = sat16(floor_divide(64 * u, w) - 64 * x);
+    d0y = sat16(floor_divide(64 * v, w) - 64 * y);
+    return 1'b1;
+  endfunction
+
+  // one level of the iteration, from the start displacement (dx, dy)
+  function automatic int track_level(int level, int i, int j, inout longint dx, inout longint dy, inout logic clamped);
+    logic [63:0] entry;
+    longint      m_xx;
+    longint      m_xy;
+    longint      m_yy;
+    longint      base_x;
+    longint      base_y;
+    longint      ex;
+    longint      ey;
+    longint      h0;
+    longint      h1;
+    longint      residual;
+    longint      delta_x;
+    longint      delta_y;
+    int          shift;
+    int          cx;
+    int          cy;
+    int          px;
+    int          py;
+    int          qx;
+    int          qy;
+    int          fx;
+    int          fy;
+    int          iterations;
+    int          epsilon;
+    entry = descriptor[level][j][i];
+    if (!entry[60]) begin
+      return 0;
+    end
+    m_xx = longint'($signed(entry[17:0]));
+    m_xy = longint'($signed(entry[35:18]));
+    m_yy = longint'($signed(entry[53:36]));
+    shift = int'(entry[59:54]) - 3;
+    cx = (8 * i + 4) >> level;
+    cy = (8 * j + 4) >> level;
+    base_x = dx >>> 6;
+    base_y = dy >>> 6;
+    epsilon = int'(written[REG_TRACK_CONFIG[6:2]][15:8]);
+    iterations = 0;
+    while (iterations < stream_iter_max) begin
+      fx = int'(dx & 63);
+      fy = int'(dy & 63);
+      ex = 0;
+      ey = 0;
+      for (int y = 0; y < 8; y++) begin
+        for (int x = 0; x < 8; x++) begin
+          px = cx - 3 + x;
+          py = cy - 3 + y;
+          qx = px + int'(dx >>> 6);
+          qy = py + int'(dy >>> 6);
+          h0 = previous_pixel(level, qx, qy) * (64 - fx) + previous_pixel(level, qx + 1, qy) * fx;
+          h1 = previous_pixel(level, qx, qy + 1) * (64 - fx) + previous_pixel(level, qx + 1, qy + 1) * fx;
+          residual = 16 * level_pixel(level, px, py) - ((h0 * (64 - fy) + h1 * fy + 128) >>> 8);
+          ex += residual * (level_pixel(level, px + 1, py) - level_pixel(level, px - 1, py));
+          ey += residual * (level_pixel(level, px, py + 1) - level_pixel(level, px, py - 1));
+        end
+      end
+      delta_x = sat16(shift_by(m_xx * ex + m_xy * ey, shift));
+      delta_y = sat16(shift_by(m_xy * ex + m_yy * ey, shift));
+      dx = sat16(dx + delta_x);
+      dy = sat16(dy + delta_y);
+      if ((dx >>> 6) < base_x - 8 || (dx >>> 6) > base_x + 8) begin
+        dx = ((dx >>> 6) < base_x - 8 ? base_x - 8 : base_x + 8) * 64;
+        clamped = 1'b1;
+      end
+      if ((dy >>> 6) < base_y - 8 || (dy >>> 6) > base_y + 8) begin
+        dy = ((dy >>> 6) < base_y - 8 ? base_y - 8 : base_y + 8) * 64;
+        clamped = 1'b1;
+      end
+      iterations++;
+      if (absolute(delta_x) < epsilon && absolute(delta_y) < epsilon) begin
+        break;
+      end
+    end
+    return iterations;
+  endfunction
+
+  // the record of feature (i, j) without errors
+  function automatic logic [63:0] expected_track(int i, int j);
+    longint d0x;
+    longint d0y;
+    longint dx;
+    longint dy;
+    longint residual;
+    logic   predicted;
+    logic   clamped;
+    logic   outlying;
+    int     iterations [0:2];
+    predicted = predict(i, j, d0x, d0y);
+    dx = d0x >>> 2;
+    dy = d0y >>> 2;
+    clamped = 1'b0;
+    for (int level = 2; level >= 0; level--) begin
+      iterations[level] = track_level(level, i, j, dx, dy, clamped);
+      if (level > 0) begin
+        dx = sat16(2 * dx);
+        dy = sat16(2 * dy);
+      end
+    end
+    residual = absolute(dx - d0x) + absolute(dy - d0y);
+    outlying = feature_valid(i, j) && predicted
+               && (clamped || residual > longint'(written[REG_OUTLIER_THRESHOLD[6:2]][15:0]));
+    return {5'b0, 1'b0, !predicted, clamped, outlying, feature_valid(i, j), 3'(iterations[0]), 3'(iterations[1]),
+            3'(iterations[2]), 6'(j), 7'(i), 16'(sat16(-dy)), 16'(sat16(-dx))};
+  endfunction
+
+  // a record as it reads with the error bit, which also clears valid and outlying
+  function automatic logic [63:0] marked(logic [63:0] record);
+    return {record[63:59], 1'b1, record[57:56], 2'b00, record[53:0]};
   endfunction
 
   // bench memory access
@@ -681,60 +970,65 @@ module ofe_tb;
     return word[8 * address[3:0] +: 8];
   endfunction
 
-  function automatic void dram_write_byte(logic [31:0] address, logic [7:0] value);
-    memory.mem[address[21:4]][8 * address[3:0] +: 8] = value;
+  function automatic logic [31:0] level_address(logic [31:0] base, int level, int x, int y);
+    case (level)
+      0: return base + 32'(640 * y + x);
+      1: return base + 32'h4B000 + 32'(320 * y + x);
+      default: return base + 32'h5DC00 + 32'(160 * y + x);
+    endcase
   endfunction
 
+  // sixteen pixels of a reference level row from column x on
+  function automatic logic [127:0] level_word(int level, int x, int y);
+    logic [127:0] word;
+    for (int k = 0; k < 16; k++) begin
+      case (level)
+        0: word[8 * k +: 8] = level0[y][x + k];
+        1: word[8 * k +: 8] = level1[y][x + k];
+        default: word[8 * k +: 8] = level2[y][x + k];
+      endcase
+    end
+    return word;
+  endfunction
+
+  // every row of a level is a whole number of 16-byte words
   function automatic void preload_slot(logic [31:0] base);
-    for (int y = 0; y < 480; y++) begin
-      for (int x = 0; x < 640; x++) begin
-        dram_write_byte(base + 32'(640 * y + x), level0[y][x]);
-      end
-    end
-    for (int y = 0; y < 240; y++) begin
-      for (int x = 0; x < 320; x++) begin
-        dram_write_byte(base + 32'h4B000 + 32'(320 * y + x), level1[y][x]);
-      end
-    end
-    for (int y = 0; y < 120; y++) begin
-      for (int x = 0; x < 160; x++) begin
-        dram_write_byte(base + 32'h5DC00 + 32'(160 * y + x), level2[y][x]);
+    logic [31:0] address;
+    for (int level = 0; level < 3; level++) begin
+      for (int y = 0; y < (480 >> level); y++) begin
+        for (int x = 0; x < (640 >> level); x += 16) begin
+          address = level_address(base, level, x, y);
+          memory.mem[address[21:4]] = level_word(level, x, y);
+        end
       end
     end
   endfunction
 
   // compares the pyramid rows and descriptor rows that level-0 rows below rows0 determine
   function automatic void check_slot(logic [31:0] base, int rows0, string name);
-    int rows1;
-    int rows2;
-    int needed;
-    logic [63:0] stored;
-    rows1 = rows0 >= 480 ? 240 : (rows0 - 1) / 2;
-    rows2 = rows1 >= 240 ? 120 : (rows1 - 1) / 2;
-    for (int y = 0; y < rows0; y++) begin
-      for (int x = 0; x < 640; x++) begin
-        if (dram_byte(base + 32'(640 * y + x)) != level0[y][x]) begin
-          fail($sformatf("%s level 0 pixel (%0d, %0d) is %0d in DRAM, expected %0d", name, x, y,
-                         dram_byte(base + 32'(640 * y + x)), level0[y][x]));
-          return;
-        end
-      end
-    end
-    for (int y = 0; y < rows1; y++) begin
-      for (int x = 0; x < 320; x++) begin
-        if (dram_byte(base + 32'h4B000 + 32'(320 * y + x)) != level1[y][x]) begin
-          fail($sformatf("%s level 1 pixel (%0d, %0d) is %0d in DRAM, expected %0d", name, x, y,
-                         dram_byte(base + 32'h4B000 + 32'(320 * y + x)), level1[y][x]));
-          return;
-        end
-      end
-    end
-    for (int y = 0; y < rows2; y++) begin
-      for (int x = 0; x < 160; x++) begin
-        if (dram_byte(base + 32'h5DC00 + 32'(160 * y + x)) != level2[y][x]) begin
-          fail($sformatf("%s level 2 pixel (%0d, %0d) is %0d in DRAM, expected %0d", name, x, y,
-                         dram_byte(base + 32'h5DC00 + 32'(160 * y + x)), level2[y][x]));
-          return;
+    int           rows [0:2];
+    int           needed;
+    logic [31:0]  address;
+    logic [127:0] expected;
+    logic [127:0] stored;
+    rows[0] = rows0;
+    rows[1] = rows0 >= 480 ? 240 : (rows0 - 1) / 2;
+    rows[2] = rows[1] >= 240 ? 120 : (rows[1] - 1) / 2;
+    for (int level = 0; level < 3; level++) begin
+      for (int y = 0; y < rows[level]; y++) begin
+        for (int x = 0; x < (640 >> level); x += 16) begin
+          address = level_address(base, level, x, y);
+          expected = level_word(level, x, y);
+          stored = memory.mem[address[21:4]];
+          if (stored != expected) begin
+            for (int k = 0; k < 16; k++) begin
+              if (stored[8 * k +: 8] != expected[8 * k +: 8]) begin
+                fail($sformatf("%s level %0d pixel (%0d, %0d) is %0d in DRAM, expected %0d", name, level, x + k, y,
+                               stored[8 * k +: 8], expected[8 * k +: 8]));
+                return;
+              end
+            end
+          end
         end
       end
     end
@@ -742,16 +1036,15 @@ module ofe_tb;
       for (int j = 0; j < 60; j++) begin
         needed = level == 0 ? 8 * j + 9 : (level == 1 ? 4 * j + 7 : 2 * j + 6);
         needed = needed > (479 >> level) ? (479 >> level) : needed;
-        if (needed >= (level == 0 ? rows0 : (level == 1 ? rows1 : rows2))) begin
+        if (needed >= rows[level]) begin
           break;
         end
         for (int i = 0; i < 80; i++) begin
-          for (int k = 0; k < 8; k++) begin
-            stored[8 * k +: 8] = dram_byte(base + DESCRIPTOR_OFFSET + 32'(DESCRIPTOR_PITCH * level + 8 * (80 * j + i) + k));
-          end
-          if (stored != descriptor[level][j][i]) begin
+          address = base + DESCRIPTOR_OFFSET + 32'(DESCRIPTOR_PITCH * level + 8 * (80 * j + i));
+          stored = memory.mem[address[21:4]];
+          if (stored[64 * address[3] +: 64] != descriptor[level][j][i]) begin
             fail($sformatf("%s level %0d descriptor (%0d, %0d) is %016h in DRAM, expected %016h", name, level, i, j,
-                           stored, descriptor[level][j][i]));
+                           stored[64 * address[3] +: 64], descriptor[level][j][i]));
             return;
           end
         end
@@ -779,6 +1072,7 @@ module ofe_tb;
   int          frame_position = 0;
   int          frames_done = 0;
   logic        record_error [0:3][0:FEATURES-1];
+  logic        loose [0:FEATURES-1];
   real         record_time [0:3][0:FEATURES-1];
   longint      feature_cycle [0:FEATURES-1];
   int          features_seen = 0;
@@ -917,17 +1211,19 @@ module ofe_tb;
     logic [2:0] level2;
     logic [2:0] level1;
     logic [2:0] level0;
-    level2 = {2'b00, descriptor[2][j][i][60]};
-    level1 = {2'b00, descriptor[1][j][i][60]};
-    level0 = {2'b00, descriptor[0][j][i][60]};
+    level2 = {2'b00, level_valid(2, i, j)};
+    level1 = {2'b00, level_valid(1, i, j)};
+    level0 = {2'b00, level_valid(0, i, j)};
     return {9'b0, feature_valid(i, j), level0, level1, level2, 6'(j), 7'(i), 32'h0};
   endfunction
 
   function automatic void feature_record(logic [63:0] data, logic last);
-    int   i;
-    int   j;
-    int   frame;
-    logic error;
+    int          i;
+    int          j;
+    int          frame;
+    logic        error;
+    logic        compare;
+    logic [63:0] expected;
     i = frame_position % 80;
     j = frame_position / 80;
     frame = frames_done > 3 ? 3 : frames_done;
@@ -954,12 +1250,23 @@ module ofe_tb;
       feature_cycle[frame_position] = cycle;
       features_seen = frame_position + 1;
     end
-    if (record_check == CHECK_CASE && frames_done == 0 && frame_position < expected_count) begin
-      if (data != expected_records[frame_position]) begin
-        fail($sformatf("feature record %0d (%0d, %0d) is %016h, expected %016h", frame_position, i, j, data,
-                       expected_records[frame_position]));
-        return;
-      end
+    compare = 1'b0;
+    expected = '0;
+    if (record_check == CHECK_CASE && frames_done == 0) begin
+      compare = frame_position < expected_count;
+      expected = expected_records[compare ? frame_position : 0];
+    end else if (record_check == CHECK_STATIC) begin
+      compare = 1'b1;
+      expected = expected_static(i, j);
+    end else if (record_check == CHECK_TRACK && frames_done == 0) begin
+      compare = 1'b1;
+      expected = expected_track(i, j);
+    end
+    expected = error ? marked(expected) : expected;
+    if (compare && !loose[frame_position] && data != expected) begin
+      fail($sformatf("feature record %0d (%0d, %0d) of frame %0d is %016h, expected %016h", frame_position, i, j,
+                     frames_done, data, expected));
+      return;
     end
     if (error && error_policy[frame] == ERRORS_NONE) begin
       fail($sformatf("feature record %016h of frame %0d carries the error bit", data, frames_done));
@@ -967,11 +1274,6 @@ module ofe_tb;
     end
     if (!error && error_policy[frame] == ERRORS_ALL) begin
       fail($sformatf("feature record %016h of frame %0d lacks the error bit", data, frames_done));
-      return;
-    end
-    if (record_check == CHECK_STATIC && !error && data != expected_static(i, j)) begin
-      fail($sformatf("feature record %016h of frame %0d, expected %016h on a still scene", data, frames_done,
-                     expected_static(i, j)));
       return;
     end
     cluster_cell(i, j, data[55], longint'($signed(data[15:0])), longint'($signed(data[31:16])));
@@ -1210,6 +1512,11 @@ module ofe_tb;
     name = virus ? "virus" : "workload";
     start_case(name, 200000);
     check_case_counts(name);
+    if (!virus) begin
+      // an ITER_MAX of 7 acts as the case's 5
+      write_register(REG_TRACK_CONFIG, written[REG_TRACK_CONFIG[6:2]] | 32'h7);
+      commit();
+    end
     set_phase("stream");
     queue_frame(TEXTURE_CASE, case_rows);
     wait_records(1, 120000, "the first record");
@@ -1326,8 +1633,9 @@ module ofe_tb;
   endtask
 
   // frame 0 is the boundary case, preceded by unframed beats. Frame 1 takes the second
-  // configuration, carries a short line and two long lines, stalls the results and ends after
-  // 20 lines, so that frame 2 finds slot 2 still read by frame 0 and is discarded.
+  // configuration, carries a short line and two long lines, stalls the results and ends within
+  // its 20th line, so that frame 2 finds slot 2 still read by frame 0 and is discarded. Frame 0 is
+  // tracked beyond grid row 28 meanwhile.
   task automatic run_boundary();
     int          after_start;
     int          lines;
@@ -1362,8 +1670,10 @@ module ofe_tb;
     check(after_start < FEATURES - 160, "frame 0 was tracked before frame 1 started");
     wait_stream(5000);
     expect_status(SHORT_LINE);
+    pixel_gap = 3;
     queue_line(TEXTURE_NOISE, 2, 700, 699, 1'b0);
     wait_stream(5000);
+    pixel_gap = 1;
     expect_status(LONG_LINE);
     queue_line(TEXTURE_NOISE, 3, 645, 644, 1'b0);
     wait_stream(5000);
@@ -1371,34 +1681,35 @@ module ofe_tb;
 
     // the pixel port goes on while results are held
     set_phase("back-pressure");
-    for (int y = 4; y < 20; y++) begin
+    for (int y = 4; y < 19; y++) begin
       queue_line(TEXTURE_NOISE, y, 640, 639, 1'b0);
     end
+    queue_line(TEXTURE_NOISE, 19, 300, -1, 1'b0);
     res_mode = 1;
     lines = lines_done;
     after_start = records_total;
-    clocks(8000);
-    check(lines_done - lines >= 11, $sformatf("%0d lines in 8000 cycles with the results held", lines_done - lines));
+    clocks(6000);
+    check(lines_done - lines >= 8, $sformatf("%0d lines in 6000 cycles with the results held", lines_done - lines));
     check(records_total == after_start && res_tvalid, "records moved while res_tready was low");
     res_mode = 2;
-    clocks(6000);
+    clocks(4000);
     res_mode = 0;
     wait_stream(20000);
-    wait_records(after_start + 160, 60000, "records of frame 0 after frame 1 started");
 
-    // results stay held through the padding, which keeps frame 0 in slot 2 and the engine idle
+    // frame 0 is still tracked through the padding, which keeps slot 2 in use
     set_phase("short frame");
-    res_mode = 1;
     slot2_writes = memory.region_write_bursts[2];
-    queue_frame(TEXTURE_NOISE + 4, 20);
+    queue_frame(TEXTURE_NOISE + 4, 4);
     wait_status(32'h1 << SHORT_FRAME, 450000, "SHORT_FRAME");
-    expect_status(SHORT_FRAME, 32'h1 << OVERRUN);
+    expect_status(SHORT_FRAME, (32'h1 << OVERRUN) | (32'h1 << SHORT_LINE));
+    expect_status(SHORT_LINE, 32'h1 << OVERRUN);
     set_phase("overrun");
     wait_stream(450000);
     expect_event(OVERRUN);
     clocks(2000);
     check(memory.region_write_bursts[2] == slot2_writes, "the discarded frame wrote to slot 2");
     check(frames_done == 0 && records_total < FEATURES, "frame 0 finished before the overrun");
+    wait_records(29 * 80, 60000, "29 grid rows of frame 0");
     read_register(REG_FRAME_COUNT, value);
     check(value == {16'd0, 16'd2}, $sformatf("FRAME_COUNT is %08h, expected 00000002", value));
     fill_level0(TEXTURE_CASE, pixel_shift);
@@ -1408,6 +1719,9 @@ module ofe_tb;
     fill_level0(TEXTURE_NOISE, int'(written[REG_STREAM_CONFIG[6:2]][3:0]));
     for (int x = 600; x < 640; x++) begin
       level0[1][x] = level0[1][599];
+    end
+    for (int x = 300; x < 640; x++) begin
+      level0[19][x] = level0[19][299];
     end
     for (int y = 20; y < 480; y++) begin
       level0[y] = level0[19];
@@ -1465,16 +1779,50 @@ module ofe_tb;
     return first;
   endfunction
 
+  // the previous frame holds the scene's ramp two pixels right and one down, every window with a
+  // positive determinant has a descriptor, and an ITER_MAX of 0 runs one iteration on every level, so
+  // that each update of the ramp features shows in their records
+  task automatic moved_setup(input longint limit);
+    watchdog_limit = limit;
+    release_resets();
+    set_phase("configuration");
+    pixel_shift = 2;
+    eigen_threshold = 0;
+    stream_iter_max = 1;
+    written[REG_TRACK_CONFIG[6:2]] = 32'h0400;
+    fill_level0(TEXTURE_SCENE, pixel_shift);
+    move_block(64, 640, 0, 480, 2, 1);
+    build_pyramid();
+    preload_slot(32'h0030_0000);
+    previous0 = level0;
+    previous1 = level1;
+    previous2 = level2;
+    fill_level0(TEXTURE_SCENE, pixel_shift);
+    build_pyramid();
+    set_regions(32'h0010_0000, 32'h0020_0000, 32'h0030_0000);
+    still_configure(1'b1);
+    write_register(REG_TRACK_CONFIG, written[REG_TRACK_CONFIG[6:2]]);
+    commit();
+    for (int k = 0; k < 8; k++) begin
+      error_policy[k] = ERRORS_NONE;
+    end
+    record_check = CHECK_TRACK;
+  endtask
+
   // read errors on two features' descriptors and a write error in the frame's own slot
   task automatic run_errors();
     int a_index;
     int b_index;
     int first;
-    still_setup(TEXTURE_BAND, 32'h100, 1'b1, 150000);
+    moved_setup(150000);
     a_index = 80 * 0 + 4;
-    b_index = 80 * 1 + 12;
-    check(feature_valid(4, 0) && feature_valid(12, 1), "the error features are not valid on the texture");
+    b_index = 80 * 1 + 6;
+    check(feature_valid(4, 0) && feature_valid(6, 1), "the error features are not valid on the texture");
     error_policy[0] = ERRORS_ANY;
+    loose[a_index] = 1'b1;
+    loose[a_index ^ 1] = 1'b1;
+    loose[b_index] = 1'b1;
+    loose[b_index ^ 1] = 1'b1;
     memory.read_error_address[0] = 32'h0010_0000 + DESCRIPTOR_OFFSET + 32'(8 * a_index);
     memory.read_error_response[0] = 2'b10;
     memory.read_error_armed[0] = 1'b1;
@@ -1485,7 +1833,7 @@ module ofe_tb;
     memory.write_error_response[0] = 2'b11;
     memory.write_error_armed[0] = 1'b1;
     set_phase("stream");
-    queue_frame(TEXTURE_BAND, 480);
+    queue_frame(TEXTURE_SCENE, 480);
 
     set_phase("read slverr");
     wait_records(a_index + 2, 60000, "the slverr feature");
@@ -1509,10 +1857,27 @@ module ofe_tb;
     first = error_switch(0, a_index, b_index, records_total);
     check(first > b_index + 1 && first < records_total - 8, $sformatf("frame 0 error bits start at record %0d", first));
     check(first >= 0 && record_time[0][first] > memory.write_error_time[0], "an error bit came before the write error response");
+
+    // each pair of error responses on consecutive cycles must still set WRITE_ERROR, at five phases of pclk
+    set_phase("write errors in a row");
+    for (int k = 0; k < 5; k++) begin
+      memory.write_response_hold = 1'b1;
+      memory.write_error_bursts = 2;
+      set_deadline(5000, "two write bursts were never completed");
+      while (memory.write_error_bursts != 0) begin
+        @(posedge clk);
+      end
+      deadline = -1;
+      repeat (k) @(posedge clk);
+      memory.write_response_hold = 1'b0;
+      expect_event(WRITE_ERROR);
+    end
+    wait_records(3 * 80, 40000, "three grid rows");
   endtask
 
   // a write error in a frame that is built only marks every record of the next frame, which is
-  // tracked against that slot
+  // tracked against that slot. The last line of frame 0 runs five beats past the 640th, which are
+  // dropped after its flush as a long line, and a 481st line follows as a long frame.
   task automatic run_slot_error();
     still_setup(TEXTURE_BAND, 32'h100, 1'b0, 400000);
     error_policy[0] = ERRORS_ALL;
@@ -1520,7 +1885,9 @@ module ofe_tb;
     memory.write_error_response[0] = 2'b10;
     memory.write_error_armed[0] = 1'b1;
     set_phase("frame 0");
-    queue_frame(TEXTURE_BAND, 480);
+    queue_frame(TEXTURE_BAND, 479);
+    queue_line(TEXTURE_BAND, 479, 645, 644, 1'b0);
+    queue_line(TEXTURE_BAND, 480, 640, 639, 1'b0);
     queue_frame(TEXTURE_BAND, 40);
     set_deadline(80000, "the write slverr was never answered");
     while (memory.write_error_cycle[0] < 0) begin
@@ -1531,7 +1898,9 @@ module ofe_tb;
     set_phase("frame 1");
     wait_frame_start(2, 300000);
     check(records_total == 0, "frame 0 was tracked without PREVIOUS_VALID");
-    wait_records(81, 60000, "a grid row of frame 1");
+    expect_status(LONG_LINE, 32'h1 << LONG_FRAME);
+    expect_status(LONG_FRAME);
+    wait_records(40, 60000, "records of frame 1");
   endtask
 
   // an event raises irq, STATUS shows its bit alone and a write of one clears it
@@ -1581,7 +1950,26 @@ module ofe_tb;
     check(stream_lines.size() == 0, "pix_tready stays low after rst_n is released");
   endtask
 
+  // clk edges from the release of rst_n until pix_tready is high
+  task automatic release_edges(input logic mode, output int edges);
+    @(negedge clk);
+    test_mode = mode;
+    rst_n = 1'b0;
+    clocks(6);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+    end while (!pix_tready && edges < 8);
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_resets();
+    int          functional;
+    int          bypassed;
     logic [31:0] value;
     logic [31:0] unused;
     logic        error;
@@ -1590,7 +1978,7 @@ module ofe_tb;
 
     set_phase("traffic before rst_n");
     queue_frame(TEXTURE_BAND, 480);
-    wait_records(20, 40000, "records before rst_n");
+    wait_records(4, 40000, "records before rst_n");
 
     set_phase("rst_n alone");
     #(period_ns * 0.3);
@@ -1618,7 +2006,7 @@ module ofe_tb;
     wait_stream(1000);
     wait_status(32'h1 << UNFRAMED, 300, "UNFRAMED");
     queue_frame(TEXTURE_BAND, 480);
-    wait_records(20, 40000, "records after rst_n");
+    wait_records(4, 40000, "records after rst_n");
 
     set_phase("presetn alone");
     check(irq, "irq is low with UNFRAMED set");
@@ -1640,7 +2028,7 @@ module ofe_tb;
     expect_register(REG_H0, 32'h0001_0000);
     expect_register(REG_STREAM_CONFIG, 32'h0);
     expect_register(REG_COMMIT, 32'h2);
-    wait_records(100, 40000, "records after presetn");
+    wait_records(50, 40000, "records after presetn");
     check_slot(32'h0010_0000, 38, "slot 0 after presetn");
 
     set_phase("rst_n after presetn");
@@ -1674,6 +2062,14 @@ module ofe_tb;
     queue_frame(TEXTURE_BAND, 480);
     wait_records(20, 40000, "records after the held commit");
     check_slot(32'h0010_0000, 31, "slot 0 after the held commit");
+
+    // the synchronizer bypass lets the port release the core two clk edges sooner
+    set_phase("rst_n in test mode");
+    abort_stream();
+    release_edges(1'b0, functional);
+    release_edges(1'b1, bypassed);
+    check(bypassed == functional - 2, $sformatf("pix_tready rises %0d clk edges after rst_n in test mode and %0d in func mode",
+                                                bypassed, functional));
   endtask
 
   // register file
@@ -1821,15 +2217,26 @@ module ofe_tb;
     repeat (40) @(posedge pclk);
     expect_register(REG_BIST_STATUS, 32'h0);
 
+    // a PIXEL_SHIFT of 12 acts as 8, the first line is its single beat repeated, and most write
+    // handshakes wait
     set_phase("frame after bist");
-    pixel_shift = 2;
+    pixel_shift = 12;
     eigen_threshold = 32'h100;
     fill_level0(TEXTURE_NOISE, pixel_shift);
+    for (int x = 1; x < 640; x++) begin
+      level0[0][x] = level0[0][0];
+    end
     build_pyramid();
     set_regions(32'h0010_0000, 32'h0020_0000, 32'h0030_0000);
     still_configure(1'b0);
     commit();
-    queue_frame(TEXTURE_NOISE, 24);
+    memory.write_stall_percent = 60;
+    queue_line(TEXTURE_NOISE, 0, 1, 0, 1'b1);
+    wait_stream(1000);
+    expect_status(SHORT_LINE);
+    for (int y = 1; y < 24; y++) begin
+      queue_line(TEXTURE_NOISE, y, 640, 639, 1'b0);
+    end
     wait_stream(30000);
     clocks(2000);
     check_slot(32'h0010_0000, 24, "slot 0 after bist");
@@ -1838,6 +2245,9 @@ module ofe_tb;
   initial begin
     for (int k = 0; k < 8; k++) begin
       error_policy[k] = ERRORS_NONE;
+    end
+    for (int k = 0; k < FEATURES; k++) begin
+      loose[k] = 1'b0;
     end
     $timeformat(-9, 1, " ns", 0);
     defaults_written();

@@ -60,6 +60,8 @@ module ofe_tb_memory (
   logic        read_error_armed [0:1];
   logic [31:0] read_error_address [0:1];
   logic [1:0]  read_error_response [0:1];
+  int          write_error_bursts = 0;
+  logic        write_response_hold = 1'b0;
 
   logic [31:0] watch_address = 32'hFFFF_FFFF;
 
@@ -142,9 +144,14 @@ module ofe_tb_memory (
     return -1;
   endfunction
 
+  // bursts completed while write_error_bursts counts down are answered with SLVERR, whatever their address
   function automatic logic [1:0] write_response(burst_t burst);
     logic [31:0] last_byte;
     last_byte = burst.address + 16 * (32'(burst.length) + 1) - 1;
+    if (write_error_bursts > 0) begin
+      write_error_bursts--;
+      return 2'b10;
+    end
     for (int k = 0; k < 2; k++) begin
       if (write_error_armed[k] && write_error_address[k] >= burst.address && write_error_address[k] <= last_byte) begin
         write_error_armed[k] = 1'b0;
@@ -262,7 +269,7 @@ module ofe_tb_memory (
       end
 
       if (!axi_wr_bvalid || axi_wr_bready) begin
-        if (write_responses.size() > 0 && !stall(write_stall_percent)) begin
+        if (write_responses.size() > 0 && !write_response_hold && !stall(write_stall_percent)) begin
           axi_wr_bvalid <= 1'b1;
           axi_wr_bresp <= write_responses[0];
         end else begin

@@ -8,9 +8,9 @@ build=build/tb
 models=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
-verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -Wno-SPECIFYIGN \
-  -DFUNCTIONAL --x-initial unique --x-assign unique -CFLAGS -O1 \
+  -DFUNCTIONAL --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
   --top-module ofe_tb -Mdir $build/obj -o ofe_tb \
   $models/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $models/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -20,6 +20,15 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   rtl/ofe_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/ofe_pkg.sv') \
   tests/tb/ofe_tb_memory.sv tests/tb/ofe_tb.sv > $build/build.log 2>&1 \
   || { grep '%Error' $build/build.log | head -20; exit 1; }
+
+# the initial processes are compiled without optimization, since gcc spends over 25 minutes on the
+# test process at -O1
+for file in $(grep -l 'eval_initial__TOP__Vtiming__[0-9]*(Vofe_tb___024root\* vlSelf) {' $build/obj/Vofe_tb___024root__*.cpp); do
+  class=$(basename $file .cpp)
+  sed -i -e "/^  $class \\\\\$/d" -e "/^VM_CLASSES_SLOW += \\\\\$/a\\  $class \\\\" $build/obj/Vofe_tb_classes.mk
+done
+make -s -C $build/obj -f Vofe_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $build/build.log 2>&1 \
+  || { grep -i 'error' $build/build.log | head -20; exit 1; }
 
 status=0
 total=0
