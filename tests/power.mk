@@ -1,0 +1,35 @@
+BUILD ?= build/ofe
+SIGNOFF_OUT ?= build/signoff/ofe
+WORKLOAD_OUT ?= $(SIGNOFF_OUT)_workload
+WORKLOAD_CONFIG := $(BUILD)/power/ofe_workload.toml
+
+.PHONY: ir-map unit-power figures check-final
+
+# static drop of each rail at 1.25 times the virus power, pictures and the worst spots
+ir-map:
+	python3 tests/power/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/ir
+
+# the locked limits fix power.workload to the virus, so the workload's power comes from a copy that differs in that line alone
+$(WORKLOAD_CONFIG): signoff/ofe.toml signoff/ofe.limits.toml
+	mkdir -p $(@D)
+	sed 's/^workload = "test=virus"$$/workload = "test=workload"/' signoff/ofe.limits.toml > $(@D)/ofe_workload.limits.toml
+	grep -qx 'workload = "test=workload"' $(@D)/ofe_workload.limits.toml
+	sed 's|^include = "signoff/ofe.limits.toml"$$|include = "$(@D)/ofe_workload.limits.toml"|' signoff/ofe.toml > $@
+	grep -qx 'include = "$(@D)/ofe_workload.limits.toml"' $@
+	signoff validate $@
+
+$(WORKLOAD_OUT)/power/instances.tsv: $(WORKLOAD_CONFIG) $(BUILD)/6_final.odb
+	signoff run $(WORKLOAD_CONFIG) --only power --out $(WORKLOAD_OUT) -j 3
+
+unit-power: $(WORKLOAD_OUT)/power/instances.tsv
+	python3 tests/power/unit_power.py $(SIGNOFF_OUT)/power/instances.tsv $< rtl/ofe.sv $(BUILD)/power/unit_power.txt
+
+figures:
+	python3 tests/power/figures.py $(SIGNOFF_OUT)/report.json
+
+# a miss passes only while signoff/pending lists check_floorplan, and only in the unit regions
+check-final: $(BUILD)/6_final.odb
+	openroad -no_init -python tests/flow/check_floorplan.py $< routed > $(BUILD)/check_final.log 2>&1 || \
+	  (grep '^FAIL' $(BUILD)/check_final.log; tail -n 1 $(BUILD)/check_final.log | grep -qx FAIL && \
+	   ! grep '^FAIL [a-z_0-9]*:' $(BUILD)/check_final.log | grep -qv '^FAIL regions:' && grep '^check_floorplan ' signoff/pending)
+	grep -E '^(utilization|[0-9]+ routed|PASS)' $(BUILD)/check_final.log || true
