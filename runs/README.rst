@@ -130,3 +130,13 @@ area without the macros (1,824,684 um²).
      - not run
      - 2,427,348
      - ``g2-line-channels.rst``
+   * - M2
+     - 6777708
+     - bench, mutants and coverage on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m2-bench-coverage.rst``

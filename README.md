@@ -10,24 +10,43 @@ SG13G2 with 15 two-port SRAMs, clocked at 117.5 MHz, with an APB register
 file at 50 MHz, AXI4 read and write masters toward DRAM, a pixel stream in
 and a result stream out.
 
-![placed layout](runs/p1-placed.png)
+![placed layout](runs/p3-placed.png)
 
-The design is not signed off. It has been taken through placement. The
-table gives each target of the specification against the figure of the run
-named beside it (runs are recorded in [runs/](runs/)).
+The design is not signed off. It has been placed, given its clock tree and
+routed globally without overflow (run G2); detailed routing, GDS and the
+sign-off run come next. The picture shows the placed design of run P3.
+The table gives each target of the specification against the figure
+of the run named beside it (runs are recorded in [runs/](runs/)).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, cycles a feature at four lanes | at most 420 | 418 | M1 (`+test=workload`) |
 | Gauss-Newton loop | at most 10 cycles | 7 | M1 (`+test=workload`, `+test=virus`) |
 | virus AXI read / write port busy | functional maximum | 58% / 11% | M1 (`+test=virus`) |
-| bench runs on the RTL | all pass, under 40 s together | 10 of 10, 51 s | M1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | M1 |
+| bench runs on the RTL | all pass, under 40 s together | 10 of 10, 43 s | M2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | M2 |
+| line and branch coverage | 90% each | 97.0% of lines, 94.4% of branches | M2 |
 | synthesized size | 93,000 logic cells (1.5 x 62,000) | 126,380 | S1 |
-| placed setup slack, func, slow corner | -0.43 ns at placement | -0.118 ns | P1 |
+| setup slack, func, slow corner | 0 ns | 0.014 ns after the tree (placement parasitics), -1.294 ns from global routes | C2, G2 |
+| hold slack, fast corner | 0 ns | 0.013 ns after the tree, -0.111 ns from global routes | C2, G2 |
+| SRAM clock lead over its registers | about 0.6 ns | 0.13 to 0.80 ns, eleven of fifteen within 0.15 ns of 0.6 | C2 |
+| clock nets over eight loads | none | none | C2 |
+| global-route overflow | 0 | 0 | G2 |
 | setup and hold, every mode, both corners, routed | 0 ns | not run | |
 | static IR drop at the virus power | 1.6% per rail | not run | |
 | DRC and LVS | clean | not run | |
+
+## RTL freeze
+
+The RTL is frozen at commit de44eef, the last commit that changed `rtl/`
+or `design.json`. The outline is frozen with it: die 3,313.44 x 2,256.66 um
+(7,477,308 um²), core 3,294.24 x 2,196.18 um from (9.6, 52.92) um. Each
+rail has six 20 um block pins on TopMetal1, centred at these points (um):
+
+| rail | south edge | west edge |
+|---|---|---|
+| VDD | (540.24, 10.0), (1644.72, 10.0), (2749.2, 10.0) | (14.8, 376.11), (14.8, 1128.33), (14.8, 1880.55) |
+| VSS | (564.24, 10.0), (1668.72, 10.0), (2773.2, 10.0) | (44.6, 376.11), (44.6, 1128.33), (44.6, 1880.55) |
 
 ## Repository
 
@@ -53,17 +72,54 @@ Python 3 with numpy and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT`.
     bash .ci/run
 
 It runs `make ci`: the model tests, `signoff run signoff/ofe.toml --only
-lock,design,bench,mutants`, synthesis and the flow through placement with its
-checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies), `signoff run --early` on the placed database,
-and the floorplan and scan check. `make place` builds the placed database
-alone into `build/ofe`.
+lock,design,bench,mutants,coverage`, synthesis and the flow through
+placement with its checks (unconstrained endpoints, constraints that match
+nothing, illegal macros, unconnected supplies), `signoff run --early` on
+the placed database, and the floorplan and scan check.
+
+## Flow
+
+`make` runs the stages into `build/ofe`, each redone only when the content
+of its inputs changes:
+
+| target | stage | database |
+|---|---|---|
+| `synth` | Yosys synthesis (`flow/synth.tcl`) | `1_synth.v` |
+| `floorplan` | outline, macros (`flow/floorplan.py`), pins, grid | `2_floorplan.odb` |
+| `place` | global placement, scan stitching (`flow/scan.py`), repair | `3_place.odb` |
+| `cts` | clock tree with the SRAM clocks set aside, SRAM taps (`flow/sram_tune.tcl`), tie cells, repair at both corners | `4_1_tree.odb`, `4_2_taps.odb`, `4_cts.odb` |
+| `global_route` | SRAM input diodes, repair of slew and load, global routing | `5_1_grt.odb` |
+| `route` | detailed routing, antenna repair | `5_2_route.odb` |
+| `final` | filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
+
+`make signoff` builds all of these from a clean checkout, runs `signoff run
+signoff/ofe.toml --record` and then the project's own checks
+(`make own-checks`): the scan shift simulation through every chain of the
+final netlist (`tests/scan`), the four-state simulation of the synthesized
+netlist in Icarus (`tests/xprop`), the IR maps, the per-unit power of the
+virus against the workload and the goal figures (`tests/power`), and the
+floorplan and scan check on the final database (`tests/flow`). It takes
+hours and runs outside CI. The block is flat, so the flat timing across a
+hierarchy that the specification asks of a partitioned design does not
+apply.
 
 ## Open
 
-The design is placed but not routed, and nothing beyond placement has been
-signed off. These items are open, each with its run:
+Nothing beyond the global route has been judged by the sign-off command.
+These items are open, each with its run:
 
+- Routing: the detailed route of the G2 database had not finished when
+  these records were written, so there is no routed database, GDS, final
+  netlist, sign-off run, IR map, per-unit power or scan shift of the final
+  netlist yet. `make signoff` is in place for them.
+- Timing from global routes: setup -1.294 ns (TNS -131 ns) and hold
+  -0.111 ns (G2), from size-1 cells that drive long wires. Repair under
+  incremental global routing did not finish a pass in 25 minutes (G1), so
+  the repair is left to a post-route stage, which is not written yet.
+- Clock tree: four SRAMs have a lead of 0.13, 0.26, 0.44 or 0.80 ns instead
+  of about 0.6 ns (C2). One AXI read-slice net keeps 132 loads and 5.45 ns
+  of slew through every repair, and 11 pins, SRAM read-data pins among
+  them, are over their capacitance limit (G2).
 - Size: the synthesized netlist has 126,380 cells (S1), four times the plan's
   31,000 and over the 93,000 that the specification's planned size allows.
   The engine's solver, the clustering unit's box table, the tensor unit's
@@ -72,14 +128,8 @@ signed off. These items are open, each with its run:
 - Placement regions: the floorplan defines unit regions, but placement runs
   without them, because fitted into them the units lost 1.1 ns (P0). The
   floorplan check's region items fail and are listed in `signoff/pending`.
-- Mutants: 24 of 30 caught where 26 are needed. Two survivors change only the
-  box records, which appear after a fully tracked frame, and no bench run
-  tracks a whole frame within the 40 s budget. The bench's ten runs take
-  51 s together (M1), over that budget.
+- Bench time: the ten runs take 43 s together (M2), over the 40 s target.
 - Not covered at the top level by any bench run: box and summary records,
   `FRAME_DONE`, `BOX_OVERFLOW`, the tracked-frame count of `FRAME_COUNT`, and
   a frame longer than 480 lines. The clustering unit's own bench covers the
   box records.
-- Scan stitching into eight chains runs after global placement (`flow/scan.py`),
-  but no scan shift simulation has been run, and the clock tree, routing,
-  GDS, power, IR drop, DRC and LVS have not been run.
