@@ -140,3 +140,13 @@ area without the macros (1,824,684 um²).
      -
      -
      - ``m2-bench-coverage.rst``
+   * - R1
+     - 321b4ea
+     - detailed route, fill, GDS
+     - not timed
+     -
+     - not timed
+     - 0
+     - 0 router violations
+     -
+     - ``r1-detailed-route.rst``

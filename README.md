@@ -10,11 +10,12 @@ SG13G2 with 15 two-port SRAMs, clocked at 117.5 MHz, with an APB register
 file at 50 MHz, AXI4 read and write masters toward DRAM, a pixel stream in
 and a result stream out.
 
-![placed layout](runs/p3-placed.png)
+![routed layout](runs/r1-routed.png)
 
-The design is not signed off. It has been placed, given its clock tree and
-routed globally without overflow (run G2); detailed routing, GDS and the
-sign-off run come next. The picture shows the placed design of run P3.
+The design is not signed off. It has been placed, given its clock tree,
+routed without a router violation and streamed to GDS (run R1); the
+post-route timing repair and the sign-off run come next. The picture shows
+the routed design of run R1.
 The table gives each target of the specification against the figure
 of the run named beside it (runs are recorded in [runs/](runs/)).
 
@@ -32,6 +33,8 @@ of the run named beside it (runs are recorded in [runs/](runs/)).
 | SRAM clock lead over its registers | about 0.6 ns | 0.13 to 0.80 ns, eleven of fifteen within 0.15 ns of 0.6 | C2 |
 | clock nets over eight loads | none | none | C2 |
 | global-route overflow | 0 | 0 | G2 |
+| router violations after detailed routing | 0 | 0 | R1 |
+| antenna violations (`check_antennas`) | 0 | 8 nets | R1 |
 | setup and hold, every mode, both corners, routed | 0 ns | not run | |
 | static IR drop at the virus power | 1.6% per rail | not run | |
 | DRC and LVS | clean | not run | |
@@ -108,14 +111,18 @@ apply.
 Nothing beyond the global route has been judged by the sign-off command.
 These items are open, each with its run:
 
-- Routing: the detailed route of the G2 database had not finished when
-  these records were written, so there is no routed database, GDS, final
-  netlist, sign-off run, IR map, per-unit power or scan shift of the final
-  netlist yet. `make signoff` is in place for them.
+- Sign-off: the routed database and GDS of R1 exist, but no full sign-off
+  run has judged them, so timing with extracted parasitics, power, IR drop,
+  DRC, LVS, gate-level simulation and equivalence are not known. Nor have
+  the IR maps, the per-unit power or the floorplan check run on them.
+  `make signoff` is in place for all of it.
+- Antennas: 8 nets (9 pins) remain over the ratio after two rounds of
+  repair (R1).
 - Timing from global routes: setup -1.294 ns (TNS -131 ns) and hold
   -0.111 ns (G2), from size-1 cells that drive long wires. Repair under
   incremental global routing did not finish a pass in 25 minutes (G1), so
-  the repair is left to a post-route stage, which is not written yet.
+  the repair is left to a post-route stage, which is not written yet, and
+  the routed database has not been timed.
 - Clock tree: four SRAMs have a lead of 0.13, 0.26, 0.44 or 0.80 ns instead
   of about 0.6 ns (C2). One AXI read-slice net keeps 132 loads and 5.45 ns
   of slew through every repair, and 11 pins, SRAM read-data pins among
