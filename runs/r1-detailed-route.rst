@@ -43,6 +43,21 @@ finds 8 nets (9 pins) over the ratio.
 the GDS with the kit's cell and SRAM layouts (81 masters, no cell without a
 layout).
 
+A partial sign-off run, ``signoff run signoff/ofe.toml --only
+placement,macros,grid,antenna`` (not a sign-off and not recorded), passed
+placement, macros and grid and failed antenna on the same 8 nets::
+
+    PASS  placement    3 of 3 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 146 s
+    PASS  macros       11 of 11 items passed, 160 s
+            fail nets: 8 nets break an antenna rule: u_tensor.memory_path[0].u_accumulate.stage[19]
+            on Metal3 at ...stage[63]$_DFF_PN0_/D (ratio 378.19, at most 200.00), ...
+    figures: die_area_um2=7.4773e+06 core_area_um2=7.2347e+06 cell_area_um2=2.4301e+06
+
+The scan shift simulation (``tests/scan/scan_shift.py``) on the final
+netlist found the eight chains of 2,065 and 2,064 flops and passed in all
+three clock phases (220 s).
+
 Not run on this database yet: timing with extracted parasitics, the
 post-route repair of the -1.294 ns setup and -0.111 ns hold seen at global
-route (G2), and the sign-off command.
+route (G2), and the full sign-off run.

@@ -34,7 +34,8 @@ of the run named beside it (runs are recorded in [runs/](runs/)).
 | clock nets over eight loads | none | none | C2 |
 | global-route overflow | 0 | 0 | G2 |
 | router violations after detailed routing | 0 | 0 | R1 |
-| antenna violations (`check_antennas`) | 0 | 8 nets | R1 |
+| antenna violations | 0 | 8 nets, worst ratio 378 against 200 | R1 |
+| scan shift through every chain of the final netlist | pass | pass, 8 chains of 2,064 and 2,065 flops | R1 |
 | setup and hold, every mode, both corners, routed | 0 ns | not run | |
 | static IR drop at the virus power | 1.6% per rail | not run | |
 | DRC and LVS | clean | not run | |
@@ -113,11 +114,12 @@ These items are open, each with its run:
 
 - Sign-off: the routed database and GDS of R1 exist, but no full sign-off
   run has judged them, so timing with extracted parasitics, power, IR drop,
-  DRC, LVS, gate-level simulation and equivalence are not known. Nor have
-  the IR maps, the per-unit power or the floorplan check run on them.
+  DRC, LVS, gate-level simulation and equivalence are not known. A partial
+  run passed placement, macros and grid on them (R1). The IR maps, the
+  per-unit power and the floorplan check have not run on them.
   `make signoff` is in place for all of it.
 - Antennas: 8 nets (9 pins) remain over the ratio after two rounds of
-  repair (R1).
+  repair, the worst at 378 against 200 (R1).
 - Timing from global routes: setup -1.294 ns (TNS -131 ns) and hold
   -0.111 ns (G2), from size-1 cells that drive long wires. Repair under
   incremental global routing did not finish a pass in 25 minutes (G1), so
