@@ -137,7 +137,11 @@ These items are open, each with its run:
 - Placement regions: the floorplan defines unit regions, but placement runs
   without them, because fitted into them the units lost 1.1 ns (P0). The
   floorplan check's region items fail and are listed in `signoff/pending`.
-- Bench time: the ten runs take 43 s together (M2), over the 40 s target.
+- Bench time: the ten runs take 40.5 to 43 s together (M2), over the 40 s
+  target. About half of the simulation time goes to `level_rows` in
+  `rtl/ofe_engine_core_tree.sv`, one array written level by level, which
+  Verilator re-evaluates as circular logic; a scratch copy with one array a
+  level ran the ten runs in 23 s. The RTL is frozen, so it is not applied.
 - Not covered at the top level by any bench run: box and summary records,
   `FRAME_DONE`, `BOX_OVERFLOW`, the tracked-frame count of `FRAME_COUNT`, and
   a frame longer than 480 lines. The clustering unit's own bench covers the
