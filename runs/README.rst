@@ -150,3 +150,13 @@ area without the macros (1,824,684 um²).
      - 0 router violations
      -
      - ``r1-detailed-route.rst``
+   * - M3
+     - 0f428f6
+     - the M2 survivors on copies of the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m3-survivors.rst``

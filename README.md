@@ -146,3 +146,7 @@ These items are open, each with its run:
   `FRAME_DONE`, `BOX_OVERFLOW`, the tracked-frame count of `FRAME_COUNT`, and
   a frame longer than 480 lines. The clustering unit's own bench covers the
   box records.
+- Mutant survivors: the five of M2 stand (M3). 21 and 97 change no output of
+  any run, 27 only ends a frame's level-2 flush one cycle sooner, and 24 and
+  28 show only in box records, whose frame takes about 1.16 million cycles to
+  track whatever its content.
