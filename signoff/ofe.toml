@@ -47,6 +47,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_araddr[0]", "axi_rd_araddr[1]", "axi_rd_araddr[2]", "axi_rd_araddr[3]", "axi_rd_arburst", "axi_rd_arsize", "axi_rd_arlen[2]", "axi_rd_arlen[3]", "axi_rd_arlen[4]", "axi_rd_arlen[5]", "axi_rd_arlen[6]", "axi_rd_arlen[7]", "axi_wr_awaddr[0]", "axi_wr_awaddr[1]", "axi_wr_awaddr[2]", "axi_wr_awaddr[3]", "axi_wr_awburst", "axi_wr_awsize", "axi_wr_awlen[6]", "axi_wr_awlen[7]", "axi_wr_wstrb"]
+reason = "the interface fixes them: bursts are 16-byte aligned INCR bursts of 16-byte beats with every strobe set, reads of at most 4 beats and writes of at most 40 (interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the interface ignores the two low address bits (interface, Ports)"
+
 # crossings
 
 [[crossing]]
