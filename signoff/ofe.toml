@@ -66,12 +66,6 @@ modes = ["func"]
 reason = "each reset is asserted asynchronously and released through ofe_reset_sync in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives every flop's reset from the port"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.bank_request*", "u_registers.bank_acknowledge*", "u_registers.status_request*", "u_registers.status_acknowledge*", "u_registers.event_toggle*", "u_registers.cfg_valid*", "u_registers.loop_clear_toggle*", "u_registers.bist_start_inverted*", "u_core_reset.stage2*", "u_apb_reset.stage2*"]
 reason = "requests, acknowledges, event toggles, START and each side's reset level, one bit each into an ofe_sync two-flop synchronizer"
