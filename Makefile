@@ -11,7 +11,7 @@ SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -no_init -python
 
-.PHONY: all synth floorplan place cts global_route route final signoff own-checks image checks $(MODES:%=check-%) early check-floorplan ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place cts global_route route eco final signoff own-checks image checks $(MODES:%=check-%) early check-floorplan ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place image
@@ -30,6 +30,7 @@ image: $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
@@ -103,6 +104,14 @@ $(BUILD)/route.sum: FORCE | $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.sum
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)
+
+$(BUILD)/eco.sum: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb flow/kit.tcl flow/parasitics.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC))
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
+	$(call run,$(OPENROAD) flow/eco_extract.tcl,$(BUILD)/5_3_0_extract.log)
+	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_1_repair.log)
+	$(call run,$(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_3_2_route.log)
 
 $(BUILD)/final.sum: FORCE | $(BUILD)/5_2_route.odb
 	$(call stamp,$(BUILD)/5_2_route.odb flow/kit.tcl flow/final.tcl flow/gds.py)

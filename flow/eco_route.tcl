@@ -1,0 +1,28 @@
+source flow/kit.tcl
+source flow/sram_clock.tcl
+source flow/parasitics.tcl
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+read_db $out/5_3_1_repair.odb
+set tech [ord::get_db_tech]
+read_timing_views
+read_constraints func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+if {[check_antennas] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+  check_antennas -verbose
+}
+global_connect
+write_db $out/5_3_eco.odb
+
+# the result, judged again from a fresh extraction
+extract 5_3_after
+report_stage after
+sram_clock::report
+report_design_area
