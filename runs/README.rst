@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
-5% derates, from placement parasitics up to C1 and from global routes in G1;
-hold is the worst hold slack at the fast corner. Area is the standard-cell
+5% derates, from placement parasitics up to C1, from global routes in G1
+and G2, and from extracted parasitics in F1 and E1; hold is the worst hold
+slack at the fast corner. Area is the standard-cell
 area without the macros (1,824,684 um²).
 
 .. list-table::
@@ -160,3 +161,33 @@ area without the macros (1,824,684 um²).
      -
      -
      - ``m3-survivors.rst``
+   * - F1
+     - 0f428f6
+     - full sign-off of the rebuilt R1 database
+     - -2.664
+     - -398.6
+     - -0.087
+     - 0
+     - not finished
+     -
+     - ``f1-signoff.rst``
+   * - V1
+     - d51e9ce
+     - structure and crossings on the F1 database
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``f1-signoff.rst``
+   * - E1
+     - uncommitted (see record)
+     - post-route repair, stopped in detailed routing
+     - -0.207 (own estimate)
+     - -0.8
+     - 0.050
+     -
+     - not routed
+     -
+     - ``e1-post-route-repair.rst``

@@ -13,9 +13,13 @@ and a result stream out.
 ![routed layout](runs/r1-routed.png)
 
 The design is not signed off. It has been placed, given its clock tree,
-routed without a router violation and streamed to GDS (run R1); the
-post-route timing repair and the sign-off run come next. The picture shows
-the routed design of run R1.
+routed without a router violation and streamed to GDS (run R1), and one full
+sign-off run has judged that database in every mode at the slow, typical and
+fast corners (run F1), all but DRC, which had not finished. Placement, grid, macros, routing, LVS, equivalence
+with the synthesized netlist, gate-level simulation, power and the timing
+set-up checks pass; slack, electrical rules, antennas, clock slew, IR drop,
+the RTL comparison and the size fail and are listed in `signoff/pending`.
+The picture shows the routed design of run R1.
 The table gives each target of the specification against the figure
 of the run named beside it (runs are recorded in [runs/](runs/)).
 
@@ -25,20 +29,26 @@ of the run named beside it (runs are recorded in [runs/](runs/)).
 | Gauss-Newton loop | at most 10 cycles | 7 | M1 (`+test=workload`, `+test=virus`) |
 | virus AXI read / write port busy | functional maximum | 58% / 11% | M1 (`+test=virus`) |
 | bench runs on the RTL | all pass, under 40 s together | 10 of 10, 43 s | M2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | M2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | M2, F1 |
 | line and branch coverage | 90% each | 97.0% of lines, 94.4% of branches | M2 |
-| synthesized size | 93,000 logic cells (1.5 x 62,000) | 126,380 | S1 |
-| setup slack, func, slow corner | 0 ns | 0.014 ns after the tree (placement parasitics), -1.294 ns from global routes | C2, G2 |
-| hold slack, fast corner | 0 ns | 0.013 ns after the tree, -0.111 ns from global routes | C2, G2 |
+| synthesized size | 93,000 logic cells (1.5 x 62,000) | 126,330 | F1 |
 | SRAM clock lead over its registers | about 0.6 ns | 0.13 to 0.80 ns, eleven of fifteen within 0.15 ns of 0.6 | C2 |
 | clock nets over eight loads | none | none | C2 |
 | global-route overflow | 0 | 0 | G2 |
-| router violations after detailed routing | 0 | 0 | R1 |
-| antenna violations | 0 | 8 nets, worst ratio 378 against 200 | R1 |
-| scan shift through every chain of the final netlist | pass | pass, 8 chains of 2,064 and 2,065 flops | R1 |
-| setup and hold, every mode, both corners, routed | 0 ns | not run | |
-| static IR drop at the virus power | 1.6% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| router violations after detailed routing | 0 | 0 | R1, F1 |
+| antenna violations | 0 | 8 nets, worst ratio 378 against 200 | F1 |
+| scan shift through every chain of the final netlist | pass | pass, 8 chains of 2,064 and 2,065 flops | F1 |
+| no unknown control output after reset (four-state) | pass | pass, 566 clk edges | F1 |
+| setup slack, every mode, slow corner, extracted | 0 ns | -2.664 ns in `func` and `capture` | F1 |
+| hold slack, every mode, every corner, extracted | 0 ns | -0.116 ns slow, -0.014 ns typical, -0.087 ns fast | F1 |
+| slew and capacitance | Liberty's and the SDC's limits | 339 pins over slew, 35 over capacitance | F1 |
+| clock slew | 150 ps | 231 ps at 2 pins, typical corner | F1 |
+| static IR drop at the virus power | 1.6% per rail | 2.22% VDD, 2.27% VSS | F1 |
+| IR drop at 1.25 times the virus power | 24 mV | 33.37 mV VDD, 34.02 mV VSS | F1 |
+| virus power against the workload, every unit | virus above | below in 2 units and the engine's SRAMs | F1 |
+| LVS | clean | clean | F1 |
+| DRC | clean | no marker from the main deck and five of six extra-rule parts; the part with LU.c did not finish | F1 |
+| RTL against the final netlist | proved | 138 registers differ | F1 |
 
 ## RTL freeze
 
@@ -94,6 +104,7 @@ of its inputs changes:
 | `cts` | clock tree with the SRAM clocks set aside, SRAM taps (`flow/sram_tune.tcl`), tie cells, repair at both corners | `4_1_tree.odb`, `4_2_taps.odb`, `4_cts.odb` |
 | `global_route` | SRAM input diodes, repair of slew and load, global routing | `5_1_grt.odb` |
 | `route` | detailed routing, antenna repair | `5_2_route.odb` |
+| `eco` | post-route repair from extracted parasitics at both corners (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`): slew, load, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair; not yet ahead of `final` (run E1) | `5_3_eco.odb` |
 | `final` | filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
 
 `make signoff` builds all of these from a clean checkout, runs `signoff run
@@ -109,26 +120,40 @@ apply.
 
 ## Open
 
-Nothing beyond the global route has been judged by the sign-off command.
-These items are open, each with its run:
+These items are open, each with its run. Each failing sign-off item has a
+row in `signoff/pending` (record `runs/f1-signoff.rst`).
 
-- Sign-off: the routed database and GDS of R1 exist, but no full sign-off
-  run has judged them, so timing with extracted parasitics, power, IR drop,
-  DRC, LVS, gate-level simulation and equivalence are not known. A partial
-  run passed placement, macros and grid on them (R1). The IR maps, the
-  per-unit power and the floorplan check have not run on them.
-  `make signoff` is in place for all of it.
+- Timing on the routed database: setup -2.664 ns at the slow corner (266
+  endpoints) from size-1 cells on long routed wires, and hold misses at the
+  SRAM inputs of `u_bank1_high` and one scan input (F1). The routed
+  database has had no timing repair. The post-route repair stage
+  (`make eco`) brought setup to -0.207 ns and hold to 0.050 ns by its own
+  estimate, but its detailed routing stopped on wires that the extraction
+  in the same session had altered (E1). The stage is now split so that no
+  session that extracts writes the database, and `make final` does not use
+  it yet.
+- Electrical rules: the AXI read slice's net `_001987_` is constant (a
+  `nor2b` with a tie-high input) and has 132 loads, which `repair_design`
+  never buffers, so 339 pins exceed the slew limit; 35 SRAM read-data pins
+  drive more than 64 fF (F1). Two clock pins of `u_cluster.record_data`
+  have 231 ps of clock slew at the typical corner.
 - Antennas: 8 nets (9 pins) remain over the ratio after two rounds of
-  repair, the worst at 378 against 200 (R1).
-- Timing from global routes: setup -1.294 ns (TNS -131 ns) and hold
-  -0.111 ns (G2), from size-1 cells that drive long wires. Repair under
-  incremental global routing did not finish a pass in 25 minutes (G1), so
-  the repair is left to a post-route stage, which is not written yet, and
-  the routed database has not been timed.
+  repair, the worst at 378 against 200 (F1).
+- IR drop: 2.22% on VDD and 2.27% on VSS against 1.6%, the worst at the
+  engine's north-east SRAM row, farthest from the taps (F1, pictures
+  `runs/f1-ir-vdd.png` and `runs/f1-ir-vss.png`).
+- Power virus: the virus draws 1.08 times the workload's standard-cell power
+  in all, but less than the workload in `u_axi_read`, `u_predictor` and the
+  engine's SRAMs (F1).
+- RTL comparison: 138 registers of the final netlist differ from the RTL,
+  113 of them in the pyramid's framer, while the final netlist equals the
+  synthesized one (F1). The cause is not found.
 - Clock tree: four SRAMs have a lead of 0.13, 0.26, 0.44 or 0.80 ns instead
-  of about 0.6 ns (C2). One AXI read-slice net keeps 132 loads and 5.45 ns
-  of slew through every repair, and 11 pins, SRAM read-data pins among
-  them, are over their capacitance limit (G2).
+  of about 0.6 ns (C2).
+- DRC: in F1 the main deck (front and back end), the well check and five of
+  the six parts of the extra rules found no marker, but the extra part with
+  the latch-up rule LU.c had not ended after almost three hours when the run
+  was stopped, so F1 gave no verdict and recorded no figures.
 - Size: the synthesized netlist has 126,380 cells (S1), four times the plan's
   31,000 and over the 93,000 that the specification's planned size allows.
   The engine's solver, the clustering unit's box table, the tensor unit's
