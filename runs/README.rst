@@ -191,3 +191,13 @@ area without the macros (1,824,684 um²).
      - not routed
      -
      - ``e1-post-route-repair.rst``
+   * - E2
+     - 87d65e7
+     - post-route repair, routed, antenna round running
+     - -0.207 (own estimate)
+     - -0.8
+     - 0.050
+     -
+     - 0 router violations before the antenna round
+     -
+     - ``e1-post-route-repair.rst``

@@ -1,5 +1,5 @@
-E1: post-route repair on the routed database
-============================================
+E1 and E2: post-route repair on the routed database
+===================================================
 
 The repair stage (``make eco``) starts from ``5_2_route.odb`` of R1 and F1.
 It extracts the routed wires with the kit's OpenRCX rules (the slow corner at
@@ -65,10 +65,30 @@ parasitics without writing the database, ``flow/eco.tcl`` reads the routed
 database afresh with those parasitics and repairs, and
 ``flow/eco_route.tcl`` routes. The decoder step is dropped.
 
+E2: the split stage
+-------------------
+
+E2 ran the committed stage on eight threads from the same routed database.
+The extraction took 4 minutes and gave the same timing as E1's (setup
+-2.857 ns, TNS -456.79 ns, hold -0.143 ns), and the repair session, reading
+those parasitics, made the same changes in 5 minutes (366 cells, 789 nets
+touched, 531 wires removed). The router then ran without DRT-1010 and
+reached zero violations after eleven iterations, 29 minutes in::
+
+    [INFO DRT-0199]   Number of violations = 2954.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 5.      (iteration 3)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 23 net violations.
+
+``repair_antennas`` then worked on 23 nets (27 pins) over the antenna ratio,
+and the second routing pass was still running when this record was written.
+
 Left open
 ---------
 
-No routed result came out of E1, so the final database and the sign-off
-run F1 are still those of the unrepaired route, and ``make final`` still
-takes ``5_2_route.odb``. The split stage (E2) had not been judged when
-this record was written.
+No repaired and routed database has been judged by the sign-off command,
+so the final database and F1 are still those of the unrepaired route, and
+``make final`` still takes ``5_2_route.odb``. E2's antenna round, its timing
+from a fresh extraction, and a sign-off run of the result come next; the
+stage goes ahead of the final stage once they hold.
