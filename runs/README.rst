@@ -193,11 +193,11 @@ area without the macros (1,824,684 um²).
      - ``e1-post-route-repair.rst``
    * - E2
      - 87d65e7
-     - post-route repair, routed, antenna round running
-     - -0.207 (own estimate)
-     - -0.8
-     - 0.050
+     - post-route repair, routed, own extraction
+     - -1.242
+     - -24.72
+     - 0.045
      -
-     - 0 router violations before the antenna round
+     - 0 router violations, 1 antenna net
      -
      - ``e1-post-route-repair.rst``

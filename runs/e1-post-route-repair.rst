@@ -82,13 +82,38 @@ reached zero violations after eleven iterations, 29 minutes in::
     [INFO ANT-0002] Found 23 net violations.
 
 ``repair_antennas`` then worked on 23 nets (27 pins) over the antenna ratio,
-and the second routing pass was still running when this record was written.
+and the second routing pass left one net over the ratio. The stage's own
+extraction of the result, at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - routed database (before)
+     - repaired and routed (after)
+   * - setup WNS, slow corner (ns)
+     - -2.857
+     - -1.242
+   * - setup TNS (ns)
+     - -456.79
+     - -24.72
+   * - hold, worst corner (ns)
+     - -0.143
+     - 0.045
+   * - antenna nets over the ratio
+     - 8
+     - 1
+
+The repair had estimated -0.207 ns; the rerouted nets came out longer than
+their estimates, and the worst path now starts at
+``u_engine.u_sequencer.u_issue_position.index[1]``. The constant 132-load net
+of the AXI read slice still has 5.28 ns of slew.
 
 Left open
 ---------
 
 No repaired and routed database has been judged by the sign-off command,
 so the final database and F1 are still those of the unrepaired route, and
-``make final`` still takes ``5_2_route.odb``. E2's antenna round, its timing
-from a fresh extraction, and a sign-off run of the result come next; the
-stage goes ahead of the final stage once they hold.
+``make final`` still takes ``5_2_route.odb``. A sign-off run of E2's result
+comes next, and a second repair round for the remaining -1.242 ns; the stage
+goes ahead of the final stage once a run has judged it.

@@ -69,7 +69,7 @@ Results
      - no marker from the decks that ended: the main deck's front-end and
        back-end parts, the well check and five of the six parts of the extra
        rules; the extra part with the latch-up rule LU.c, started at 09:42,
-       was still running at 12:30, when the run was stopped
+       was still running at 12:40, when the run was stopped
 
 Causes
 ------

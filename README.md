@@ -130,9 +130,9 @@ row in `signoff/pending` (record `runs/f1-signoff.rst`).
   (`make eco`) brought setup to -0.207 ns and hold to 0.050 ns by its own
   estimate, but its detailed routing stopped on wires that the extraction
   in the same session had altered (E1). Split so that no session that
-  extracts writes the database, it routed to zero violations ahead of its
-  antenna round (E2), but no sign-off run has judged it, so `make final`
-  does not use it yet.
+  extracts writes the database, it routed with one antenna net left and,
+  by its own extraction, setup -1.242 ns (TNS -24.7 ns) and hold 0.045 ns
+  (E2). No sign-off run has judged it, so `make final` does not use it yet.
 - Electrical rules: the AXI read slice's net `_001987_` is constant (a
   `nor2b` with a tie-high input) and has 132 loads, which `repair_design`
   never buffers, so 339 pins exceed the slew limit; 35 SRAM read-data pins
