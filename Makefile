@@ -30,7 +30,7 @@ image: $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
@@ -105,16 +105,29 @@ $(BUILD)/route.sum: FORCE | $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/route.sum
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)
 
-$(BUILD)/eco.sum: FORCE | $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb flow/kit.tcl flow/parasitics.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC))
+# two repair rounds on the routed database, each from its own extraction: the second sees the wires
+# that the first one's repairs were given
+ECO_FILES := flow/kit.tcl flow/parasitics.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC)
+define eco_round
+$(call run,ECO_IN=$(1) ECO_TAG=$(2) $(OPENROAD) flow/eco_extract.tcl,$(BUILD)/$(2)_0_extract.log)
+$(call run,ECO_IN=$(1) ECO_TAG=$(2) $(OPENROAD) flow/eco.tcl,$(BUILD)/$(2)_1_repair.log)
+$(call run,ECO_IN=$(1) ECO_TAG=$(2) $(OPENROAD) flow/eco_route.tcl,$(BUILD)/$(2)_2_route.log)
+endef
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
-	$(call run,$(OPENROAD) flow/eco_extract.tcl,$(BUILD)/5_3_0_extract.log)
-	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_1_repair.log)
-	$(call run,$(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_3_2_route.log)
+$(BUILD)/eco1.sum: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb $(ECO_FILES))
 
-$(BUILD)/final.sum: FORCE | $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco1.sum
+	$(call eco_round,5_2_route,5_3)
+
+$(BUILD)/eco2.sum: FORCE | $(BUILD)/5_3_eco.odb
+	$(call stamp,$(BUILD)/5_3_eco.odb $(ECO_FILES))
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco2.sum
+	$(call eco_round,5_3_eco,5_4)
+
+$(BUILD)/final.sum: FORCE | $(BUILD)/5_4_eco.odb
+	$(call stamp,$(BUILD)/5_4_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
 	$(call run,$(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)

@@ -9,15 +9,15 @@ set_thread_count $::env(THREADS)
 source flow/parasitics.tcl
 
 set ::clock_tree_built 1
-read_db $out/5_2_route.odb
+read_db $out/$eco_in.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-read_timing_views
+read_eco_views
 read_constraints func
 set_propagated_clock [all_clocks]
 foreach {corner scale} $spread {
-  read_spef -corner $corner $out/5_3_before_$corner.spef
+  read_spef -corner $corner $out/${eco_tag}_before_$corner.spef
 }
 # the nets that the repair changes get estimated parasitics, from the platform's layer figures
 source $platform/setRC.tcl
@@ -39,12 +39,138 @@ proc snapshot {block} {
   return [list $places $pins]
 }
 
+# a net that a logic cell holds constant (a tie cell at one of its inputs, left by synthesis) is
+# never buffered by repair_design; each group of at most eight of its loads gets a tie cell of its own
+# beside it, and the logic cell that drove the net, now without a load, is removed
+proc split_constant_nets {block most} {
+  set masters [dict create 0 [list sg13g2_tielo L_LO] 1 [list sg13g2_tiehi L_HI]]
+  # without the test-mode case analysis, so that only the tie cells make a net constant
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $most || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set value [sta::pin_sim_logic_value [get_pins [$driver getName]]]
+    if {$value in {0 1}} {
+      lappend found [list $net $driver $value $loads]
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set ties 0
+  foreach entry $found {
+    lassign $entry net driver value loads
+    lassign [dict get $masters $value] master output
+    # groups of neighbours: the loads in order of their place along the longer side of their box
+    set places {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend places [list $iterm $x $y]
+    }
+    set xs [lmap p $places {lindex $p 1}]
+    set ys [lmap p $places {lindex $p 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set places [lsort -integer -index $axis $places]
+    for {set first 0} {$first < [llength $places]} {incr first $most} {
+      set group [lrange $places $first [expr {$first + $most - 1}]]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tie_$ties]
+      set tie_net [odb::dbNet_create $block eco_tie_net_$ties]
+      [$tie findITerm $output] connect $tie_net
+      set sx 0
+      set sy 0
+      foreach p $group {
+        lassign $p iterm x y
+        $iterm disconnect
+        $iterm connect $tie_net
+        incr sx $x
+        incr sy $y
+      }
+      $tie setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $tie setPlacementStatus PLACED
+      incr ties
+    }
+    puts "constant net [$net getName] ($value, [llength $loads] loads) of [[$driver getInst] getName]: split"
+  }
+  # the drivers left without a load go, and so do tie cells left without one
+  set removed 0
+  foreach entry $found {
+    set inst [[lindex $entry 1] getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach input $inputs {
+      set iterms [$input getITerms]
+      if {[llength $iterms] == 1 && [string match sg13g2_tie* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [[lindex $iterms 0] getInst]
+        incr removed
+      }
+    }
+  }
+  puts "constant nets split: [llength $found], tie cells added: $ties, cells removed: $removed"
+}
+
+# repair_design leaves an SRAM output over its capacitance limit when the first load is far away:
+# each such pin gets a buffer beside it that drives the whole net
+proc macro_output_buffers {block cell} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set added 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set old [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_sram_buffer_$added]
+    set new [odb::dbNet_create $block eco_sram_net_$added]
+    $iterm disconnect
+    $iterm connect $new
+    [$inst findITerm A] connect $new
+    [$inst findITerm X] connect $old
+    set box [[$iterm getInst] getBBox]
+    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 4000 : [$box yMin] - 6000}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  puts "SRAM output buffers: $added added"
+}
+
 global_route -start_incremental
 lassign [snapshot $block] places pins
 
+split_constant_nets $block 8
+
 # scan_en and test_mode are constant in func mode, so they are buffered with the case analysis lifted
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
+macro_output_buffers $block sg13g2_buf_4
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # hold with scan_en free, so that the shift paths through the scan multiplexers get it too
@@ -146,6 +272,6 @@ dict for {name net} $touched {
   }
 }
 puts "nets touched by the repair: [dict size $touched], wires destroyed: $destroyed"
-global_route -end_incremental -congestion_report_file $out/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${eco_tag}_congestion.rpt
 global_connect
-write_db $out/5_3_1_repair.odb
+write_db $out/${eco_tag}_1_repair.odb

@@ -5,24 +5,24 @@ set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-read_db $out/5_3_1_repair.odb
+read_db $out/${eco_tag}_1_repair.odb
 set tech [ord::get_db_tech]
-read_timing_views
+read_eco_views
 read_constraints func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $out/${eco_tag}_eco_drc.rpt -verbose 1
 if {[check_antennas] > 0} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out/${eco_tag}_eco_drc.rpt -verbose 1
   check_antennas -verbose
 }
 global_connect
-write_db $out/5_3_eco.odb
+write_db $out/${eco_tag}_eco.odb
 
 # the result, judged again from a fresh extraction
-extract 5_3_after
+extract ${eco_tag}_after
 report_stage after
 sram_clock::report
 report_design_area

@@ -2,7 +2,7 @@ source flow/kit.tcl
 set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $out/5_2_route.odb
+read_db $out/5_4_eco.odb
 
 # filler cells only, no decap
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,7 +1,25 @@
-# the extraction rules of the kit are nominal; the slow corner takes 1.12 times their capacitance and
-# the fast one 0.88, the spread of the kit's maximum and minimum rule sets
+# the extraction rules of the kit are nominal; the slow corner takes 1.12 times their capacitance, the
+# typical one 1.0 and the fast one 0.88, the spread of the kit's maximum and minimum rule sets
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spread {slow 1.12 fast 0.88}
+set spread {slow 1.12 typ 1.0 fast 0.88}
+
+# a repair round reads one database and writes the next: 5_3 from the routed database, 5_4 from 5_3
+set eco_in $::env(ECO_IN)
+set eco_tag $::env(ECO_TAG)
+
+# the sign-off's three corners: hold can miss at the typical one alone, where the clock tree's skew
+# differs from both ends
+proc read_eco_views {} {
+  global kit macro_masters
+  define_corners slow typ fast
+  foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C
+                               fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    foreach master $macro_masters {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram.lib
+    }
+  }
+}
 
 # the earlier stages' set_layer_rc changed the cut resistances in the database; extraction takes them
 # from the technology LEF, which states each cut layer's resistance
@@ -45,13 +63,13 @@ proc extract {tag} {
 }
 
 proc report_stage {tag} {
-  global out
+  global out eco_tag
   puts "== $tag"
   report_tns
   report_wns
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded -digits 3 > $out/5_3_${tag}_paths.rpt
-  report_checks -path_delay min -group_path_count 20 -corner fast -format full_clock_expanded -digits 3 > $out/5_3_${tag}_hold.rpt
+  report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded -digits 3 > $out/${eco_tag}_${tag}_paths.rpt
+  report_checks -path_delay min -group_path_count 20 -corner fast -format full_clock_expanded -digits 3 > $out/${eco_tag}_${tag}_hold.rpt
 }

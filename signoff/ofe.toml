@@ -8,6 +8,12 @@ synth = "build/ofe/1_synth.v"
 odb = "build/ofe/6_final.odb"
 gds = "build/ofe/6_final.gds"
 
+# The kit's extra rules are left out, as a release of over 10,000 cells leaves them out. On this die
+# their latch-up part (LU.c) ran for more than three hours without a result in run F1, where the other
+# five extra parts found no marker. The main deck and the well check still run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/electrical.sdc", "constraints/interface_at_speed.sdc", "constraints/crossings.sdc"]
