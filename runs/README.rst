@@ -4,9 +4,10 @@ Runs
 Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1, from global routes in G1
-and G2, and from extracted parasitics in F1 and E1; hold is the worst hold
-slack at the fast corner. Area is the standard-cell
-area without the macros (1,824,684 um²).
+and G2, and from extracted parasitics in F1, E1 to E3 and F2; hold is the worst hold
+slack at the fast corner, and in E3 and F2 the worst over the slow, typical
+and fast corners. Area is the standard-cell area without the macros
+(1,824,684 um²).
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +202,28 @@ area without the macros (1,824,684 um²).
      - 0 router violations, 1 antenna net
      -
      - ``e1-post-route-repair.rst``
+   * - E3
+     - b0aa5c6
+     - two post-route repair rounds, routed, own extraction
+     - -0.732
+     - -6.20
+     - 0.049
+     -
+     - 0 router violations, 0 antenna nets
+     -
+     - ``e3-two-round-repair.rst``
+   * - F2
+     - b6d7a31
+     - full sign-off of E3's database (SIGNOFF OPEN)
+     - -0.488
+     - -3.375
+     - 0.067
+     - 0
+     - pass (extra rules left out)
+     - 2,435,290
+     - ``f2-signoff.rst``
+
+``signoff.csv`` is written by the sign-off command's ``--record`` (F2 is its
+first row). The layout picture ``f2-routed.png`` is drawn by
+``flow/image.py`` from the final DEF, and the IR maps ``f2-ir-vdd.png`` and
+``f2-ir-vss.png`` by ``tests/power/ir_map.py`` from the run's voltage files.
