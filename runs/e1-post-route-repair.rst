@@ -117,3 +117,6 @@ so the final database and F1 are still those of the unrepaired route, and
 ``make final`` still takes ``5_2_route.odb``. A sign-off run of E2's result
 comes next, and a second repair round for the remaining -1.242 ns; the stage
 goes ahead of the final stage once a run has judged it.
+
+Since E2, the stage has a second round and goes ahead of the final stage;
+see ``e3-two-round-repair.rst`` and the sign-off run F2.
