@@ -14,11 +14,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 read_eco_views
-read_constraints func
-set_propagated_clock [all_clocks]
+# the extraction before the constraints, as the sign-off reads them, so that the port budgets'
+# reference pin is chosen from the extracted clock arrivals
 foreach {corner scale} $spread {
   read_spef -corner $corner $out/${eco_tag}_before_$corner.spef
 }
+read_constraints func
+set_propagated_clock [all_clocks]
 # The repair judges every net by the extraction, and the nets that it makes have no wire
 # (EST-0027). With the placement source (est::set_parasitics_src) every net that a resize touches
 # loses its extraction to a Steiner estimate, which misses the detours of the critical nets by up
@@ -180,19 +182,181 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 
+# Hold at the ports as the sign-off reads it, one corner at a time.
+#
+# The port budgets count from a register clock pin near the mean clock arrival (at_mean_arrival of
+# the sign-off's SDC library). With several corners loaded, that pin is the one nearest the mean at
+# every corner together; the sign-off, with one corner loaded, takes the pin nearest that corner's
+# mean. The two pins' arrivals differ, and more so when the constraints are read before the
+# parasitics (run S3: met with slow and fast loaded, 0.169 ns short with the fast corner alone; on
+# F4's global-route database the pin chosen before the estimates arrived 0.024 to 0.048 ns after
+# the sign-off's). Each clock's guard is the largest difference at any corner between the session's
+# reference pin and the pin that the sign-off would take; port paths whose hold slack is under it,
+# plus the repair's margin, get delay cells.
+namespace eval port_hold {
+  # {in out}: how much later (in) or earlier (out) the session's reference pin's clock arrives than
+  # the sign-off's at the worst corner, in ns, never below zero
+  proc guards {clock} {
+    set chosen [array names ::clock_arrival::chosen "$clock,*"]
+    if {[llength $chosen] != 1} {
+      error "port_hold: [llength $chosen] reference pins chosen for $clock, not one"
+    }
+    set label [string range [lindex $chosen 0] [string length "$clock,"] end]
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+      error "port_hold: $clock has no propagated arrival at its registers"
+    }
+    set reference ""
+    dict for {pin corners} $pins {
+      if {[sta::get_full_name $pin] eq $label} {
+        set reference $corners
+      }
+    }
+    if {$reference eq ""} {
+      error "port_hold: reference pin $label of $clock has no arrival"
+    }
+    set in 0.0
+    set out 0.0
+    dict for {corner mean} $means {
+      # the sign-off's pin at this corner: nearest the corner's mean
+      set nearest ""
+      set best ""
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} {
+          continue
+        }
+        set off [expr {abs([dict get $corners $corner] - $mean)}]
+        if {$best eq "" || $off < $best} {
+          set best $off
+          set nearest [dict get $corners $corner]
+        }
+      }
+      if {![dict exists $reference $corner] || $nearest eq ""} {
+        error "port_hold: no arrival of $clock at corner $corner"
+      }
+      set delta [expr {([dict get $reference $corner] - $nearest) * 1e9}]
+      puts [format "port hold %s %s: session reference %s at %.3f ns, sign-off's nearest pin at %.3f ns (mean %.3f ns), difference %+.3f ns" \
+        $clock $corner $label [expr {[dict get $reference $corner] * 1e9}] [expr {$nearest * 1e9}] [expr {$mean * 1e9}] $delta]
+      set in [expr {max($in, $delta)}]
+      set out [expr {max($out, -$delta)}]
+    }
+    return [list $in $out]
+  }
+
+  # the pin in front of which a delay cell goes: a register's input, or the input of the cell that
+  # drives an output port
+  proc load_pin {block endpoint} {
+    if {![get_property $endpoint is_port]} {
+      return [sta::sta_to_db_pin $endpoint]
+    }
+    set bterm [$block findBTerm [get_full_name $endpoint]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return NULL
+    }
+    foreach driver [[$bterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set inputs {}
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs $input
+          }
+        }
+        if {[llength $inputs] == 1} {
+          return [lindex $inputs 0]
+        }
+      }
+    }
+    return NULL
+  }
+
+  proc insert {block cell iterm index} {
+    set old [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_port_hold_$index]
+    set new [odb::dbNet_create $block eco_port_hold_net_$index]
+    $iterm disconnect
+    $iterm connect $new
+    [$inst findITerm A] connect $old
+    [$inst findITerm X] connect $new
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  # passes of one delay cell per short port path, until none is short or the passes run out
+  proc repair {clocks cell margin setup_room passes} {
+    set block [ord::get_db_block]
+    # the test controls are held by case analysis in func mode
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {[get_full_name $port] ni {scan_en test_mode}} {
+        lappend inputs $port
+      }
+    }
+    set outputs [all_outputs]
+    set limits {}
+    foreach clock $clocks {
+      lassign [guards $clock] in out
+      lappend limits $clock [expr {$in + $margin}] [expr {$out + $margin}]
+    }
+    set added 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      set short {}
+      foreach {clock in out} $limits {
+        foreach {from to limit} [list $inputs {} $in {} $outputs $out] {
+          set args [list -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $limit]
+          if {$from ne ""} {
+            lappend args -from $from -to [get_clocks $clock]
+          } else {
+            lappend args -from [get_clocks $clock] -to $to
+          }
+          foreach path [find_timing_paths {*}$args] {
+            lappend short [get_property $path endpoint] [get_property $path slack]
+          }
+        }
+      }
+      set count 0
+      set left 0
+      foreach {endpoint slack} $short {
+        set iterm [load_pin $block $endpoint]
+        if {$iterm eq "NULL"} {
+          puts "port hold: no pin to delay in front of [get_full_name $endpoint] (slack $slack)"
+          incr left
+          continue
+        }
+        # a port's own setup slack stands for the input of the cell that drives it
+        set setup [get_property $endpoint slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup < $setup_room} {
+          puts "port hold: [get_full_name $endpoint] left at hold slack $slack, setup slack $setup"
+          incr left
+          continue
+        }
+        insert $block $cell $iterm $added
+        incr added
+        incr count
+      }
+      puts "port hold pass $pass: [expr {[llength $short] / 2}] short port paths, $count delay cells, $left left"
+      if {$count == 0} {
+        break
+      }
+    }
+    return $added
+  }
+}
+port_hold::repair {clk pclk} sg13g2_dlygate4sd3_1 0.05 1.0 4
+
 # repair_timing can leave hold misses (RSZ-0064): each such endpoint whose setup has room for it gets
 # a delay cell of its own in front of the pin
 proc hold_delay_cells {cell setup_room} {
   set added 0
   set skipped 0
-  # the endpoints first: an edit of the netlist invalidates the paths
+  # the endpoints first: an edit of the netlist invalidates the paths. They are kept as pins, since
+  # the database escapes the brackets in register names and a lookup by the timer's name misses them
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
+    lappend endpoints [get_property $path endpoint]
   }
-  foreach name $endpoints {
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} {
+  foreach pin $endpoints {
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
       incr skipped
       continue
     }
@@ -204,7 +368,7 @@ proc hold_delay_cells {cell setup_room} {
     }
     # built in the database, since insert_buffer -location stops with a signal at a macro's pin
     set block [ord::get_db_block]
-    set iterm [$block findITerm [get_full_name $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
     set old [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$added]
