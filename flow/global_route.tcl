@@ -47,11 +47,13 @@ repair_design
 detailed_placement
 global_connect
 
-# Metal2 carries the pin access, so it gets the least of its tracks
+# Metal2 carries the pin access, so it gets the least of its tracks. The horizontal layers give up
+# less: run F4 overflowed by up to 4 tracks a tile on Metal3 (137) and Metal5 (211) in the tile
+# cache's top channel alone, with Metal3 at 46% and Metal5 at 11% of their capacity over the block
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.0
 global_route -congestion_iterations 15 -congestion_report_file $out/5_1_congestion.rpt -allow_congestion -verbose
 
 # repair at global route took over 25 minutes without finishing a pass, and the antenna repair's
