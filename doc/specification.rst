@@ -459,7 +459,10 @@ columns (run G0), and the line-buffer channels showed the same overflow at
 their open end (run G1). Placement is flat: no unit is held in a region. Fitted
 into boxes drawn from the plan's areas, the units lost 1.1 ns and took 3.5
 times the wire length of the flat placement (run P0), so the placer is left
-to group each unit by its connections. In the flat placement of run F2 the
+to group each unit by its connections. The channels are left open to it as
+well: soft blockages that kept global placement out of them moved the tile
+cache's fill and write-data logic west of the tile cache, and global route
+then overflowed across the bank row (4,239 against 354, run F5). In the flat placement of run F2 the
 engine lies east of the line buffers and south of the tile cache, the
 tensor unit along the south edge, the pyramid builder and the clustering
 unit in the middle, and the register file by the west edge.

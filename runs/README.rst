@@ -334,6 +334,26 @@ Area is the standard-cell area without the macros
      - not run
      - 2,541,523
      - ``f4-frozen-outline.rst``
+   * - F5a
+     - 36ff2fd
+     - every macro channel blocked for global placement; stopped in the clock tree stage (no SRAM clock tap)
+     - -0.447 (placed)
+     - -25.50
+     -
+     -
+     - not run
+     - 2,247,127
+     - ``f5-channel-blockages.rst``
+   * - F5b
+     - side branch
+     - the tile cache's channels blocked for global placement, through global route (overflow)
+     - -1.020
+     - -26.96
+     - -0.058
+     - 4,239
+     - not run
+     - 2,541,724
+     - ``f5-channel-blockages.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened
