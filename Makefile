@@ -4,6 +4,13 @@ EFFORT ?= full
 THREADS ?= 8
 MODES := func shift capture
 export OUT_DIR := $(BUILD)
+# the final stage takes the last repair round's database: two rounds unless ECO_ROUNDS=1
+ECO_ROUNDS ?= 2
+ECO_LAST := $(word $(ECO_ROUNDS),5_3_eco 5_4_eco)
+ifeq ($(ECO_LAST),)
+$(error ECO_ROUNDS is 1 or 2, not $(ECO_ROUNDS))
+endif
+
 export EFFORT THREADS
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -30,7 +37,7 @@ image: $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_clocks.log
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_4_eco.odb
+eco: $(BUILD)/$(ECO_LAST).odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
@@ -130,11 +137,11 @@ $(BUILD)/eco2.sum: FORCE | $(BUILD)/5_3_eco.odb
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco2.sum
 	$(call eco_round,5_3_eco,5_4)
 
-$(BUILD)/final.sum: FORCE | $(BUILD)/5_4_eco.odb
-	$(call stamp,$(BUILD)/5_4_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+$(BUILD)/final.sum: FORCE | $(BUILD)/$(ECO_LAST).odb
+	$(call stamp,$(BUILD)/$(ECO_LAST).odb flow/kit.tcl flow/final.tcl flow/gds.py)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
-	$(call run,$(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
+	$(call run,FINAL_IN=$(ECO_LAST) $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(BUILD)/6_2_gds.log)

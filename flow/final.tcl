@@ -2,7 +2,8 @@ source flow/kit.tcl
 set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $out/5_4_eco.odb
+# the last repair round's database (make's ECO_ROUNDS)
+read_db $out/$::env(FINAL_IN).odb
 
 # filler cells only, no decap
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
