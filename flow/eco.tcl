@@ -44,6 +44,10 @@ proc snapshot {block} {
   return [list $places $pins]
 }
 
+# cells and nets that a round adds carry the round's tag (5_3, 5_4), since a name that the database
+# already holds makes odb::dbNet_create return NULL (run F6: the second round's first SRAM output
+# buffer stopped with ODB-0440)
+
 # a net that a logic cell holds constant (a tie cell at one of its inputs, left by synthesis) is
 # never buffered by repair_design; each group of at most eight of its loads gets a tie cell of its own
 # beside it, and the logic cell that drove the net, now without a load, is removed
@@ -94,8 +98,8 @@ proc split_constant_nets {block most} {
     set places [lsort -integer -index $axis $places]
     for {set first 0} {$first < [llength $places]} {incr first $most} {
       set group [lrange $places $first [expr {$first + $most - 1}]]
-      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tie_$ties]
-      set tie_net [odb::dbNet_create $block eco_tie_net_$ties]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco${::eco_tag}_tie_$ties]
+      set tie_net [odb::dbNet_create $block eco${::eco_tag}_tie_net_$ties]
       [$tie findITerm $output] connect $tie_net
       set sx 0
       set sy 0
@@ -152,8 +156,8 @@ proc macro_output_buffers {block cell} {
     }
     set old [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_sram_buffer_$added]
-    set new [odb::dbNet_create $block eco_sram_net_$added]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco${::eco_tag}_sram_buffer_$added]
+    set new [odb::dbNet_create $block eco${::eco_tag}_sram_net_$added]
     $iterm disconnect
     $iterm connect $new
     [$inst findITerm A] connect $new
@@ -272,8 +276,8 @@ namespace eval port_hold {
   proc insert {block cell iterm index} {
     set old [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_port_hold_$index]
-    set new [odb::dbNet_create $block eco_port_hold_net_$index]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco${::eco_tag}_port_hold_$index]
+    set new [odb::dbNet_create $block eco${::eco_tag}_port_hold_net_$index]
     $iterm disconnect
     $iterm connect $new
     [$inst findITerm A] connect $old
@@ -371,8 +375,8 @@ proc hold_delay_cells {cell setup_room} {
     set iterm [sta::sta_to_db_pin $pin]
     set old [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$added]
-    set new [odb::dbNet_create $block eco_hold_net_$added]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco${::eco_tag}_hold_$added]
+    set new [odb::dbNet_create $block eco${::eco_tag}_hold_net_$added]
     $iterm disconnect
     $iterm connect $new
     [$inst findITerm A] connect $old
