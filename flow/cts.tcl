@@ -96,7 +96,9 @@ foreach net $tree_nets {
       $cell setLocation [expr {round($driver_x + ($x - $driver_x) * $fraction)}] \
         [expr {round($driver_y + ($y - $driver_y) * $fraction)}]
       $cell setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      # the net is named apart from its repeater: a net and an instance of one name make the SPEF's
+      # internal nodes of the net read as the instance's pins (run F6: 1,230 nets partly annotated)
+      set branch [odb::dbNet_create $block ${name}_net]
       $branch setSigType CLOCK
       [$cell findITerm A] connect $source
       [$cell findITerm X] connect $branch
