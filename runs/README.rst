@@ -354,6 +354,16 @@ Area is the standard-cell area without the macros
      - not run
      - 2,541,724
      - ``f5-channel-blockages.rst``
+   * - F6
+     - b4c5647 to 0491770
+     - F4's tree database: global route without overflow, detailed route, two repair rounds, final, views and sign-off
+     - +0.012
+     - 0
+     - 0.050
+     - 0
+     - see record
+     - 2,551,611
+     - ``f6-routed.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened

@@ -10,29 +10,30 @@ SG13G2 with 15 two-port SRAMs, clocked at 117.5 MHz, with an APB register
 file at 50 MHz, AXI4 read and write masters toward DRAM, a pixel stream in
 and a result stream out.
 
-![routed layout](runs/f2-routed.png)
+![routed layout](runs/f6-routed.png)
 
-The design is not signed off. The last full sign-off, run F2, judged a
-layout that was placed, given its clock tree, routed without a router
-violation, repaired in two post-route rounds from extracted parasitics and
-streamed to GDS, in every mode at the slow, typical and fast corners
-(`SIGNOFF OPEN`: 23 checks passed, and setup slack, electrical rules, clock
-slew, IR drop, the RTL comparison and the size failed). The size check now
-passes against the corrected planned size (see the specification's size
-section). The causes of the other five have since been worked on, each in a
-run of its own on F2's databases or up to global route: the RTL comparison
-passes on the synthesized and placed netlists (Q1, F3), the grid derived
-from the virus power meets the IR limit on F2's layout (I1), every macro
-input is driven from its pin edge and far clock loads get repeaters (S3,
-C3), the engine core's address path is shorter (T1), and the estimates are
-fitted to extraction (X1). No layout built with all of these has been routed
-and judged yet: run F3 took them through global route with an outline that
-had grown, and run F4, on the frozen outline, reached global route with an
-overflow of 354 at the west mouth of the tile cache's top rows, so it was
-not routed in detail. The picture shows the routed design of F2. The table gives
-each target of the specification against the figure of the run named
-beside it (runs are recorded in [runs/](runs/); the sign-off's figures are
-in `runs/signoff.csv`).
+The design is not signed off. The last full layout, run F6, took run F4's
+databases up to the clock tree, routed them globally without overflow
+(Metal3 and Metal5 giving up fewer tracks), routed them in detail without a
+router violation, repaired them in two post-route rounds from extracted
+parasitics, streamed them to GDS and built the hand-off views
+(`runs/f6-routed.rst`). The sign-off of F6 met setup and hold in every mode
+at every corner (setup +0.012 ns at the slow corner in `func` and
+`capture`, hold +0.050 ns at the fast corner), and found two open classes:
+six pins over the slew limit and eleven over the capacitance limit
+(`electrical`, a row in `signoff/pending`), and 1,230 clock nets of the
+tree's far repeaters with no or partial parasitics (`parasitics`). That
+second miss has its cause found and fixed in the final stage (each such net
+shared its name with its repeater, and the SPEF's internal nodes of the net
+then read as the cell's pins), but no sign-off has judged the fixed
+database yet. The figures of the checks that F6's sign-off had not finished
+when these files were written are marked so in the table. F6 is not a run
+from an empty build folder: its placement and clock tree are F4's, and its
+second repair round was run by hand after the first attempt stopped on a
+net name (`runs/f6-routed.rst`). The picture shows F6's routed design. The
+table gives each target of the specification against the figure of the run
+named beside it (runs are recorded in [runs/](runs/); the sign-off's
+figures are in `runs/signoff.csv`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,14 +48,15 @@ in `runs/signoff.csv`).
 | die area (frozen outline) | at most 7,478,000 um² | 7,477,308 um² | F2, F4 |
 | SRAM clock lead over its registers | about 0.6 ns | fourteen of fifteen within 0.06 ns of 0.6, one 0.152 ns off | F4 |
 | clock nets over eight loads | none | none | C2 |
-| global-route overflow | 0 | 0 in G2 and F3; 354 in F4 on the frozen outline | G2, F3, F4 |
-| router violations after detailed routing | 0 | 0 | R1, E3, F2 |
-| antenna violations | 0 | 0 | F2 |
+| global-route overflow | 0 | 0 in F6 (F4: 354 on the same placement, with more tracks held back on Metal3 and Metal5) | F4, F6 |
+| router violations after detailed routing | 0 | 0 after each route and reroute | F6 |
+| antenna violations | 0 | 0 (sign-off `antenna`) | F6 |
+| every loaded net annotated from the extraction | all | 1,230 of 162,604 nets with no or partial parasitics, the clock tree's far repeater nets (sign-off `parasitics`); their names are fixed in the final stage (2a249f4), not yet judged | F6 |
 | scan shift through every chain of the final netlist | pass | pass, 8 chains of 2,064 and 2,065 flops | F2 |
 | no unknown control output after reset (four-state) | pass | pass, 566 clk edges | F2 |
-| setup slack, every mode, slow corner, extracted | 0 ns | -0.488 ns in `func` and `capture`, 12 endpoints | F2 |
-| hold slack, every mode, every corner, extracted | 0 ns | 0.067 ns | F2 |
-| slew and capacitance | Liberty's and the SDC's limits | 181 pins over slew, 10 over capacitance, slow corner (F2); at global route 5 SRAM inputs over slew against 167 (S3) | F2, S3 |
+| setup slack, every mode, slow corner, extracted | 0 ns | +0.012 ns in `func` and `capture` (sign-off `slack`, 51 of 51 items); F2: -0.488 ns | F6 |
+| hold slack, every mode, every corner, extracted | 0 ns | +0.050 ns at the fast corner | F6 |
+| slew and capacitance | Liberty's and the SDC's limits | 6 pins over slew (worst 4.16 ns against 2.51 ns, one fill-unit net into `u_bank0_low`) and 11 over capacitance (worst 349.5 fF against 300 fF) at the slow corner; F2: 181 and 10 | F6 |
 | clock slew | 150 ps | 233.7 ps at 2 pins, typical corner (F2); 82 ps at global route (C3) | F2, C3 |
 | static IR drop at the virus power | 1.6% per rail | 2.23% VDD, 2.27% VSS (F2); 0.95% and 0.94% with the derived grid on F2's layout (I1) | F2, I1 |
 | IR drop at 1.25 times the virus power | 24 mV | 33.38 mV VDD, 34.09 mV VSS (F2); 14.25 and 14.17 mV with the derived grid (I1) | F2, I1 |
@@ -128,7 +130,7 @@ of its inputs changes:
 | `global_route` | SRAM input diodes, repair of slew and load, global routing | `5_1_grt.odb` |
 | `route` | detailed routing, antenna repair | `5_2_route.odb` |
 | `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3) | `5_3_eco.odb`, `5_4_eco.odb` |
-| `final` | from `5_4_eco.odb`: filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
+| `final` | from the last repair round's database (`5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): nets that share an instance's name renamed, filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
 | `views` | hand-off views of the final database (`flow/views_*.tcl`): netlists with and without physical cells, LEF abstract and pin table, SPEF and Liberty at the slow, typical and fast corners, SDC of each mode (run H1) | `ofe.v`, `ofe_physical.v`, `ofe.lef`, `ofe_pins.csv`, `ofe_{slow,typ,fast}.spef`, `ofe_{slow,typ,fast}.lib`, `ofe_{func,shift,capture}.sdc` |
 
 `make signoff` builds all of these from a clean checkout, runs `signoff run
@@ -147,42 +149,35 @@ apply.
 ## Open
 
 These items are open, each with its run. Each sign-off item that failed in
-the last full run has a row in `signoff/pending` (record
-`runs/f2-signoff.rst`), which names the later run that addressed its cause.
+the last full run has a row in `signoff/pending` or is named here.
 
-- No layout built from the present RTL and flow has been routed and
-  judged. Run F3 reached global route at setup -1.834 ns (TNS -27.42 ns,
-  overflow 0, estimates fitted to extraction), but its outline had grown
-  with the netlist. Run F4 repeats the flow on the frozen outline: placed
-  at -0.006 ns, it reached global route at -1.587 ns (TNS -47.97 ns) with an
-  overflow of 354 on Metal3 and Metal5, where the box table's sums and gated
-  clock branches meet the tile cache's read data north of the engine, and
-  was not routed in detail (F4). The tile cache's top channel there holds
-  cells at 73% density, much of it logic that does not talk to the macros
-  (box table, AXI read unit), since flat placement lets any logic fill the
-  channels; a soft placement blockage over each channel is the fix to try
-  first (F4). By
-  X1's correlation, global-route estimates need about +0.75 ns to forecast
-  positive slack after routing, and neither F2 nor F3 came near it, so the
-  post-route repair rounds still carry the setup closure.
-- Setup timing: -0.488 ns in F2 (engine core address path, since rebuilt in
-  T1). F3's worst path at global route ends at a clock gate of the engine's
-  fetch unit, whose `nor3_1` enable takes 2.40 ns to drive its wire (F3).
-  The repair rounds still judge the nets that they change without wires
-  (`EST-0027`): the Steiner estimates that the resizer offers were tried and
-  made the routed result worse, because they replace the extraction of every
-  resized net and fall short on detoured nets (X1).
-- Hold at the AXI read-data inputs, read with the fast corner alone, misses
-  by 0.169 ns on the tree database of S3, now that the port buffers stand at
-  their pins; the flow's sessions load two or three corners and do not see
-  it (S3). Not yet repaired.
-- Electrical rules and clock slew: met at global route except the constant
-  132-load net, which the repair rounds split (S3, C3, F3); not yet judged
-  on a routed layout.
-- IR drop: met with the derived grid on F2's layout (I1); the grid left an
-  overflow of 5 at global route under one VSS strap in I1 and none in F3.
-- RTL comparison: proved on the synthesized and placed netlists (Q1, F3),
-  with 61 points resting on random runs; not yet on a routed layout.
+- Parasitics (F6): the sign-off found 1,230 clock nets with no or partial
+  parasitics, all nets of the clock tree's far repeaters (run C3), each of
+  which had the name of its repeater cell. The clock stage now names them
+  apart, and the final stage renames any net that shares an instance's name
+  (1,538 on F6's last repair database); no sign-off has judged the result.
+  F6's slack and clock figures were read with those nets partly annotated.
+- Electrical (F6): six pins over the slew limit, five on the net of
+  `u_engine.u_fill._68_` (4.16 ns at `u_fill._810_/A1` against 2.51 ns,
+  2.22 ns against 0.60 ns at `u_engine.u_bank0_low.u_macro/A_DIN[1]`), which
+  neither repair round's `repair_design` buffered, and
+  `u_engine.u_bank3_low.u_macro/A_DIN[1]` (0.65 ns against 0.60 ns); eleven
+  pins over the capacitance limit by at most 50 fF, most of them the result
+  slice's output registers (F6).
+- F6 is not a run from an empty build folder. Its placement and tree are
+  F4's (the flow files of those stages are unchanged since), and its second
+  repair round ran by hand after the first attempt stopped on a net name
+  that the first round had taken (fixed in 0491770). A run of `make
+  signoff` from an empty folder with the present flow has not been made.
+- Channels: soft blockages that kept global placement out of the macro
+  channels were tried and reverted (F5): over the tile cache alone they
+  moved the overflow to the bank row (4,239), and over every channel they
+  cost 0.44 ns at placement and stopped the clock stage. F6 closed F4's
+  overflow at global route instead.
+- Setup: F6 meets it by +0.012 ns. The worst paths start at
+  `u_axi_read.tag_read[0]` and run through `buf_1` repeaters that
+  placement repair left, into the fetch unit's descriptor words and clock
+  gates and the fill unit's write data (F6).
 - Cell views: the sign-off reads the standard cells' Liberty from the flow
   platform's copy (revision 0.1.3), and the flow now reads the same copy.
   The kit's own revision 0.1.4 differs in pin capacitances and read F2's
