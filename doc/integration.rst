@@ -7,9 +7,11 @@ die, with its long north edge against the interconnect switch. Its outline,
 de44eef) and stays with the present one (commit a50142c). The block
 needs the core supply on two rails, ``clk`` at 117.5 MHz, ``pclk`` at 50 MHz
 and nothing else from the chip. The figures below are those of run F2
-(commit b6d7a31), the last full layout and sign-off, unless another run is
-named. The block is not signed off, and its open misses are listed at the
-end.
+(commit b6d7a31) unless another run is named; the last layout and sign-off,
+run F6, changed the routing and repair but not the outline, pins, taps or
+grid, and its figures are given where they differ (timing, electrical
+rules, clocks). The block is not signed off, and its open misses are listed
+at the end.
 
 Outline and pins
 ----------------
@@ -540,45 +542,30 @@ a pin moved off the edge and on the fast view read as the slow one.
 Open items
 ----------
 
-These misses are open in F2, each listed in ``signoff/pending``. The later
-runs that addressed each cause (the power virus in V2, the grid in I1, the
-RTL comparison in Q1, the macro inputs and clock slew in S3 and C3) are
-named there and in the README. The per-unit power now passes on F2's
-layout with the present virus (V2), and the placement regions were dropped
-from the floorplan, which places flat (run P0).
+These misses are open in run F6, the last layout judged by the sign-off,
+each listed in ``signoff/pending`` (the README names the runs behind each).
+Setup and hold are met in F6 in every mode at every corner: setup
++0.012 ns at the slow corner, hold +0.050 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (F2)
+     - figure (F6)
      - limit
-   * - setup slack, slow corner, ``func`` and ``capture``
-     - -0.488 ns, 12 endpoints, -3.375 ns in all, in the engine core's
-       address arithmetic
-     - 0 ns
    * - slew and capacitance
-     - 181 pins over the slew limit at the slow corner (worst 1.23 ns on an
-       SRAM address pin against 0.595 ns), 10 over the capacitance limit
-       (worst 347.2 fF against 300 fF)
+     - 6 pins over the slew limit at the slow corner, five on one fill-unit
+       net into ``u_engine.u_bank0_low.u_macro/A_DIN[1]`` (4.16 ns against
+       2.51 ns at a logic input); 11 pins over the capacitance limit (worst
+       349.5 fF against 300 fF)
      - Liberty's and the SDC's limits
-   * - clock slew, typical corner
-     - 233.7 ps at 2 register clock pins
-     - 150 ps
-   * - static IR drop at the virus power
-     - 2.23% on VDD, 2.27% on VSS
-     - 1.6%
-   * - IR drop at 1.25 times the virus power
-     - 33.38 mV on VDD, 34.09 mV on VSS
-     - 24 mV
-   * - virus power against the workload, each unit
-     - the virus draws less in ``u_axi_read`` (3.622 against 3.645 mW),
-       ``u_predictor`` (1.358 against 1.373 mW) and the engine's SRAMs
-       (12.240 against 12.265 mW)
-     - the virus above
-   * - RTL against the final netlist
-     - 906 of 16,647 registers differ
-     - proved equal
+   * - port registers' clock arrival
+     - 0.534 ns from the mean, 59 of 595 port registers over
+     - 0.5 ns
+   * - parasitics of every loaded net
+     - 1,230 clock nets of the tree's far repeaters with no or partial
+       parasitics (a naming fault, fixed in the final stage and not yet
+       judged)
+     - every loaded net annotated
 
-The kit's extra DRC rules are not run. Hold is met at every corner (0.067 ns
-worst), and LVS, the main DRC deck and the antenna check are clean.
+The kit's extra DRC rules are not run.
