@@ -1,19 +1,19 @@
 name,figure,value
 ofe,bench_axi_read_busy_pct,58
+ofe,bench_axi_read_toggle_pct,73
 ofe,bench_axi_write_busy_pct,11
 ofe,bench_cycles_per_feature,418
 ofe,bench_loop_cycles,7
 ofe,bench_track_start_ns,187301
-ofe,cell_area_um2,2.43529e+06
+ofe,cell_area_um2,2.55161e+06
 ofe,core_area_um2,7.23474e+06
 ofe,die_area_um2,7.47731e+06
-ofe,excepted_endpoints,3186
+ofe,excepted_endpoints,3182
 ofe,exceptions,15
-ofe,hold_slack_ns,0.066666
+ofe,hold_slack_ns,0.050008
 ofe,max_delays_ns,8.51
 ofe,period_ns,8.51
-ofe,power_mw,148.927
-ofe,setup_slack_ns,-0.48803
-ofe,synth_cells,126380
-ofe,timed_endpoints,121416
-ofe,wire_length_um,8.40329e+06
+ofe,setup_slack_ns,0.011931
+ofe,synth_cells,127503
+ofe,timed_endpoints,122530
+ofe,wire_length_um,8.98703e+06

@@ -17,23 +17,24 @@ databases up to the clock tree, routed them globally without overflow
 (Metal3 and Metal5 giving up fewer tracks), routed them in detail without a
 router violation, repaired them in two post-route rounds from extracted
 parasitics, streamed them to GDS and built the hand-off views
-(`runs/f6-routed.rst`). The sign-off of F6 met setup and hold in every mode
-at every corner (setup +0.012 ns at the slow corner in `func` and
-`capture`, hold +0.050 ns at the fast corner), and found two open classes:
-six pins over the slew limit and eleven over the capacitance limit
-(`electrical`, a row in `signoff/pending`), and 1,230 clock nets of the
-tree's far repeaters with no or partial parasitics (`parasitics`). That
-second miss has its cause found and fixed in the final stage (each such net
-shared its name with its repeater, and the SPEF's internal nodes of the net
-then read as the cell's pins), but no sign-off has judged the fixed
-database yet. The figures of the checks that F6's sign-off had not finished
-when these files were written are marked so in the table. F6 is not a run
-from an empty build folder: its placement and clock tree are F4's, and its
-second repair round was run by hand after the first attempt stopped on a
-net name (`runs/f6-routed.rst`). The picture shows F6's routed design. The
-table gives each target of the specification against the figure of the run
-named beside it (runs are recorded in [runs/](runs/); the sign-off's
-figures are in `runs/signoff.csv`).
+(`runs/f6-routed.rst`). Its sign-off ended `SIGNOFF FAIL`: 19 checks
+passed, among them setup and hold in every mode at every corner (setup
++0.012 ns at the slow corner in `func` and `capture`, hold +0.050 ns at the
+fast corner), LVS, DRC, antennas, routing and the grid; `electrical` is open
+(six pins over slew, eleven over capacitance); `clocks` failed on port
+clock skew (0.534 ns against 0.5 ns); and `parasitics`, `gatesim`, `equiv`,
+`rtl`, `structure`, `crossings`, `power` and `ir` failed because every far
+clock repeater of the tree and its output net shared one name. Yosys then
+refused the final netlist, so the last seven were not judged at all, and the
+extraction's internal nodes of those 1,230 clock nets read as the cells'
+pins. The final stage now renames such nets (2a249f4), and no sign-off has
+judged the renamed database. The project's own checks were not run on F6.
+F6 is not a run from an empty build folder: its placement and clock tree are
+F4's, and its second repair round was run by hand after the first attempt
+stopped on a net name (`runs/f6-routed.rst`). The picture shows F6's routed
+design. The table gives each target of the specification against the
+figure of the run named beside it (runs are recorded in [runs/](runs/); the
+sign-off's figures of F6 are in `runs/signoff.csv`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,19 +53,19 @@ figures are in `runs/signoff.csv`).
 | router violations after detailed routing | 0 | 0 after each route and reroute | F6 |
 | antenna violations | 0 | 0 (sign-off `antenna`) | F6 |
 | every loaded net annotated from the extraction | all | 1,230 of 162,604 nets with no or partial parasitics, the clock tree's far repeater nets (sign-off `parasitics`); their names are fixed in the final stage (2a249f4), not yet judged | F6 |
-| scan shift through every chain of the final netlist | pass | pass, 8 chains of 2,064 and 2,065 flops | F2 |
-| no unknown control output after reset (four-state) | pass | pass, 566 clk edges | F2 |
+| scan shift through every chain of the final netlist | pass | not run on F6; pass on F2, 8 chains of 2,064 and 2,065 flops | F2 |
+| no unknown control output after reset (four-state) | pass | not run on F6; pass on F2, 566 clk edges | F2 |
 | setup slack, every mode, slow corner, extracted | 0 ns | +0.012 ns in `func` and `capture` (sign-off `slack`, 51 of 51 items); F2: -0.488 ns | F6 |
 | hold slack, every mode, every corner, extracted | 0 ns | +0.050 ns at the fast corner | F6 |
 | slew and capacitance | Liberty's and the SDC's limits | 6 pins over slew (worst 4.16 ns against 2.51 ns, one fill-unit net into `u_bank0_low`) and 11 over capacitance (worst 349.5 fF against 300 fF) at the slow corner; F2: 181 and 10 | F6 |
 | clock slew | 150 ps | met at every clock pin (sign-off `clocks`, 22 of 24 items; F2: 233.7 ps) | F6 |
 | port registers' clock arrival | within 0.5 ns of the mean (3% with macros) | 0.534 ns: 59 of 595 port registers over, the worst `u_axi_read.u_data_slice.spare_data[72]` at 3.129 ns against a mean of 2.595 ns, slow corner | F6 |
-| static IR drop at the virus power | 1.6% per rail | 2.23% VDD, 2.27% VSS (F2); 0.95% and 0.94% with the derived grid on F2's layout (I1) | F2, I1 |
-| IR drop at 1.25 times the virus power | 24 mV | 33.38 mV VDD, 34.09 mV VSS (F2); 14.25 and 14.17 mV with the derived grid (I1) | F2, I1 |
+| static IR drop at the virus power | 1.6% per rail | not judged in F6 (netlist not read); 2.23% VDD, 2.27% VSS (F2); 0.95% and 0.94% with the derived grid on F2's layout (I1) | F2, I1, F6 |
+| IR drop at 1.25 times the virus power | 24 mV | not run on F6; 33.38 mV VDD, 34.09 mV VSS (F2); 14.25 and 14.17 mV with the derived grid (I1) | F2, I1 |
 | virus power against the workload, every unit's standard cells | virus above | above in every unit (virus 151.98 mW, workload 132.65 mW) | V2 |
-| LVS | clean | clean | F2 |
-| DRC | clean | clean for the main deck and the well check; extra rules not run | F2 |
-| RTL against the final netlist | proved | 906 registers differ (F2); proved on the synthesized and placed netlists, 61 of 55,348 points on random runs (Q1, F3) | F2, Q1, F3 |
+| LVS | clean | clean (sign-off `lvs`, 11 of 11) | F6 |
+| DRC | clean | clean for the main deck and the well check (sign-off `drc`); extra rules not run | F6 |
+| RTL against the final netlist | proved | not judged in F6 (netlist not read); 906 registers differ (F2); proved on the synthesized and placed netlists, 61 of 55,348 points on random runs (Q1, F3) | F2, Q1, F3, F6 |
 
 ## RTL freeze
 
@@ -152,6 +153,12 @@ apply.
 These items are open, each with its run. Each sign-off item that failed in
 the last full run has a row in `signoff/pending` or is named here.
 
+- Not judged in F6: the gate-level simulation, equivalence, RTL comparison,
+  structure, crossings, power and IR checks stopped at Yosys reading the
+  final netlist (`Cannot add cell clknet_2_0_1_clk_far_0_1 because a signal
+  with the same name was already created`), and the project's own checks
+  (scan shift, four-state, IR map, per-unit power, floorplan check, views
+  read-back) were not run on F6.
 - Parasitics (F6): the sign-off found 1,230 clock nets with no or partial
   parasitics, all nets of the clock tree's far repeaters (run C3), each of
   which had the name of its repeater cell. The clock stage now names them
