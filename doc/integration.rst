@@ -568,4 +568,8 @@ Setup and hold are met in F6 in every mode at every corner: setup
        judged)
      - every loaded net annotated
 
-The kit's extra DRC rules are not run.
+The gate-level simulation, equivalence, RTL comparison, structure,
+crossings, power and IR checks did not judge F6, since Yosys refused its
+final netlist on the same naming fault; the IR figures above are F2's and
+I1's. The kit's extra DRC rules are not run. LVS, the main DRC deck and the
+antenna check are clean in F6.

@@ -361,7 +361,7 @@ Area is the standard-cell area without the macros
      - 0
      - 0.050
      - 0
-     - see record
+     - clean (sign-off ``drc``)
      - 2,551,611
      - ``f6-routed.rst``
    * - T1

@@ -96,3 +96,66 @@ What the tools said
   found. Eleven pins
   are over the capacitance limit by at most 0.05 pF, the worst the result
   slice's ``out_data[61]`` register output.
+
+Sign-off
+--------
+
+``signoff run signoff/ofe.toml -j 12 --record`` on F6's final database
+(about 40 minutes) ended ``SIGNOFF FAIL ofe (not signed off): 19 passed;
+failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics,
+clocks; open: electrical``. ``runs/signoff.csv`` holds its figures.
+
+- ``slack``: 51 of 51 items passed. Worst setup +0.012 ns (slow corner,
+  ``func`` and ``capture``), +1.761 ns typical, +2.666 ns fast, +6.606 ns in
+  ``shift``; worst hold +0.050 ns (fast), +0.092 ns typical, +0.127 ns
+  slow. The flow's own extraction after the second round read the same
+  +0.012 ns and +0.050 ns.
+- ``electrical`` (open, row in ``signoff/pending``): at the slow corner six
+  pins over slew (worst ``u_engine.u_fill._810_/A1`` 4.16 ns against
+  2.507 ns) and eleven over capacitance (worst
+  ``u_results.u_slice.out_data[61]`` 349.5 fF against 300 fF); at the
+  typical corner one slew pin (``u_bank0_low`` ``A_DIN[1]``, 1.307 ns
+  against 0.476 ns) and four capacitance pins; at the fast corner the same
+  slew pin (0.765 ns against 0.38 ns). F2 had 181 and 10 at the slow
+  corner.
+- ``clocks``: 22 of 24 items passed; clock slew is met. Port skew failed in
+  ``func`` and ``capture`` at the slow corner: 0.534 ns against 0.5 ns,
+  ``u_axi_read.u_data_slice.spare_data[72]`` at 3.129 ns against a mean of
+  2.595 ns, 59 of 595 port registers over.
+- ``parasitics``: ``1230 of 162604 loaded nets have no or partial
+  parasitics (unrouted or open?)`` at each corner, the first
+  ``clknet_4_14_0_u_cluster.u_table.entry\[17\].entry_clk_far_2_1``. Each of
+  the 1,538 nets of the clock tree's far repeaters (run C3) had the name of
+  its repeater cell; the SPEF writes the net's internal nodes as NAME:N,
+  which read as pins of the cell of that name.
+- ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power``
+  and ``ir`` did not judge anything: ``yosys exited with 1: ... ERROR:
+  Cannot add cell `\clknet_2_0_1_clk_far_0_1' because a signal with the
+  same name was already created``, the same naming fault.
+- Passed: ``lock``, ``design``, ``size``, ``placement``, ``bench``,
+  ``grid``, ``coverage``, ``antenna``, ``macros``, ``mutants``,
+  ``corners``, ``exceptions``, ``constrained``, ``sdc``, ``routing``,
+  ``lvs``, ``drc``, ``goals`` and ``slack``.
+
+The fault is fixed at both ends (2a249f4): the clock stage names each far
+repeater's net apart from its cell, and the final stage renames any net that
+has an instance's name (1,538 nets on F6's ``5_4_eco.odb``, checked in a
+session of its own). No sign-off has read the renamed database.
+
+The own checks did not run. ``make signoff`` calls ``$(MAKE) -k
+own-checks`` without the ``-o build/ofe/5_4_eco.odb`` of the outer make, so
+the inner make found the first round's stamp changed (``flow/eco.tcl``
+changed between the rounds) and began that round again; it was stopped
+before it wrote a database.
+
+What is open after F6
+---------------------
+
+- Judge the renamed final database: every check that Yosys stopped, the
+  parasitics and, with the far repeaters' nets fully annotated, the clocks
+  and slack again; then the own checks.
+- The fill unit's net ``u_engine.u_fill._68_``, which neither repair round
+  buffered, and the capacitance pins.
+- Port clock skew behind the far repeaters.
+- A run of ``make signoff`` from an empty build folder with the present
+  flow.
