@@ -4,7 +4,7 @@ EFFORT ?= full
 THREADS ?= 8
 MODES := func shift capture
 export OUT_DIR := $(BUILD)
-# the final stage takes the last repair round's database: two rounds unless ECO_ROUNDS=1
+# the last repair (5_5) takes the last repair round's database: two rounds unless ECO_ROUNDS=1
 ECO_ROUNDS ?= 2
 ECO_LAST := $(word $(ECO_ROUNDS),5_3_eco 5_4_eco)
 ifeq ($(ECO_LAST),)
@@ -37,7 +37,7 @@ image: $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_clocks.log
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/$(ECO_LAST).odb
+eco: $(BUILD)/5_5_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
@@ -137,11 +137,24 @@ $(BUILD)/eco2.sum: FORCE | $(BUILD)/5_3_eco.odb
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco2.sum
 	$(call eco_round,5_3_eco,5_4)
 
-$(BUILD)/final.sum: FORCE | $(BUILD)/$(ECO_LAST).odb
-	$(call stamp,$(BUILD)/$(ECO_LAST).odb flow/kit.tcl flow/final.tcl flow/gds.py)
+# the last repair, on the last round's result: nets named apart from instances, a fresh extraction,
+# stronger drivers where a pin is over a slew or capacitance limit, port registers moved to branches
+# of their clock that arrive near the mean, hold and setup again, and the changed nets routed
+FIX_FILES := flow/kit.tcl flow/parasitics.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_fix.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC)
+$(BUILD)/fix.sum: FORCE | $(BUILD)/$(ECO_LAST).odb
+	$(call stamp,$(BUILD)/$(ECO_LAST).odb $(FIX_FILES))
+
+$(BUILD)/5_5_eco.odb: $(BUILD)/fix.sum
+	$(call run,ECO_IN=$(ECO_LAST) NAMES_OUT=5_5_names $(OPENROAD) flow/eco_names.tcl,$(BUILD)/5_5_names.log)
+	$(call run,ECO_IN=5_5_names ECO_TAG=5_5 $(OPENROAD) flow/eco_extract.tcl,$(BUILD)/5_5_0_extract.log)
+	$(call run,ECO_IN=5_5_names ECO_TAG=5_5 $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_5_1_repair.log)
+	$(call run,ECO_IN=5_5_names ECO_TAG=5_5 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_5_2_route.log)
+
+$(BUILD)/final.sum: FORCE | $(BUILD)/5_5_eco.odb
+	$(call stamp,$(BUILD)/5_5_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
-	$(call run,FINAL_IN=$(ECO_LAST) $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
+	$(call run,FINAL_IN=5_5_eco $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(BUILD)/6_2_gds.log)

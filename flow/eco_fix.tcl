@@ -1,0 +1,623 @@
+# The last repair on the routed database, after the repair rounds of flow/eco.tcl, from the
+# extraction of the last round's result (flow/eco_extract.tcl):
+#  - each net that the extraction finds over a slew or capacitance limit gets a stronger driver,
+#    since repair_design judges the nets that it would buffer without their wires (EST-0027) and
+#    left such nets as they were in both rounds of run F6;
+#  - the port registers whose clocks arrive too far from the mean (the sign-off's port skew) move
+#    to an earlier or later branch of their clock's tree;
+#  - hold is repaired again where either edit made a path short.
+# The moved and new cells are placed beside their old places, and their nets lose their wires for
+# flow/eco_route.tcl.
+source flow/kit.tcl
+source flow/sram_clock.tcl
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+source flow/parasitics.tcl
+
+set ::clock_tree_built 1
+read_db $out/$eco_in.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+read_eco_views
+foreach {corner scale} $spread {
+  read_spef -corner $corner $out/${eco_tag}_before_$corner.spef
+}
+read_constraints func
+set_propagated_clock [all_clocks]
+wire_rc
+set_dont_use $dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+report_stage read
+
+proc snapshot {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [list [llength [$net getITerms]] [llength [$net getBTerms]]]
+  }
+  return [list $places $pins]
+}
+
+namespace eval electrical {
+  # the stronger variant of a cell that has one with the same pins; sizes are tried in this order
+  variable upsizes {
+    {^sg13g2_buf_(1|2)$}      sg13g2_buf_4
+    {^sg13g2_inv_(1|2)$}      sg13g2_inv_4
+    {^sg13g2_sdfrbpq_1$}      sg13g2_sdfrbpq_2
+    {^sg13g2_dfrbpq_1$}       sg13g2_dfrbpq_2
+  }
+
+  # the signal nets with a pin over a slew or capacitance limit at any corner, by their driving pin
+  proc violating_drivers {block} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    set lines 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      incr lines
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "electrical: violating pin $name is not a pin of the design"
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        puts "electrical: [$net getName] has no driving cell, left as it is"
+        continue
+      }
+      dict set drivers [$net getName] $driver
+    }
+    puts "electrical: $lines violating pins on [dict size $drivers] signal nets"
+    return $drivers
+  }
+
+  # a stronger master for the driver if it has one; otherwise a buffer beside it takes the net's loads
+  proc strengthen {block driver buffer index} {
+    variable upsizes
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set kind macro
+    } else {
+      set kind logic
+    }
+    if {$kind eq "logic"} {
+      foreach {pattern stronger} $upsizes {
+        if {[regexp $pattern $master]} {
+          $inst swapMaster [[ord::get_db] findMaster $stronger]
+          puts "electrical: [$inst getName] $master -> $stronger"
+          return 1
+        }
+      }
+    }
+    set old [$driver getNet]
+    lassign [$driver getAvgXY] found x y
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] eco${::eco_tag}_drive_$index]
+    set new [odb::dbNet_create $block eco${::eco_tag}_drive_net_$index]
+    $driver disconnect
+    $driver connect $new
+    [$cell findITerm A] connect $new
+    [$cell findITerm X] connect $old
+    if {$kind eq "macro"} {
+      set box [$inst getBBox]
+      set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 4000 : [$box yMin] - 6000}]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts "electrical: [$old getName] of [$inst getName] ($master) now driven by [$cell getName] ($buffer)"
+    return 1
+  }
+
+  # passes until no net is over a limit; each pass edits each violating net's driver once. The
+  # timer sees a new net without wires, so the sign-off's figure comes from the next extraction.
+  proc repair {block buffer passes} {
+    set edited 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      set drivers [violating_drivers $block]
+      if {[dict size $drivers] == 0} {
+        break
+      }
+      dict for {name driver} $drivers {
+        incr edited [strengthen $block $driver $buffer $edited]
+      }
+    }
+    puts "electrical: $edited drivers strengthened or buffered"
+    return $edited
+  }
+}
+
+global_route -start_incremental
+lassign [snapshot $block] places pins
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+electrical::repair $block sg13g2_buf_4 3
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_stage electrical
+
+namespace eval port_skew {
+  # the ports with a budget in func mode (constraints/interface_at_speed.sdc), whose registers the
+  # sign-off holds within 0.5 ns of their clock's mean arrival
+  variable inputs {pix_tdata[*] pix_tvalid pix_tuser pix_tlast axi_wr_awready axi_wr_wready axi_wr_bresp[*]
+    axi_wr_bvalid axi_rd_arready axi_rd_rdata[*] axi_rd_rresp[*] axi_rd_rlast axi_rd_rvalid res_tready
+    apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}
+  variable outputs {pix_tready axi_wr_aw*[*] axi_wr_awvalid axi_wr_wdata[*] axi_wr_wstrb[*] axi_wr_wlast
+    axi_wr_wvalid axi_wr_bready axi_rd_ar*[*] axi_rd_arvalid axi_rd_rready res_tdata[*] res_tvalid res_tlast
+    apb_prdata[*] apb_pready apb_pslverr irq scan_out[*]}
+
+  # the database names of the registers that the ports' paths start or end at, found through the
+  # logic between them and the ports (the timer's all_fanin and all_fanout are not in OpenROAD's)
+  proc port_registers {block} {
+    variable inputs
+    variable outputs
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+      dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+    set found [dict create]
+    set seen [dict create]
+    set queue {}
+    foreach port [get_ports $inputs] {
+      lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+    }
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[dict exists $registers [$inst getName]]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+    set seen [dict create]
+    set queue {}
+    foreach port [get_ports $outputs] {
+      lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+    }
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[dict exists $registers [$inst getName]]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend queue [$input getNet]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  # {net {corner seconds}}: the mean arrival at the register clock pins of each net of the clock
+  proc net_arrivals {pins} {
+    set sums [dict create]
+    dict for {pin corners} $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict for {corner time} $corners {
+        dict lappend sums [$net getName] $corner $time
+      }
+    }
+    set means [dict create]
+    dict for {name list} $sums {
+      set times [dict create]
+      foreach {corner time} $list {
+        dict lappend times $corner $time
+      }
+      dict set means $name [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    }
+    return $means
+  }
+
+  # the largest distance of a set of arrivals from the means, at any corner, in ns
+  proc off {corners means} {
+    set worst 0.0
+    dict for {corner time} $corners {
+      set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e9)}]
+    }
+    return $worst
+  }
+
+  # the clock nets that lost a load to a move, for prune
+  variable emptied {}
+
+  # A buffer whose output net lost its last load to a move is removed with that net, and so on up
+  # its chain, so that no clock buffer is left driving nothing. Returns the number removed.
+  proc prune {block} {
+    variable emptied
+    set removed 0
+    foreach name [lsort -unique $emptied] {
+      set net [$block findNet $name]
+      while {$net ne "NULL" && $net ne ""} {
+        lassign [loads $net] count driver
+        if {$count > 0 || [llength [$net getBTerms]] > 0 || $driver eq "" ||
+            ![regexp {^sg13g2_buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set inst [$driver getInst]
+        set up [[$inst findITerm A] getNet]
+        puts "port skew: [$inst getName] drives nothing after the moves, removed with [$net getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $up
+      }
+    }
+    set emptied {}
+    return $removed
+  }
+
+  # the net at the top of a net's chain of buffers: the clock port's net, or a clock gate's output.
+  # A register may only move between branches of one root, or a gated register would lose its gate.
+  variable roots
+  array set roots {}
+  proc root {net} {
+    variable roots
+    set start [$net getName]
+    if {[info exists roots($start)]} {
+      return $roots($start)
+    }
+    set seen {}
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {[$input getNet] eq "NULL" || [[$input getNet] getName] in $seen} {
+        break
+      }
+      lappend seen [$net getName]
+      set net [$input getNet]
+    }
+    set roots($start) [$net getName]
+    return $roots($start)
+  }
+
+  # the loads of a net, and its driving pin
+  proc loads {net} {
+    set count 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr count
+      }
+    }
+    return [list $count $driver]
+  }
+
+  # {corner seconds}: the clock's arrival at a pin of its tree, midway between early and late
+  proc pin_arrival {iterm clock} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "port_skew: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found $clock]} {
+      error "port_skew: $clock does not arrive at [get_full_name $pin]"
+    }
+    return [dict get $found $clock]
+  }
+
+  # Each port register of the clock that arrives more than limit from the mean moves to the
+  # nearest branch of its own root within reach (um) whose registers arrive within target of the
+  # mean and which has room for a load under the fanout limit. A register with no such branch moves
+  # with its whole leaf: the leaf buffer's input joins the input net of the nearest such branch's
+  # buffer, within leaf_reach of it, when that net has room; the leaf's registers then arrive about
+  # as that branch's do. Returns the number of clock pins and leaf buffers moved.
+  proc repair {block clock limit target reach leaf_reach most} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+      error "port_skew: $clock has no propagated arrival"
+    }
+    set registers [port_registers $block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [net_arrivals $pins]
+    # the branches whose registers arrive near the mean: {net x y loads} of each
+    set branches {}
+    dict for {net corners} $arrivals {
+      if {[off $corners $means] > $target} {
+        continue
+      }
+      set db_net [$block findNet $net]
+      lassign [loads $db_net] count driver
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      lappend branches [list $db_net $x $y $count]
+    }
+    set late {}
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $registers $inst_name] && [off $corners $means] > $limit} {
+        lappend late [list $iterm [off $corners $means] $corners]
+      }
+    }
+    puts "port skew $clock: [dict size $registers] port registers, [llength $late] over $limit ns, [llength $branches] branches within $target ns of the mean"
+    set moved 0
+    set leaves {}
+    foreach entry $late {
+      lassign $entry iterm skew
+      set inst_name [[$iterm getInst] getName]
+      set old [$iterm getNet]
+      set own [root $old]
+      lassign [$iterm getAvgXY] found px py
+      set best -1
+      set best_distance ""
+      set index 0
+      foreach branch $branches {
+        lassign $branch db_net x y count
+        set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+        if {$count < $most && $db_net ne $old && $distance <= $reach && ($best < 0 || $distance < $best_distance) &&
+            [root $db_net] eq $own} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      if {$best < 0} {
+        lappend leaves [list $iterm $skew [lindex $entry 2]]
+        continue
+      }
+      set new [lindex $branches $best 0]
+      $iterm disconnect
+      $iterm connect $new
+      lappend ::port_skew::emptied [$old getName]
+      lset branches $best 3 [expr {[lindex $branches $best 3] + 1}]
+      incr moved
+      puts [format "port skew: %s %.3f ns from the mean, from %s to %s (%.0f um)" $inst_name $skew \
+        [$old getName] [$new getName] $best_distance]
+    }
+    # the leaves of the registers left: each leaf buffer once
+    set moved_leaves {}
+    set left 0
+    set chains {}
+    foreach entry $leaves {
+      lassign $entry iterm skew corners
+      set inst_name [[$iterm getInst] getName]
+      set net [$iterm getNet]
+      lassign [loads $net] count leaf
+      if {$leaf eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[[$leaf getInst] getMaster] getName]]} {
+        puts [format "port skew: %s %.3f ns from the mean, no branch within %d um and no leaf buffer" $inst_name $skew $reach]
+        incr left
+        continue
+      }
+      set buffer [$leaf getInst]
+      if {[$buffer getName] in $moved_leaves} {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set own [root $net]
+      lassign [$leaf getAvgXY] found lx ly
+      set best ""
+      set best_distance ""
+      foreach branch $branches {
+        lassign $branch db_net x y
+        lassign [loads $db_net] branch_count driver
+        set upstream [[$driver getInst] findITerm A]
+        if {$upstream eq "NULL" || [$upstream getNet] eq "NULL" || [$upstream getNet] eq [$input getNet] ||
+            $db_net eq $net || [root $db_net] ne $own} {
+          continue
+        }
+        lassign [loads [$upstream getNet]] up_count up_driver
+        set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+        if {$up_count < $most && $distance <= $leaf_reach && ($best eq "" || $distance < $best_distance)} {
+          set best [$upstream getNet]
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        lappend chains [list $iterm $skew $corners $buffer $input]
+        continue
+      }
+      set old [$input getNet]
+      lappend ::port_skew::emptied [$old getName]
+      $input disconnect
+      $input connect $best
+      lappend moved_leaves [$buffer getName]
+      puts [format "port skew: %s %.3f ns from the mean, its leaf %s (%d loads) from %s to %s (%.0f um)" $inst_name $skew \
+        [$buffer getName] $count [$old getName] [$best getName] $best_distance]
+    }
+    # A leaf with no such branch nearby hangs behind a chain of buffers (the clock stage's far
+    # repeaters). Its input moves up that chain by one, two or three buffers, to the first net with
+    # room whose predicted arrival at the leaf's registers (their arrival less the skipped buffers'
+    # delay, from the arrivals at the two nets' loads) is within target of the mean; failing that,
+    # to the one that comes nearest, if it is nearer than now.
+    set skipped 0
+    foreach entry $chains {
+      lassign $entry iterm skew corners buffer input
+      set inst_name [[$iterm getInst] getName]
+      if {[$buffer getName] in $moved_leaves} {
+        continue
+      }
+      set here [pin_arrival $input $clock]
+      set net [$input getNet]
+      set choice ""
+      set choice_off $skew
+      for {set depth 1} {$depth <= 3} {incr depth} {
+        lassign [loads $net] count driver
+        if {$driver eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set upstream [[$driver getInst] findITerm A]
+        set net [$upstream getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        set there [pin_arrival $upstream $clock]
+        set predicted [dict map {corner time} $corners {expr {$time - ([dict get $here $corner] - [dict get $there $corner])}}]
+        set predicted_off [off $predicted $means]
+        lassign [loads $net] up_count up_driver
+        if {$up_count >= $most} {
+          continue
+        }
+        if {$predicted_off < $choice_off} {
+          set choice [list $net $depth $predicted_off]
+          set choice_off $predicted_off
+        }
+        if {$predicted_off <= $target} {
+          break
+        }
+      }
+      if {$choice eq ""} {
+        puts [format "port skew: %s %.3f ns from the mean, no branch within %d um, no leaf within %d um, no buffer to skip" \
+          $inst_name $skew $reach $leaf_reach]
+        incr left
+        continue
+      }
+      lassign $choice new depth predicted_off
+      set old [$input getNet]
+      lappend ::port_skew::emptied [$old getName]
+      $input disconnect
+      $input connect $new
+      lappend moved_leaves [$buffer getName]
+      incr skipped
+      puts [format "port skew: %s %.3f ns from the mean, its leaf %s from %s to %s, %d buffers skipped, predicted %.3f ns" \
+        $inst_name $skew [$buffer getName] [$old getName] [$new getName] $depth $predicted_off]
+    }
+    puts "port skew $clock: [llength $late] port registers over $limit ns, $moved moved, [llength $moved_leaves] leaves moved ($skipped up their chain), $left left"
+    return [expr {$moved + [llength $moved_leaves]}]
+  }
+}
+
+set skew_moved [expr {[port_skew::repair $block clk 0.45 0.25 150 250 8] + [port_skew::repair $block pclk 0.45 0.25 150 250 8]}]
+puts "port skew: [port_skew::prune $block] buffers left without loads removed"
+report_stage skew
+
+# the edits change arrivals: setup where it fell under the margin, then hold with scan_en free, so
+# that the shift paths through the scan multiplexers are judged too
+if {[sta::worst_slack_cmd max] < 0.02e-9} {
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+
+# Run E4's first trial left one register output over the fanout limit after this stage, by a cause
+# not found; each such pin is listed with its net's pin count before the stage, for the record.
+proc fanout_report {block pins} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit fanout]} {
+      continue
+    }
+    incr count
+    set before "unknown"
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [dict exists $pins [$net getName]]} {
+        set before [lindex [dict get $pins [$net getName]] 0]
+      }
+    }
+    puts "fanout: $name drives $fanout loads against $limit; its net had $before cell pins before this stage"
+  }
+  puts "fanout: $count pins over the fanout limit after the repair"
+}
+fanout_report $block $pins
+
+# only new and changed cells move: the others are locked while the placer legalizes
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] ||
+      [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "instances changed or added: [llength $changed]"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the nets of every moved, resized or new cell, and every net whose pins changed, lose their wires
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [list [llength [$net getITerms]] [llength [$net getBTerms]]]} {
+    dict set touched $name $net
+  }
+}
+report_stage repaired
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "nets touched: [dict size $touched], wires destroyed: $destroyed"
+global_route -end_incremental -congestion_report_file $out/${eco_tag}_congestion.rpt
+global_connect
+write_db $out/${eco_tag}_1_repair.odb
