@@ -7,10 +7,10 @@ die, with its long north edge against the interconnect switch. Its outline,
 de44eef) and stays with the present one (commit a50142c). The block
 needs the core supply on two rails, ``clk`` at 117.5 MHz, ``pclk`` at 50 MHz
 and nothing else from the chip. The figures below are those of run F2
-(commit b6d7a31) unless another run is named; the last layout and sign-off,
-run F6, changed the routing and repair but not the outline, pins, taps or
-grid, and its figures are given where they differ (timing, electrical
-rules, clocks). The block is not signed off, and its open misses are listed
+(commit b6d7a31) unless another run is named; the last layout, run F6,
+changed the routing and repair but not the outline, pins, taps or grid, and
+the last sign-off, run F7, judged F6's layout with its nets renamed; their
+figures are given where they differ (timing, electrical rules, clocks). The block is not signed off, and its open misses are listed
 at the end.
 
 Outline and pins
@@ -542,17 +542,22 @@ a pin moved off the edge and on the fast view read as the slow one.
 Open items
 ----------
 
-These misses are open in run F6, the last layout judged by the sign-off,
-each listed in ``signoff/pending`` (the README names the runs behind each).
-Setup and hold are met in F6 in every mode at every corner: setup
-+0.012 ns at the slow corner, hold +0.050 ns at the fast corner.
+These misses are open in run F7, the last sign-off (F6's layout), each
+listed in ``signoff/pending`` (the README names the runs behind each).
+Setup is met in every mode at every corner (+0.012 ns at the slow corner);
+hold is not.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (F6)
+     - figure (F7)
      - limit
+   * - hold slack
+     - -0.258 ns typical, -0.254 ns slow, -0.231 ns fast, the worst from
+       ``axi_rd_rdata[101]`` into a port register whose clock arrives
+       1.23 ns after the mean
+     - 0 ns
    * - slew and capacitance
      - 6 pins over the slew limit at the slow corner, five on one fill-unit
        net into ``u_engine.u_bank0_low.u_macro/A_DIN[1]`` (4.16 ns against
@@ -560,16 +565,12 @@ Setup and hold are met in F6 in every mode at every corner: setup
        349.5 fF against 300 fF)
      - Liberty's and the SDC's limits
    * - port registers' clock arrival
-     - 0.534 ns from the mean, 59 of 595 port registers over
+     - 1.054 ns from the mean at the slow corner, 121 of 595 port registers
+       over
      - 0.5 ns
-   * - parasitics of every loaded net
-     - 1,230 clock nets of the tree's far repeaters with no or partial
-       parasitics (a naming fault, fixed in the final stage and not yet
-       judged)
-     - every loaded net annotated
 
 The gate-level simulation, equivalence, RTL comparison, structure,
-crossings, power and IR checks did not judge F6, since Yosys refused its
-final netlist on the same naming fault; the IR figures above are F2's and
-I1's. The kit's extra DRC rules are not run. LVS, the main DRC deck and the
-antenna check are clean in F6.
+crossings, parasitics, power and static IR checks passed on F7 (IR drop
+12.34 mV, 1.03%); the IR map at 1.25 times the virus power was not run on
+it, so the IR maps above are F2's and I1's. The kit's extra DRC rules are
+not run. LVS, the main DRC deck and the antenna check are clean in F7.

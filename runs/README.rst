@@ -5,8 +5,10 @@ Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1 and in Q1, T1, S3 and C3,
 from global routes in G1 to G3, I1 and F3, and from extracted parasitics in
-F1, E1 to E3, F2 and X1; hold is the worst hold slack at the fast corner, and
-in E3, F2, X1, C3 and G3 the worst over the slow, typical and fast corners.
+F1, E1 to E3, F2, X1, F6, F7 and E4's routed trial (E4's second trial gives
+the timer's reading inside the stage); hold is the worst hold slack at the
+fast corner, and in E3, F2, X1, C3, G3, F6, F7 and E4 the worst over the
+slow, typical and fast corners.
 Area is the standard-cell area without the macros
 (1,824,684 um²).
 
@@ -364,6 +366,26 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,551,611
      - ``f6-routed.rst``
+   * - F7
+     - 36e9b9b
+     - F6's last repair database, nets renamed apart from instances, final, views and sign-off
+     - +0.012
+     - 0
+     - -0.258
+     - 0
+     - clean (sign-off ``drc``)
+     - 2,551,611
+     - ``f7-renamed-signoff.rst``
+   * - E4
+     - 36e9b9b and the last repair's files
+     - the last repair on F7's database: trial 1 routed and discarded, trial 2 repair only
+     - -0.095 (trial 1); +0.021 in the stage (trial 2)
+     - -0.22 (trial 1)
+     - -0.007 (trial 1); +0.050 in the stage (trial 2)
+     -
+     - 0 router violations (trial 1)
+     -
+     - ``e4-port-skew-repair.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened
@@ -375,8 +397,8 @@ Area is the standard-cell area without the macros
      - 2,132,671
      - ``t1-address-path.rst``
 
-``signoff.csv`` is written by the sign-off command's ``--record`` (F2 is its
-first row). The layout picture ``f2-routed.png`` is drawn by
+``signoff.csv`` is written by the sign-off command's ``--record``; it holds
+the figures of the last sign-off, F7's. The layout picture ``f2-routed.png`` is drawn by
 ``flow/image.py`` from the final DEF, and the IR maps ``f2-ir-vdd.png`` and
 ``f2-ir-vss.png`` by ``tests/power/ir_map.py`` from the run's voltage files.
 The current of each supply pin in the integration notes is summed from F2's

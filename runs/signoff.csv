@@ -10,9 +10,10 @@ ofe,core_area_um2,7.23474e+06
 ofe,die_area_um2,7.47731e+06
 ofe,excepted_endpoints,3182
 ofe,exceptions,15
-ofe,hold_slack_ns,0.050008
+ofe,hold_slack_ns,-0.257631
 ofe,max_delays_ns,8.51
 ofe,period_ns,8.51
+ofe,power_mw,162.582
 ofe,setup_slack_ns,0.011931
 ofe,synth_cells,127503
 ofe,timed_endpoints,122530

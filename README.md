@@ -12,29 +12,28 @@ and a result stream out.
 
 ![routed layout](runs/f6-routed.png)
 
-The design is not signed off. The last full layout, run F6, took run F4's
-databases up to the clock tree, routed them globally without overflow
-(Metal3 and Metal5 giving up fewer tracks), routed them in detail without a
-router violation, repaired them in two post-route rounds from extracted
-parasitics, streamed them to GDS and built the hand-off views
-(`runs/f6-routed.rst`). Its sign-off ended `SIGNOFF FAIL`: 19 checks
-passed, among them setup and hold in every mode at every corner (setup
-+0.012 ns at the slow corner in `func` and `capture`, hold +0.050 ns at the
-fast corner), LVS, DRC, antennas, routing and the grid; `electrical` is open
-(six pins over slew, eleven over capacitance); `clocks` failed on port
-clock skew (0.534 ns against 0.5 ns); and `parasitics`, `gatesim`, `equiv`,
-`rtl`, `structure`, `crossings`, `power` and `ir` failed because every far
-clock repeater of the tree and its output net shared one name. Yosys then
-refused the final netlist, so the last seven were not judged at all, and the
-extraction's internal nodes of those 1,230 clock nets read as the cells'
-pins. The final stage now renames such nets (2a249f4), and no sign-off has
-judged the renamed database. The project's own checks were not run on F6.
-F6 is not a run from an empty build folder: its placement and clock tree are
-F4's, and its second repair round was run by hand after the first attempt
-stopped on a net name (`runs/f6-routed.rst`). The picture shows F6's routed
-design. The table gives each target of the specification against the
-figure of the run named beside it (runs are recorded in [runs/](runs/); the
-sign-off's figures of F6 are in `runs/signoff.csv`).
+The design is not signed off. The last sign-off, run F7, judged run F6's
+layout (F4's placement and clock tree, routed without overflow or router
+violation and repaired in two post-route rounds) after the final stage had
+renamed the 1,538 nets that shared a name with an instance
+(`runs/f7-renamed-signoff.rst`). It ended `SIGNOFF FAIL`: 26 checks passed,
+among them gate-level simulation, equivalence, the RTL against the final
+netlist, structure, crossings, parasitics (every loaded net annotated),
+power, static IR drop, LVS, DRC, antennas, routing and the grid; `slack`
+failed on hold (-0.258 ns at the typical corner, setup +0.012 ns), and
+`clocks` (port clock skew 1.054 ns against 0.5 ns) and `electrical` (six
+slew and eleven capacitance pins) are open. Both the hold misses and the
+port skew come from port registers whose clocks run behind the clock tree's
+far repeaters; with those nets fully annotated for the first time, F7 read
+them worse than F6 did. A last repair stage on the routed database
+(`flow/eco_fix.tcl`, run E4) moves such registers to branches near the mean,
+strengthens the drivers of the electrical pins and repairs hold again; it
+has run by hand on F7's database in two trials, and has not yet run in full
+under make nor been judged by a sign-off. The project's own checks were
+not run on F7. The picture shows F6's routed design, the layout F7 judged.
+The table gives each target of the specification against the figure of the
+run named beside it (runs are recorded in [runs/](runs/); the sign-off's
+figures of F7 are in `runs/signoff.csv`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,21 +50,21 @@ sign-off's figures of F6 are in `runs/signoff.csv`).
 | clock nets over eight loads | none | none | C2 |
 | global-route overflow | 0 | 0 in F6 (F4: 354 on the same placement, with more tracks held back on Metal3 and Metal5) | F4, F6 |
 | router violations after detailed routing | 0 | 0 after each route and reroute | F6 |
-| antenna violations | 0 | 0 (sign-off `antenna`) | F6 |
-| every loaded net annotated from the extraction | all | 1,230 of 162,604 nets with no or partial parasitics, the clock tree's far repeater nets (sign-off `parasitics`); their names are fixed in the final stage (2a249f4), not yet judged | F6 |
-| scan shift through every chain of the final netlist | pass | not run on F6; pass on F2, 8 chains of 2,064 and 2,065 flops | F2 |
-| no unknown control output after reset (four-state) | pass | not run on F6; pass on F2, 566 clk edges | F2 |
-| setup slack, every mode, slow corner, extracted | 0 ns | +0.012 ns in `func` and `capture` (sign-off `slack`, 51 of 51 items); F2: -0.488 ns | F6 |
-| hold slack, every mode, every corner, extracted | 0 ns | +0.050 ns at the fast corner | F6 |
-| slew and capacitance | Liberty's and the SDC's limits | 6 pins over slew (worst 4.16 ns against 2.51 ns, one fill-unit net into `u_bank0_low`) and 11 over capacitance (worst 349.5 fF against 300 fF) at the slow corner; F2: 181 and 10 | F6 |
-| clock slew | 150 ps | met at every clock pin (sign-off `clocks`, 22 of 24 items; F2: 233.7 ps) | F6 |
-| port registers' clock arrival | within 0.5 ns of the mean (3% with macros) | 0.534 ns: 59 of 595 port registers over, the worst `u_axi_read.u_data_slice.spare_data[72]` at 3.129 ns against a mean of 2.595 ns, slow corner | F6 |
-| static IR drop at the virus power | 1.6% per rail | not judged in F6 (netlist not read); 2.23% VDD, 2.27% VSS (F2); 0.95% and 0.94% with the derived grid on F2's layout (I1) | F2, I1, F6 |
-| IR drop at 1.25 times the virus power | 24 mV | not run on F6; 33.38 mV VDD, 34.09 mV VSS (F2); 14.25 and 14.17 mV with the derived grid (I1) | F2, I1 |
+| antenna violations | 0 | 0 (sign-off `antenna`) | F6, F7 |
+| every loaded net annotated from the extraction | all | all (sign-off `parasitics`); F6: 1,230 far-repeater nets with no or partial parasitics, each named as its cell | F7 |
+| scan shift through every chain of the final netlist | pass | not run on F6 or F7; pass on F2, 8 chains of 2,064 and 2,065 flops | F2 |
+| no unknown control output after reset (four-state) | pass | not run on F6 or F7; pass on F2, 566 clk edges | F2 |
+| setup slack, every mode, slow corner, extracted | 0 ns | +0.012 ns in `func` and `capture`; F2: -0.488 ns | F6, F7 |
+| hold slack, every mode, every corner, extracted | 0 ns | -0.258 ns typical, -0.254 ns slow, -0.231 ns fast (sign-off `slack` failed), at port registers behind the far repeaters; F6 read +0.050 ns with those nets partly annotated | F7 |
+| slew and capacitance | Liberty's and the SDC's limits | 6 pins over slew (worst 4.16 ns against 2.51 ns, one fill-unit net into `u_bank0_low`) and 11 over capacitance (worst 349.5 fF against 300 fF) at the slow corner; F2: 181 and 10 | F6, F7 |
+| clock slew | 150 ps | 140 ps, met at every clock pin (F2: 233.7 ps) | F6, F7 |
+| port registers' clock arrival | within 0.5 ns of the mean (3% with macros) | 1.054 ns at the slow corner (0.721 typical, 0.519 fast): 121 of 595 port registers over, the worst `u_results.u_slice.out_data[127]` at 3.676 ns against a mean of 2.622 ns; F6 read 0.534 ns with the far repeaters' nets partly annotated | F7 |
+| static IR drop at the virus power | 1.6% per rail | 1.03% (12.34 mV, sign-off `ir`); F2: 2.23% VDD, 2.27% VSS before the derived grid | F7 |
+| IR drop at 1.25 times the virus power | 24 mV | not run on F6 or F7; 33.38 mV VDD, 34.09 mV VSS (F2); 14.25 and 14.17 mV with the derived grid (I1) | F2, I1 |
 | virus power against the workload, every unit's standard cells | virus above | above in every unit (virus 151.98 mW, workload 132.65 mW) | V2 |
-| LVS | clean | clean (sign-off `lvs`, 11 of 11) | F6 |
-| DRC | clean | clean for the main deck and the well check (sign-off `drc`); extra rules not run | F6 |
-| RTL against the final netlist | proved | not judged in F6 (netlist not read); 906 registers differ (F2); proved on the synthesized and placed netlists, 61 of 55,348 points on random runs (Q1, F3) | F2, Q1, F3, F6 |
+| LVS | clean | clean (sign-off `lvs`) | F6, F7 |
+| DRC | clean | clean for the main deck and the well check (sign-off `drc`); extra rules not run | F6, F7 |
+| RTL against the final netlist | proved | proved (sign-off `rtl` and `equiv`); F2: 906 registers differed | F7 |
 
 ## RTL freeze
 
@@ -131,8 +130,8 @@ of its inputs changes:
 | `cts` | clock tree with the SRAM clocks set aside, SRAM taps (`flow/sram_tune.tcl`), tie cells, repair at both corners | `4_1_tree.odb`, `4_2_taps.odb`, `4_cts.odb` |
 | `global_route` | SRAM input diodes, repair of slew and load, global routing | `5_1_grt.odb` |
 | `route` | detailed routing, antenna repair | `5_2_route.odb` |
-| `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3) | `5_3_eco.odb`, `5_4_eco.odb` |
-| `final` | from the last repair round's database (`5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): nets that share an instance's name renamed, filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
+| `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3); then the last repair (`flow/eco_names.tcl`, `flow/eco_fix.tcl`, run E4) on the last round's database: nets that share an instance's name renamed, a fresh extraction, stronger drivers for the pins over a slew or capacitance limit, port registers whose clock arrives over 0.45 ns from the mean moved to a branch of the same clock root near the mean (or their leaf buffer moved), clock buffers left without loads removed, setup and hold repaired again, the changed nets rerouted | `5_3_eco.odb`, `5_4_eco.odb`, `5_5_eco.odb` |
+| `final` | from the last repair's database (`5_5_eco.odb`; its input is `5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
 | `views` | hand-off views of the final database (`flow/views_*.tcl`): netlists with and without physical cells, LEF abstract and pin table, SPEF and Liberty at the slow, typical and fast corners, SDC of each mode (run H1) | `ofe.v`, `ofe_physical.v`, `ofe.lef`, `ofe_pins.csv`, `ofe_{slow,typ,fast}.spef`, `ofe_{slow,typ,fast}.lib`, `ofe_{func,shift,capture}.sdc` |
 
 `make signoff` builds all of these from a clean checkout, runs `signoff run
@@ -153,41 +152,44 @@ apply.
 These items are open, each with its run. Each sign-off item that failed in
 the last full run has a row in `signoff/pending` or is named here.
 
-- Not judged in F6: the gate-level simulation, equivalence, RTL comparison,
-  structure, crossings, power and IR checks stopped at Yosys reading the
-  final netlist (`Cannot add cell clknet_2_0_1_clk_far_0_1 because a signal
-  with the same name was already created`), and the project's own checks
-  (scan shift, four-state, IR map, per-unit power, floorplan check, views
-  read-back) were not run on F6.
-- Parasitics (F6): the sign-off found 1,230 clock nets with no or partial
-  parasitics, all nets of the clock tree's far repeaters (run C3), each of
-  which had the name of its repeater cell. The clock stage now names them
-  apart, and the final stage renames any net that shares an instance's name
-  (1,538 on F6's last repair database); no sign-off has judged the result.
-  F6's slack and clock figures were read with those nets partly annotated.
-- Electrical (F6): six pins over the slew limit, five on the net of
-  `u_engine.u_fill._68_` (4.16 ns at `u_fill._810_/A1` against 2.51 ns,
-  2.22 ns against 0.60 ns at `u_engine.u_bank0_low.u_macro/A_DIN[1]`), which
-  neither repair round's `repair_design` buffered, and
-  `u_engine.u_bank3_low.u_macro/A_DIN[1]` (0.65 ns against 0.60 ns); eleven
-  pins over the capacitance limit by at most 50 fF, most of them the result
-  slice's output registers (F6).
-- F6 is not a run from an empty build folder. Its placement and tree are
-  F4's (the flow files of those stages are unchanged since), and its second
-  repair round ran by hand after the first attempt stopped on a net name
-  that the first round had taken (fixed in 0491770). A run of `make
-  signoff` from an empty folder with the present flow has not been made.
+- Own checks: the project's own checks (scan shift, four-state, IR map,
+  per-unit power, floorplan check, views read-back) were not run on F6 or
+  F7.
+- Hold (F7, `ofe:slack`): -0.258 ns at the typical corner, -0.254 ns slow,
+  -0.231 ns fast, the worst from `axi_rd_rdata[101]` into
+  `u_axi_read.u_data_slice.spare_data[101]`, whose clock arrives at
+  3.856 ns through three far repeaters against a mean of 2.622 ns.
+- Port clock skew (F7, `ofe:clocks`): 1.054 ns against 0.5 ns at the slow
+  corner, 121 of 595 port registers over, behind the clock tree's far
+  repeaters (run C3). The cause is in the clock stage, which reaches
+  registers placed away from their branch through chains of repeaters; the
+  last repair stage (run E4) moves the port registers after the route
+  instead, and has not been judged by a sign-off.
+- Electrical (F6, F7, `ofe:electrical`): six pins over the slew limit, five
+  on the net of `u_engine.u_fill._68_` (4.16 ns at `u_fill._810_/A1`
+  against 2.51 ns, 2.22 ns against 0.60 ns at
+  `u_engine.u_bank0_low.u_macro/A_DIN[1]`), which neither repair round's
+  `repair_design` buffered, and `u_engine.u_bank3_low.u_macro/A_DIN[1]`
+  (0.65 ns against 0.60 ns); eleven pins over the capacitance limit by at
+  most 50 fF, most of them the result slice's output registers. The last
+  repair stage strengthens their drivers (E4, not yet judged).
+- The last repair stage (E4): its first trial moved registers onto gated
+  clock nets and was discarded, and left one register output over the
+  fanout limit by a cause not found; its second trial was not routed and
+  had a legalizer displacement of 166.7 um that was not explained. The
+  stage's removal of clock buffers left without loads has not run.
+- F6 and F7 are not runs from an empty build folder. Their placement and
+  tree are F4's (the flow files of those stages are unchanged since), and
+  F6's second repair round ran by hand after the first attempt stopped on a
+  net name that the first round had taken (fixed in 0491770). A run of
+  `make signoff` from an empty folder with the present flow has not been
+  made.
 - Channels: soft blockages that kept global placement out of the macro
   channels were tried and reverted (F5): over the tile cache alone they
   moved the overflow to the bank row (4,239), and over every channel they
   cost 0.44 ns at placement and stopped the clock stage. F6 closed F4's
   overflow at global route instead.
-- Port clock skew (F6): 59 of 595 port registers get their clock more
-  than 0.5 ns after the mean register arrival (worst 0.534 ns,
-  `u_axi_read.u_data_slice.spare_data[72]`), behind the tree's far
-  repeaters (run C3); the far repeaters' nets were partly annotated in this
-  reading.
-- Setup: F6 meets it by +0.012 ns. The worst paths start at
+- Setup: F6 and F7 meet it by +0.012 ns. The worst paths start at
   `u_axi_read.tag_read[0]` and run through `buf_1` repeaters that
   placement repair left, into the fetch unit's descriptor words and clock
   gates and the fill unit's write data (F6).
