@@ -5,9 +5,9 @@ Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1 and in Q1, T1, S3 and C3,
 from global routes in G1 to G3, I1 and F3, and from extracted parasitics in
-F1, E1 to E3, F2, X1, F6, F7 and E4's routed trial (E4's second trial gives
+F1, E1 to E3, F2, X1, F6, F7, F8 and E4's routed trial (E4's second trial gives
 the timer's reading inside the stage); hold is the worst hold slack at the
-fast corner, and in E3, F2, X1, C3, G3, F6, F7 and E4 the worst over the
+fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8 and E4 the worst over the
 slow, typical and fast corners.
 Area is the standard-cell area without the macros
 (1,824,684 um²).
@@ -386,6 +386,26 @@ Area is the standard-cell area without the macros
      - 0 router violations (trial 1)
      -
      - ``e4-port-skew-repair.rst``
+   * - C4
+     - 21821f9 with ``flow/cts.tcl`` changed
+     - two tree-stage variants for far clock loads on F8's placement, not adopted
+     - -0.322 (a), -0.316 (b)
+     - -1.12, -1.33
+     - 0.013, 0.037
+     -
+     - not run
+     -
+     - ``c4-far-load-balance.rst``
+   * - F8
+     - 36e9b9b, then 21821f9
+     - the whole flow from an empty build folder with the last repair stage, views and sign-off
+     - -0.051
+     - -0.134
+     - -0.084
+     - 0
+     - clean (sign-off ``drc``)
+     - 2,552,450
+     - ``f8-empty-build.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened
@@ -398,7 +418,7 @@ Area is the standard-cell area without the macros
      - ``t1-address-path.rst``
 
 ``signoff.csv`` is written by the sign-off command's ``--record``; it holds
-the figures of the last sign-off, F7's. The layout picture ``f2-routed.png`` is drawn by
+the figures of the last sign-off, F8's. The layout picture ``f2-routed.png`` is drawn by
 ``flow/image.py`` from the final DEF, and the IR maps ``f2-ir-vdd.png`` and
 ``f2-ir-vss.png`` by ``tests/power/ir_map.py`` from the run's voltage files.
 The current of each supply pin in the integration notes is summed from F2's

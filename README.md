@@ -12,28 +12,25 @@ and a result stream out.
 
 ![routed layout](runs/f6-routed.png)
 
-The design is not signed off. The last sign-off, run F7, judged run F6's
-layout (F4's placement and clock tree, routed without overflow or router
-violation and repaired in two post-route rounds) after the final stage had
-renamed the 1,538 nets that shared a name with an instance
-(`runs/f7-renamed-signoff.rst`). It ended `SIGNOFF FAIL`: 26 checks passed,
+The design is not signed off. The last sign-off, run F8, judged the whole
+flow run from an empty build folder, with the last repair stage on the
+routed database (`flow/eco_fix.tcl`) that moves port registers whose clocks
+run late behind the clock tree's far repeaters, strengthens the drivers of
+pins over their electrical limits and repairs hold again
+(`runs/f8-empty-build.rst`). It ended `SIGNOFF OPEN`: 26 checks passed,
 among them gate-level simulation, equivalence, the RTL against the final
-netlist, structure, crossings, parasitics (every loaded net annotated),
-power, static IR drop, LVS, DRC, antennas, routing and the grid; `slack`
-failed on hold (-0.258 ns at the typical corner, setup +0.012 ns), and
-`clocks` (port clock skew 1.054 ns against 0.5 ns) and `electrical` (six
-slew and eleven capacitance pins) are open. Both the hold misses and the
-port skew come from port registers whose clocks run behind the clock tree's
-far repeaters; with those nets fully annotated for the first time, F7 read
-them worse than F6 did. A last repair stage on the routed database
-(`flow/eco_fix.tcl`, run E4) moves such registers to branches near the mean,
-strengthens the drivers of the electrical pins and repairs hold again; it
-has run by hand on F7's database in two trials, and has not yet run in full
-under make nor been judged by a sign-off. The project's own checks were
-not run on F7. The picture shows F6's routed design, the layout F7 judged.
-The table gives each target of the specification against the figure of the
-run named beside it (runs are recorded in [runs/](runs/); the sign-off's
-figures of F7 are in `runs/signoff.csv`).
+netlist, structure, crossings, parasitics, power, static IR drop, LVS, DRC,
+antennas, routing and the grid; three are open on their rows in
+`signoff/pending`: `slack` (setup -0.051 ns, 4 endpoints; hold -0.084 ns,
+5 endpoints, after the last stage's reroute), `clocks` (port skew 0.537 ns
+against 0.5 ns, 3 of 595 port registers over) and `electrical` (slew and
+capacitance pass; 8 scan-out ports without a buffer). The run before it,
+F7, judged F6's layout with every net annotated and read hold -0.258 ns and
+port skew 1.054 ns (`runs/f7-renamed-signoff.rst`). The project's own
+checks were not run on F7 or F8. The picture shows F6's routed design; no
+picture of F8 was drawn. The table gives each target of the specification
+against the figure of the run named beside it (runs are recorded in
+[runs/](runs/); the sign-off's figures of F8 are in `runs/signoff.csv`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,20 +48,20 @@ figures of F7 are in `runs/signoff.csv`).
 | global-route overflow | 0 | 0 in F6 (F4: 354 on the same placement, with more tracks held back on Metal3 and Metal5) | F4, F6 |
 | router violations after detailed routing | 0 | 0 after each route and reroute | F6 |
 | antenna violations | 0 | 0 (sign-off `antenna`) | F6, F7 |
-| every loaded net annotated from the extraction | all | all (sign-off `parasitics`); F6: 1,230 far-repeater nets with no or partial parasitics, each named as its cell | F7 |
+| every loaded net annotated from the extraction | all | all (sign-off `parasitics`); F6: 1,230 far-repeater nets with no or partial parasitics, each named as its cell | F7, F8 |
 | scan shift through every chain of the final netlist | pass | not run on F6 or F7; pass on F2, 8 chains of 2,064 and 2,065 flops | F2 |
 | no unknown control output after reset (four-state) | pass | not run on F6 or F7; pass on F2, 566 clk edges | F2 |
-| setup slack, every mode, slow corner, extracted | 0 ns | +0.012 ns in `func` and `capture`; F2: -0.488 ns | F6, F7 |
-| hold slack, every mode, every corner, extracted | 0 ns | -0.258 ns typical, -0.254 ns slow, -0.231 ns fast (sign-off `slack` failed), at port registers behind the far repeaters; F6 read +0.050 ns with those nets partly annotated | F7 |
-| slew and capacitance | Liberty's and the SDC's limits | 6 pins over slew (worst 4.16 ns against 2.51 ns, one fill-unit net into `u_bank0_low`) and 11 over capacitance (worst 349.5 fF against 300 fF) at the slow corner; F2: 181 and 10 | F6, F7 |
+| setup slack, every mode, slow corner, extracted | 0 ns | -0.051 ns in `func` and `capture`, 4 endpoints; F6 and F7: +0.012 ns; F2: -0.488 ns | F8 |
+| hold slack, every mode, every corner, extracted | 0 ns | -0.084 ns at the fast corner, 5 endpoints; F7: -0.258 ns at port registers behind the far repeaters | F8 |
+| slew and capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`; its `port_buffers` item fails on 8 scan-out ports); F6 and F7: 6 slew and 11 capacitance pins over; F2: 181 and 10 | F8 |
 | clock slew | 150 ps | 140 ps, met at every clock pin (F2: 233.7 ps) | F6, F7 |
-| port registers' clock arrival | within 0.5 ns of the mean (3% with macros) | 1.054 ns at the slow corner (0.721 typical, 0.519 fast): 121 of 595 port registers over, the worst `u_results.u_slice.out_data[127]` at 3.676 ns against a mean of 2.622 ns; F6 read 0.534 ns with the far repeaters' nets partly annotated | F7 |
-| static IR drop at the virus power | 1.6% per rail | 1.03% (12.34 mV, sign-off `ir`); F2: 2.23% VDD, 2.27% VSS before the derived grid | F7 |
+| port registers' clock arrival | within 0.5 ns of the mean (3% with macros) | 0.537 ns at the slow corner, 3 of 595 port registers over, the worst `u_axi_read.u_data_slice.spare_data[125]` at 3.158 ns against a mean of 2.621 ns; F7: 1.054 ns, 121 over | F8 |
+| static IR drop at the virus power | 1.6% per rail | 1.024% VDD, 0.964% VSS (sign-off `ir`); F2: 2.23% and 2.27% before the derived grid | F8 |
 | IR drop at 1.25 times the virus power | 24 mV | not run on F6 or F7; 33.38 mV VDD, 34.09 mV VSS (F2); 14.25 and 14.17 mV with the derived grid (I1) | F2, I1 |
 | virus power against the workload, every unit's standard cells | virus above | above in every unit (virus 151.98 mW, workload 132.65 mW) | V2 |
 | LVS | clean | clean (sign-off `lvs`) | F6, F7 |
 | DRC | clean | clean for the main deck and the well check (sign-off `drc`); extra rules not run | F6, F7 |
-| RTL against the final netlist | proved | proved (sign-off `rtl` and `equiv`); F2: 906 registers differed | F7 |
+| RTL against the final netlist | proved | proved (sign-off `rtl` and `equiv`); F2: 906 registers differed | F7, F8 |
 
 ## RTL freeze
 
@@ -152,6 +149,13 @@ apply.
 These items are open, each with its run. Each sign-off item that failed in
 the last full run has a row in `signoff/pending` or is named here.
 
+- F8 (the last sign-off): setup -0.051 ns and hold -0.084 ns after the
+  last repair's reroute, which took 0.165 ns of setup and 0.134 ns of hold
+  from what the stage judged without the changed nets' wires; port skew
+  0.537 ns at three port registers; eight scan-out ports without a buffer
+  (`runs/f8-empty-build.rst`). Two tree-stage variants for the far clock
+  loads did not help and were not taken (`runs/c4-far-load-balance.rst`).
+  The items below give F7's figures where they name F7.
 - Own checks: the project's own checks (scan shift, four-state, IR map,
   per-unit power, floorplan check, views read-back) were not run on F6 or
   F7.
@@ -181,9 +185,10 @@ the last full run has a row in `signoff/pending` or is named here.
 - F6 and F7 are not runs from an empty build folder. Their placement and
   tree are F4's (the flow files of those stages are unchanged since), and
   F6's second repair round ran by hand after the first attempt stopped on a
-  net name that the first round had taken (fixed in 0491770). A run of
-  `make signoff` from an empty folder with the present flow has not been
-  made.
+  net name that the first round had taken (fixed in 0491770). F8 ran the
+  flow from an empty folder stage by stage under make (the first stages at
+  36e9b9b, the last repair and the sign-off at 21821f9), not as one `make
+  signoff`, and its own checks were not run.
 - Channels: soft blockages that kept global placement out of the macro
   channels were tried and reverted (F5): over the tile cache alone they
   moved the overflow to the bank row (4,239), and over every channel they
