@@ -21,8 +21,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 read_eco_views
+# the extraction of this stage's input: its own (eco_extract.tcl), or the one that the stage before
+# made of the same database after its route (SPEF_TAG)
+if {[info exists ::env(SPEF_TAG)] && $::env(SPEF_TAG) ne ""} {
+  set spef_tag $::env(SPEF_TAG)
+} else {
+  set spef_tag ${eco_tag}_before
+}
 foreach {corner scale} $spread {
-  read_spef -corner $corner $out/${eco_tag}_before_$corner.spef
+  read_spef -corner $corner $out/${spef_tag}_$corner.spef
 }
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -542,6 +549,72 @@ if {[sta::worst_slack_cmd max] < 0.02e-9} {
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
+
+# Every port that switches keeps a buffer between it and the logic (the sign-off's electrical check).
+# Run F8's sign-off found eight scan_out ports meeting logic after this stage, by a cause not traced
+# then: each port net with a cell pin other than a buffer's or an antenna diode's is listed with
+# those pins, and a buffer beside the port takes the net's cell pins, so that the port meets only it.
+proc port_buffers {block buffer} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach pin [$clock sources] {
+      lappend clock_ports [get_full_name $pin]
+    }
+  }
+  set core [$block getCoreArea]
+  set inset 10000
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set logic {}
+    set moving {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_antennanp$} [$master getName]]} {
+        continue
+      }
+      lappend moving $iterm
+      if {![regexp {^sg13g2_buf_[0-9]+$} [$master getName]]} {
+        lappend logic "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([$master getName])"
+      }
+    }
+    if {![llength $logic]} {
+      continue
+    }
+    puts "port buffers: [$bterm getName] ([$bterm getIoType]) meets [join $logic {, }]"
+    set index $added
+    while {[$block findInst eco${::eco_tag}_port_buffer_$index] ne "NULL" ||
+           [$block findNet eco${::eco_tag}_port_buffer_net_$index] ne "NULL"} {
+      incr index
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] eco${::eco_tag}_port_buffer_$index]
+    set new [odb::dbNet_create $block eco${::eco_tag}_port_buffer_net_$index]
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$cell findITerm A] connect $new
+      [$cell findITerm X] connect $net
+    } else {
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $new
+    }
+    # at the port, inside the core; the detailed placer legalizes it
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr added
+  }
+  puts "port buffers: $added added"
+  return $added
+}
+port_buffers $block sg13g2_buf_4
 
 # Run E4's first trial left one register output over the fanout limit after this stage, by a cause
 # not found; each such pin is listed with its net's pin count before the stage, for the record.
