@@ -550,23 +550,52 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
 
-# Every port that switches keeps a buffer between it and the logic (the sign-off's electrical check).
-# Run F8's sign-off found eight scan_out ports meeting logic after this stage, by a cause not traced
-# then: each port net with a cell pin other than a buffer's or an antenna diode's is listed with
-# those pins, and a buffer beside the port takes the net's cell pins, so that the port meets only it.
-proc port_buffers {block buffer} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach pin [$clock sources] {
-      lappend clock_ports [get_full_name $pin]
+# Every port that switches keeps a buffer between it and the logic (the sign-off's electrical check;
+# a delay cell counts as a buffer there, and a port that case analysis holds in every mode does not
+# switch). The scan_out ports leave the RTL's scan-out AND gates directly (rtl/ofe_scan_out.sv), and
+# run F8's sign-off found all eight meeting them. Each port net with a cell pin other than a buffer's,
+# a delay cell's or an antenna diode's is listed with those pins, and a buffer beside the port takes
+# the net's cell pins, so that the port meets only it.
+proc held_ports {} {
+  # the sign-off's modes, as in the Makefile
+  set modes {func shift capture}
+  set held {}
+  set first 1
+  foreach mode $modes {
+    set here {}
+    foreach sdc [constraint_files $mode] {
+      set channel [open $sdc]
+      foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
+          lappend here {*}$names
+        }
+      }
+      close $channel
+    }
+    if {$first} {
+      set held [lsort -unique $here]
+      set first 0
+    } else {
+      set held [lmap name $held {expr {$name in $here ? $name : [continue]}}]
     }
   }
+  return $held
+}
+
+proc port_buffers {block buffer} {
+  set skipped [held_ports]
+  foreach clock [all_clocks] {
+    foreach pin [$clock sources] {
+      lappend skipped [get_full_name $pin]
+    }
+  }
+  puts "port buffers: not judged, as clocks or held in every mode: [join $skipped {, }]"
   set core [$block getCoreArea]
   set inset 10000
   set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skipped} {
       continue
     }
     set logic {}
@@ -577,7 +606,7 @@ proc port_buffers {block buffer} {
         continue
       }
       lappend moving $iterm
-      if {![regexp {^sg13g2_buf_[0-9]+$} [$master getName]]} {
+      if {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+)$} [$master getName]]} {
         lappend logic "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([$master getName])"
       }
     }
