@@ -4,7 +4,7 @@ EFFORT ?= full
 THREADS ?= 8
 MODES := func shift capture
 export OUT_DIR := $(BUILD)
-# the last repair (5_5, then 5_6 on its result) takes the last repair round's database: two rounds unless ECO_ROUNDS=1
+# the last repair (5_5, then 5_6 and 5_7 on its results) takes the last repair round's database: two rounds unless ECO_ROUNDS=1
 ECO_ROUNDS ?= 2
 ECO_LAST := $(word $(ECO_ROUNDS),5_3_eco 5_4_eco)
 ifeq ($(ECO_LAST),)
@@ -37,7 +37,7 @@ image: $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_clocks.log
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_6_eco.odb
+eco: $(BUILD)/5_7_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
@@ -160,11 +160,20 @@ $(BUILD)/5_6_eco.odb: $(BUILD)/fix2.sum
 	$(call run,ECO_IN=5_5_eco ECO_TAG=5_6 SPEF_TAG=5_5_after $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_6_1_repair.log)
 	$(call run,ECO_IN=5_5_eco ECO_TAG=5_6 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_6_2_route.log)
 
-$(BUILD)/final.sum: FORCE | $(BUILD)/5_6_eco.odb
-	$(call stamp,$(BUILD)/5_6_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+# a third pass on 5_6's result, from 5_6's extraction, with a setup margin of 0.05 ns: run F9's 5_6
+# read -0.013 ns after its reroute, at an input path that it had not needed to repair
+$(BUILD)/fix3.sum: FORCE | $(BUILD)/5_6_eco.odb
+	$(call stamp,$(BUILD)/5_6_eco.odb $(FIX_FILES))
+
+$(BUILD)/5_7_eco.odb: $(BUILD)/fix3.sum
+	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 SPEF_TAG=5_6_after SETUP_MARGIN=0.05 $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_7_1_repair.log)
+	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_7_2_route.log)
+
+$(BUILD)/final.sum: FORCE | $(BUILD)/5_7_eco.odb
+	$(call stamp,$(BUILD)/5_7_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
-	$(call run,FINAL_IN=5_6_eco $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
+	$(call run,FINAL_IN=5_7_eco $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(BUILD)/6_2_gds.log)

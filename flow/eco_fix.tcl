@@ -543,8 +543,15 @@ report_stage skew
 
 # the edits change arrivals: setup where it fell under the margin, then hold with scan_en free, so
 # that the shift paths through the scan multiplexers are judged too
-if {[sta::worst_slack_cmd max] < 0.02e-9} {
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+# SETUP_MARGIN (ns, 0.02 unless set) is raised for the last pass: run F8's sign-off read setup 0.020 ns
+# below this stage's reading of the same extraction on the same path
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(SETUP_MARGIN)
+} else {
+  set setup_margin 0.02
+}
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-9} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
