@@ -5,9 +5,9 @@ Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1 and in Q1, T1, S3 and C3,
 from global routes in G1 to G3, I1 and F3, and from extracted parasitics in
-F1, E1 to E3, F2, X1, F6, F7, F8 and E4's routed trial (E4's second trial gives
+F1, E1 to E3, F2, X1, F6, F7, F8, F9 and E4's routed trial (E4's second trial gives
 the timer's reading inside the stage); hold is the worst hold slack at the
-fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8 and E4 the worst over the
+fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9 and E4 the worst over the
 slow, typical and fast corners.
 Area is the standard-cell area without the macros
 (1,824,684 um²).
@@ -406,6 +406,16 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,552,450
      - ``f8-empty-build.rst``
+   * - F9
+     - 7d479eb, then a00afa9, 2d09c8e and 9acff68
+     - the whole flow from an empty build folder with three passes of the last repair, views, sign-off (``SIGNOFF PASS``) and the own checks (all pass)
+     - +0.006
+     - 0
+     - +0.050
+     - 0
+     - clean (sign-off ``drc``)
+     - 2,553,109
+     - ``f9-three-pass-repair.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened
@@ -418,8 +428,9 @@ Area is the standard-cell area without the macros
      - ``t1-address-path.rst``
 
 ``signoff.csv`` is written by the sign-off command's ``--record``; it holds
-the figures of the last sign-off, F8's. The layout picture ``f2-routed.png`` is drawn by
-``flow/image.py`` from the final DEF, and the IR maps ``f2-ir-vdd.png`` and
-``f2-ir-vss.png`` by ``tests/power/ir_map.py`` from the run's voltage files.
-The current of each supply pin in the integration notes is summed from F2's
-IR solution by ``h1-tap-current.py``.
+the figures of the last sign-off, F9's. The layout pictures (``f2-routed.png``
+to ``f9-routed.png``) are drawn by ``flow/image.py`` from the final DEF, and
+the IR maps (``f2-ir-vdd.png`` to ``f9-ir-vss.png``) by
+``tests/power/ir_map.py`` from the run's voltage files. The current of each
+supply pin in the integration notes is summed from F9's IR solution by
+``h1-tap-current.py`` (F2's before it).
