@@ -70,7 +70,7 @@ CI.
      - Macro inputs need up to 1.07 ns of hold at the slow corner, which would take one or two delay cells on each of about 1,700 inputs.
      - medium
      - Each macro's clock pin is driven from an earlier tap of the tree, about 0.6 ns ahead of the registers facing it.
-     - hold at every corner in every mode at sign-off (run F7: not met, worst -0.258 ns, at a port register behind the clock tree's far repeaters; F6 read 0.050 ns with those repeaters' nets partly annotated; run F2: 0.067 ns), macro clock arrivals in the clock-tree run record (C2)
+     - hold at every corner in every mode at sign-off (run F9: met, +0.050 ns at the fast corner and +0.100 ns at the slow one, with the macro input hold times; F8: -0.084 ns and F7: -0.258 ns before the last repair's later passes; run F2: 0.067 ns), macro clock arrivals in the clock-tree run record (C2) and F9's record
    * - R11
      - The write port carries only the pyramid and the descriptors, about 13% of its beats, so it cannot be saturated by function.
      - medium

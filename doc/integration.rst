@@ -6,12 +6,12 @@ die, with its long north edge against the interconnect switch. Its outline,
 3,313.44 x 2,256.66 um, was frozen with the first RTL freeze (commit
 de44eef) and stays with the present one (commit a50142c). The block
 needs the core supply on two rails, ``clk`` at 117.5 MHz, ``pclk`` at 50 MHz
-and nothing else from the chip. The figures below are those of run F2
-(commit b6d7a31) unless another run is named; the last layout, run F6,
-changed the routing and repair but not the outline, pins, taps or grid, and
-the last sign-off, run F7, judged F6's layout with its nets renamed; their
-figures are given where they differ (timing, electrical rules, clocks). The block is not signed off, and its open misses are listed
-at the end.
+and nothing else from the chip. The block is signed off by run F9 (``SIGNOFF
+PASS``, every own check passing; its stages ran at commits 7d479eb to
+2d09c8e and the sign-off at 9acff68). The figures below are F9's where F9
+is named, and otherwise those of run F2 (commit b6d7a31) or of the run
+named; the layouts after F2 changed the routing and repair but not the
+outline, pins, taps or grid. What remains open is listed at the end.
 
 Outline and pins
 ----------------
@@ -134,16 +134,15 @@ VDD collector. A west VSS pin is 20 x 20 um on the VSS collector, 34.6 um
 inside the edge behind the VDD collector, so the chip reaches it from
 TopMetal2 through TopVia2.
 
-The current of each pin is taken from the sign-off's static IR solution at
-the virus power (149.0 mW in the solver's report, 1.2 V): for each pin, the
-current of the solver's resistors that cross the edge of the pin's source
-area is summed (``runs/h1-tap-current.py``). The six pins of each rail sum
-to 124.11 mA (VDD) and 124.10 mA (VSS), against 124.17 mA from the power
-and the voltage. The current at 1.25 times the virus power is computed by
-scaling, since the grid is linear: 1.25 x 148.93 mW / 1.2 V = 155.14 mA a
-rail.
+The current of each pin is taken from F9's static IR solution at the virus
+power (162.0 mW, 1.2 V): for each pin, the current of the solver's
+resistors that cross the edge of the pin's source area is summed
+(``runs/h1-tap-current.py``). The six pins of each rail sum to 135.00 mA
+(VDD) and 134.99 mA (VSS), against 135.00 mA from the power and the
+voltage. The current at 1.25 times the virus power is computed by scaling,
+since the grid is linear: 1.25 x 162.0 mW / 1.2 V = 168.75 mA a rail.
 
-.. list-table:: Supply pins and their current (F2, measured at the virus power)
+.. list-table:: Supply pins and their current (F9, measured at the virus power)
    :header-rows: 1
 
    * - rail
@@ -156,88 +155,90 @@ rail.
      - south
      - (540.24, 10.0)
      - 20 x 20
-     - 8.11
-     - 10.14
+     - 12.80
+     - 16.00
    * - VDD
      - south
      - (1,644.72, 10.0)
      - 20 x 20
-     - 32.18
-     - 40.22
+     - 40.36
+     - 50.45
    * - VDD
      - south
      - (2,749.2, 10.0)
      - 20 x 20
-     - 36.67
-     - 45.84
+     - 46.14
+     - 57.68
    * - VDD
      - west
      - (14.8, 376.11)
      - 29.6 x 20
-     - 9.58
-     - 11.97
+     - 10.01
+     - 12.51
    * - VDD
      - west
      - (14.8, 1,128.33)
      - 29.6 x 20
-     - 22.79
-     - 28.49
+     - 15.98
+     - 19.98
    * - VDD
      - west
      - (14.8, 1,880.55)
      - 29.6 x 20
-     - 14.77
-     - 18.47
+     - 9.71
+     - 12.14
    * - VSS
      - south
      - (564.24, 10.0)
      - 20 x 20
-     - 7.87
-     - 9.84
+     - 15.88
+     - 19.85
    * - VSS
      - south
      - (1,668.72, 10.0)
      - 20 x 20
-     - 31.74
-     - 39.67
+     - 42.65
+     - 53.31
    * - VSS
      - south
      - (2,773.2, 10.0)
      - 20 x 20
-     - 35.89
-     - 44.86
+     - 42.95
+     - 53.69
    * - VSS
      - west
      - (44.6, 376.11)
      - 20 x 20
-     - 9.82
-     - 12.27
+     - 6.97
+     - 8.72
    * - VSS
      - west
      - (44.6, 1,128.33)
      - 20 x 20
-     - 22.94
-     - 28.68
+     - 16.97
+     - 21.21
    * - VSS
      - west
      - (44.6, 1,880.55)
      - 20 x 20
-     - 15.84
-     - 19.80
+     - 9.57
+     - 11.96
 
-The two eastern south pins carry 55% of each rail.
+The two eastern south pins carry 64% of the VDD rail and 63% of the VSS rail.
 
-The power virus (bench run ``+test=virus``) draws 148.93 mW and the
-sustained workload (``+test=workload``) 132.65 mW (F2). The block's static
+The power virus (bench run ``+test=virus``) draws 162.0 mW and the
+sustained workload (``+test=workload``) 141.8 mW (F9; standard cells 142.5
+and 129.2 mW, SRAMs 19.5 and 12.5 mW). The block's static
 drop limit is 24 mV (2%) at 1.25 times the virus power. The drop is
 measured from the block's pins, so the chip's own drop from its supply to
 those pins adds to it, and the chip's grid must be budgeted with the sum.
-F2 measured 26.7 mV (2.23%) on VDD and 27.3 mV (2.27%) on VSS at the virus
-power and 33.38 mV and 34.09 mV at 1.25 times, the worst at the engine's
-north-east SRAM row, farthest from the pins. The IR maps are
-``runs/f2-ir-vdd.png`` and ``runs/f2-ir-vss.png``, drawn from the voltage
-of every cell's supply pin in the sign-off's ``ir/VDD.voltage.csv`` and
-``ir/VSS.voltage.csv``.
+F9 measured 12.3 mV (1.023%) on VDD and 11.6 mV (0.965%) on VSS at the
+virus power and 15.35 mV and 14.47 mV at 1.25 times, the worst among the
+fill unit's cells and clock buffers near (2,090, 2,030) and (2,216, 1,603)
+um. The IR maps are ``runs/f9-ir-vdd.png`` and ``runs/f9-ir-vss.png``,
+drawn from the voltage of every cell's supply pin in the sign-off's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` (F2's, before the grid
+was derived from the virus power: 33.38 mV and 34.09 mV at 1.25 times).
 
 Clocks and resets
 -----------------
@@ -265,28 +266,30 @@ paths.
    * - slow
      - 1.733
      - 2.868
-     - 2.633
+     - 2.621
      - 0.668
      - 0.849
-     - 0.916
+     - 1.002
    * - typical
      - 1.128
      - 1.887
-     - 1.685
+     - 1.678
      - 0.436
      - 0.548
-     - 0.583
+     - 0.636
    * - fast
      - 0.794
      - 1.338
-     - 1.161
+     - 1.157
      - 0.306
      - 0.383
-     - 0.397
+     - 0.431
 
-The earliest and latest are the views' clock tree paths (H1), without a
-driver on the clock port. The mean is the sign-off's mean arrival at the
-registers (F2), against which the port budgets count. It includes the
+The earliest and latest are the views' clock tree paths (H1, not read
+again from F9's views), without a driver on the clock port. The mean is
+the sign-off's mean arrival at the registers (F9), against which the port
+budgets count; the port registers of ``clk`` arrive within 0.446 ns of it
+at the slow corner (F9). It includes the
 ``sg13g2_buf_8`` driver that the sign-off assumes on the clock port, which
 is why the ``pclk`` mean lies above the latest tree path.
 
@@ -401,25 +404,25 @@ Test access
 
 The tester holds ``rst_n`` and ``presetn`` released in ``shift`` and
 ``capture``. ``scan_en`` also opens every clock gate. Every flop is a scan
-flop, 16,517 in all, on eight chains from ``scan_in[n]`` to
+flop, 16,679 in all, on eight chains from ``scan_in[n]`` to
 ``scan_out[n]``, and ``scan_out`` is held low while ``scan_en`` is low. A
-full load takes 2,065 shift cycles, 82.6 us at 25 MHz.
+full load takes 2,085 shift cycles, 83.4 us at 25 MHz.
 
-.. list-table:: Scan chains of the final netlist (F2)
+.. list-table:: Scan chains of the final netlist (F9)
    :header-rows: 1
 
    * - chains
      - flops each
      - domains
-   * - 0, 1, 2, 4
-     - 2,065
+   * - 0, 1, 2, 4, 5, 6
+     - 2,085
      - ``clk``
    * - 3
-     - 2,065
-     - ``clk`` 498, ``pclk`` 1,069, ``clk`` 498, with a lockup latch at each
+     - 2,085
+     - ``clk`` 508, ``pclk`` 1,069, ``clk`` 508, with a lockup latch at each
        change
-   * - 5, 6, 7
-     - 2,064
+   * - 7
+     - 2,084
      - ``clk``
 
 The SRAMs are tested by the built-in March C- controller, started by a
@@ -542,35 +545,35 @@ a pin moved off the edge and on the fast view read as the slow one.
 Open items
 ----------
 
-These misses are open in run F7, the last sign-off (F6's layout), each
-listed in ``signoff/pending`` (the README names the runs behind each).
-Setup is met in every mode at every corner (+0.012 ns at the slow corner);
-hold is not.
+Run F9 signed the block off: ``SIGNOFF PASS`` with nothing pending, and
+every own check passed (scan shift, four-state, IR map, per-unit power,
+floorplan check, views read-back). Its margins are thin, and the chip's
+own timing and grid should leave room for them:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (F7)
+     - figure (F9)
      - limit
-   * - hold slack
-     - -0.258 ns typical, -0.254 ns slow, -0.231 ns fast, the worst from
-       ``axi_rd_rdata[101]`` into a port register whose clock arrives
-       1.23 ns after the mean
+   * - setup slack
+     - +0.006 ns at the slow corner, ``res_tready`` to ``frames_tracked[10]``
      - 0 ns
-   * - slew and capacitance
-     - 6 pins over the slew limit at the slow corner, five on one fill-unit
-       net into ``u_engine.u_bank0_low.u_macro/A_DIN[1]`` (4.16 ns against
-       2.51 ns at a logic input); 11 pins over the capacitance limit (worst
-       349.5 fF against 300 fF)
-     - Liberty's and the SDC's limits
+   * - hold slack
+     - +0.050 ns at the fast corner, +0.100 ns slow
+     - 0 ns
+   * - capacitance
+     - 63.71 fF at ``u_engine.u_bank2_low.u_macro/B_DOUT[0]``, slow corner
+     - 64 fF
    * - port registers' clock arrival
-     - 1.054 ns from the mean at the slow corner, 121 of 595 port registers
-       over
+     - 0.446 ns from the mean at the slow corner, 0 of 595 over
      - 0.5 ns
+   * - static IR drop at 1.25 times the virus power
+     - 15.35 mV VDD, 14.47 mV VSS
+     - 24 mV
 
-The gate-level simulation, equivalence, RTL comparison, structure,
-crossings, parasitics, power and static IR checks passed on F7 (IR drop
-12.34 mV, 1.03%); the IR map at 1.25 times the virus power was not run on
-it, so the IR maps above are F2's and I1's. The kit's extra DRC rules are
-not run. LVS, the main DRC deck and the antenna check are clean in F7.
+The kit's extra DRC rules and the density check are not run by the
+sign-off for a design of this size. LVS, the main DRC deck and the antenna
+check are clean in F9. F9 ran stage by stage at several commits and thread
+counts; a single ``make signoff`` at one commit has not been made (README,
+Open).
