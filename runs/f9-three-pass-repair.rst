@@ -128,6 +128,17 @@ written by ``--record``). The pending list held only the project's own
 
 The margins are thin: 5.8 ps of setup and 0.29 fF of capacitance.
 
+Release run
+-----------
+
+``signoff run signoff/ofe.toml --release --out build/signoff/release -j 10``
+on the same build folder at 9acff68, from 21:46 to 22:14 while the own
+checks ran: ``SIGNOFF PASS ofe: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``. Under the release bars nothing may be open; its
+``record`` check compared the figures with the committed
+``runs/signoff.csv`` (21 of 21 items passed), and every figure equals the
+first run's.
+
 Own checks
 ----------
 

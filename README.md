@@ -59,6 +59,20 @@ recorded in [runs/](runs/); the sign-off's figures of F9 are in
 | DRC | clean | clean for the main deck (sign-off `drc`); the kit's extra rules and density not run | F9 |
 | RTL against the final netlist | proved | proved (sign-off `rtl` and `equiv`) | F9 |
 
+## Release 1.0
+
+Release 1.0 is run F9's layout: its stages at commits 7d479eb (synthesis to
+the second repair round), a00afa9 and 2d09c8e (the last repair's passes,
+the final database and the views), signed off at commit 9acff68 with
+`SIGNOFF PASS` (29 passed) and again with `signoff run signoff/ofe.toml
+--release` (`SIGNOFF PASS`, 30 passed, nothing open), every own check
+passing (`runs/f9-three-pass-repair.rst`). Its figures are the table
+above. The hand-off views (GDS, netlists, LEF abstract and pin table,
+Liberty and SPEF at three corners, SDC of each mode) are built by `make
+views` and are not committed; `doc/integration.rst` gives the integrator's
+notes. A single `make signoff` from an empty folder at one commit has not
+been run (see Open).
+
 ## RTL freeze
 
 The RTL is frozen at commit a50142c, the last commit that changed `rtl/`
