@@ -1,7 +1,11 @@
 DESIGN ?= design.json
 BUILD ?= build/ofe
 EFFORT ?= full
-THREADS ?= 8
+# thread counts are pinned per stage, since a stage repeats exactly only at a fixed count: 6 for the clock tree,
+# 7 for global routing and 14 for the rest, the counts of runs F8 and F9; a count on make's command line overrides all
+THREADS ?= 14
+TREE_THREADS ?= 6
+GRT_THREADS ?= 7
 MODES := func shift capture
 export OUT_DIR := $(BUILD)
 # the last repair (5_5, then 5_6 and 5_7 on its results) takes the last repair round's database: two rounds unless ECO_ROUNDS=1
@@ -100,6 +104,8 @@ $(BUILD)/cts.sum: FORCE | $(BUILD)/4_2_taps.odb
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sum
 	$(call run,$(OPENROAD) flow/cts_repair.tcl,$(BUILD)/4_3_cts.log)
 
+$(BUILD)/4_1_tree.odb $(BUILD)/4_2_taps.odb $(BUILD)/4_cts.odb $(BUILD)/4_cts_clocks.log: THREADS = $(TREE_THREADS)
+
 # skew, insertion delay and clock slew of the built tree
 $(BUILD)/4_cts_clocks.log: $(BUILD)/4_cts.odb flow/clock_report.tcl flow/cts_report.tcl
 	$(call run,$(OPENROAD) flow/cts_report.tcl,$@)
@@ -109,6 +115,8 @@ $(BUILD)/grt.sum: FORCE | $(BUILD)/4_cts.odb
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.sum
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.log)
+
+$(BUILD)/5_1_grt.odb: THREADS = $(GRT_THREADS)
 
 $(BUILD)/route.sum: FORCE | $(BUILD)/5_1_grt.odb
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/kit.tcl flow/detail_route.tcl)

@@ -141,11 +141,12 @@ of its inputs changes:
 | `final` | from the last repair's database (`5_7_eco.odb`, through `5_6_eco.odb` from `5_5_eco.odb`; its input is `5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
 | `views` | hand-off views of the final database (`flow/views_*.tcl`): netlists with and without physical cells, LEF abstract and pin table, SPEF and Liberty at the slow, typical and fast corners, SDC of each mode (run H1) | `ofe.v`, `ofe_physical.v`, `ofe.lef`, `ofe_pins.csv`, `ofe_{slow,typ,fast}.spef`, `ofe_{slow,typ,fast}.lib`, `ofe_{func,shift,capture}.sdc` |
 
-The stages repeat exactly at a fixed thread count (`THREADS`, 8 unless
-set; it is not part of a stage's stamp). Runs F8 and F9 used `make THREADS=6 cts`,
-`make THREADS=7 global_route` and `THREADS=14` for the rest, and their
-stages up to the second repair round gave the same figures; a run at one
-thread count throughout has not been made.
+The stages repeat exactly at a fixed thread count, which is not part of a
+stage's stamp. The Makefile pins the counts of runs F8 and F9, whose stages
+up to the second repair round gave the same figures: 6 for the clock tree
+stages (`TREE_THREADS`), 7 for global routing (`GRT_THREADS`) and 14 for the
+rest (`THREADS`). `THREADS` on make's command line sets every stage to one
+count; a run at one count throughout has not been made.
 
 `make signoff` builds all of these from a clean checkout, runs `signoff run
 signoff/ofe.toml --record` and then the project's own checks
