@@ -280,6 +280,14 @@ signoff: views
 
 own-checks: scan-shift four-state ir-map unit-power check-final views-load
 
+# the kit's extra DRC rules and its density rules on the final GDS, which the sign-off leaves out for a design of
+# this size: signoff's drc check alone, from a copy of the configuration with both turned on (over an hour)
+.PHONY: drc-full
+drc-full: $(BUILD)/6_final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/ofe.toml > $(BUILD)/ofe_drc_full.toml
+	grep -qx 'density = true' $(BUILD)/ofe_drc_full.toml
+	signoff run $(BUILD)/ofe_drc_full.toml --only drc --out build/signoff/drc_full -j 6
+
 -include tests/gates.mk tests/power.mk
 
 clean-flow:

@@ -572,8 +572,15 @@ own timing and grid should leave room for them:
      - 15.35 mV VDD, 14.47 mV VSS
      - 24 mV
 
-The kit's extra DRC rules and the density check are not run by the
-sign-off for a design of this size. LVS, the main DRC deck and the antenna
+The block has no fill. The sign-off does not run the kit's extra DRC
+rules or its density rules for a design of this size; with both turned on
+(``make drc-full``, run D1 on F9's GDS), the extra rules were clean and
+the density rules failed: Activ 33.52% against the kit's 35% minimum,
+Metal1 26.91%, Metal2 17.80%, Metal3 22.12%, Metal4 14.53%, Metal5 9.57%
+(35% minimum each, and 25% in every 800 x 800 um window), TopMetal1
+39.61%, TopMetal2 0% (25% minimum). The chip's fill must bring the block's
+area to the kit's densities. The block's extraction and timing have no
+fill coupling, and its setup margin at sign-off is 5.8 ps (F9). LVS, the main DRC deck and the antenna
 check are clean in F9. F9 ran stage by stage at several commits and thread
 counts; a single ``make signoff`` at one commit has not been made (README,
 Open).

@@ -416,6 +416,16 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,553,109
      - ``f9-three-pass-repair.rst``
+   * - D1
+     - 9acff68 (F9's GDS)
+     - the sign-off's ``drc`` check with the kit's extra rules and density rules turned on: extra rules clean, density under the kit's minimums on Activ, Metal1 to Metal5 and TopMetal2 (no fill)
+     -
+     -
+     -
+     -
+     - 0 markers from the main and extra decks; 149 density markers
+     -
+     - ``d1-extra-rules-density.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened

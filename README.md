@@ -56,7 +56,7 @@ recorded in [runs/](runs/); the sign-off's figures of F9 are in
 | IR drop at 1.25 times the virus power | 24 mV | 15.35 mV VDD, 14.47 mV VSS | F9 |
 | virus power against the workload, every unit's standard cells | virus above | above in every unit (standard cells 142.50 mW against 129.22 mW; whole block 162.0 mW against 141.8 mW) | F9 |
 | LVS | clean | clean (sign-off `lvs`) | F9 |
-| DRC | clean | clean for the main deck (sign-off `drc`); the kit's extra rules and density not run | F9 |
+| DRC | clean | clean for the main deck (sign-off `drc`), F9; the kit's extra rules clean and its density rules failing, since the block has no fill (D1, F9's GDS) | F9, D1 |
 | RTL against the final netlist | proved | proved (sign-off `rtl` and `equiv`) | F9 |
 
 ## Release 1.0
@@ -161,6 +161,11 @@ hours and runs outside CI. The block is flat, so the flat timing across a
 hierarchy that the specification asks of a partitioned design does not
 apply.
 
+`make drc-full` runs the sign-off's `drc` check alone on the final GDS with
+the kit's extra rules and density rules turned on, from a copy of
+`signoff/ofe.toml` that it writes into the build folder (over an hour; run
+D1). It is not part of `make signoff`.
+
 ## Open
 
 Nothing is pending at the sign-off: `signoff/pending` is empty, and every
@@ -191,6 +196,11 @@ own check passed on F9. These items remain, each with its run:
   margins they serve are met at sign-off.
 - Channels: soft blockages that kept global placement out of the macro
   channels were tried and reverted (F5).
-- The kit's extra DRC rules and the density check are not run by the
-  sign-off for a design of this size.
+- The block has no fill. The sign-off does not run the kit's extra DRC
+  rules or its density rules for a design of this size; `make drc-full`
+  runs its `drc` check with both (over an hour). On F9's GDS (run D1) the
+  extra rules were clean and density failed: Activ 33.52% against 35%,
+  Metal1 to Metal5 between 9.57% and 26.91% against 35%, TopMetal2 0%
+  against 25%. The chip's fill must cover the block's area, or the block
+  needs a fill stage; fill coupling is not in the block's timing.
 
