@@ -8,7 +8,9 @@ de44eef) and stays with the present one (commit a50142c). The block
 needs the core supply on two rails, ``clk`` at 117.5 MHz, ``pclk`` at 50 MHz
 and nothing else from the chip. The block is signed off by run F9 (``SIGNOFF
 PASS``, every own check passing; its stages ran at commits 7d479eb to
-2d09c8e and the sign-off at 9acff68). The figures below are F9's where F9
+2d09c8e and the sign-off at 9acff68), and again by run F10, one ``make
+signoff`` from an empty build folder at commit 2927193, which gave the
+same layout, views and sign-off figures. The figures below are F9's where F9
 is named, and otherwise those of run F2 (commit b6d7a31) or of the run
 named; the layouts after F2 changed the routing and repair but not the
 outline, pins, taps or grid. What remains open is listed at the end.
@@ -581,6 +583,4 @@ Metal1 26.91%, Metal2 17.80%, Metal3 22.12%, Metal4 14.53%, Metal5 9.57%
 39.61%, TopMetal2 0% (25% minimum). The chip's fill must bring the block's
 area to the kit's densities. The block's extraction and timing have no
 fill coupling, and its setup margin at sign-off is 5.8 ps (F9). LVS, the main DRC deck and the antenna
-check are clean in F9. F9 ran stage by stage at several commits and thread
-counts; a single ``make signoff`` at one commit has not been made (README,
-Open).
+check are clean in F9 and F10.

@@ -5,9 +5,9 @@ Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1 and in Q1, T1, S3 and C3,
 from global routes in G1 to G3, I1 and F3, and from extracted parasitics in
-F1, E1 to E3, F2, X1, F6, F7, F8, F9 and E4's routed trial (E4's second trial gives
+F1, E1 to E3, F2, X1, F6, F7, F8, F9, F10 and E4's routed trial (E4's second trial gives
 the timer's reading inside the stage); hold is the worst hold slack at the
-fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9 and E4 the worst over the
+fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9, F10 and E4 the worst over the
 slow, typical and fast corners.
 Area is the standard-cell area without the macros
 (1,824,684 um²).
@@ -416,6 +416,16 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,553,109
      - ``f9-three-pass-repair.rst``
+   * - F10
+     - 2927193
+     - one ``make signoff`` from an empty build folder: the whole flow, views, sign-off (``SIGNOFF PASS``) and the own checks (all pass), with the layout of F9
+     - +0.006
+     - 0
+     - +0.050
+     - 0
+     - clean (sign-off ``drc``)
+     - 2,553,109
+     - ``f10-one-command.rst``
    * - D1
      - 9acff68 (F9's GDS)
      - the sign-off's ``drc`` check with the kit's extra rules and density rules turned on: extra rules clean, density under the kit's minimums on Activ, Metal1 to Metal5 and TopMetal2 (no fill)
@@ -438,7 +448,7 @@ Area is the standard-cell area without the macros
      - ``t1-address-path.rst``
 
 ``signoff.csv`` is written by the sign-off command's ``--record``; it holds
-the figures of the last sign-off, F9's. The layout pictures (``f2-routed.png``
+the figures of the last sign-off, F10's, which are equal to F9's. The layout pictures (``f2-routed.png``
 to ``f9-routed.png``) are drawn by ``flow/image.py`` from the final DEF, and
 the IR maps (``f2-ir-vdd.png`` to ``f9-ir-vss.png``) by
 ``tests/power/ir_map.py`` from the run's voltage files. The current of each

@@ -19,8 +19,13 @@ passed, none pending), and the project's own checks all passed on it
 7d479eb (synthesis to the second repair round), a00afa9 (the last repair's
 first two passes) and 2d09c8e (its third pass, the final database and the
 views); the sign-off and the own checks ran at 9acff68. Those commits
-change only the last repair stage, documents, records and pending rows;
-F9 is not a single `make signoff` at one commit (see Open). The picture is
+change only the last repair stage, documents, records and pending rows.
+Run F10 then ran the whole of it as one `make signoff` from an empty build
+folder in a clean worktree of commit 2927193 (`runs/f10-one-command.rst`):
+`SIGNOFF PASS`, 29 passed, every own check passing, and the same layout as
+F9's, byte for byte in every database and view apart from file dates, with
+the same sign-off figures. Commits after 2927193 change documents, records
+and the `drc-full` target only. The picture is
 F9's routed layout; the IR maps at 1.25 times the virus power are
 [runs/f9-ir-vdd.png](runs/f9-ir-vdd.png) and
 [runs/f9-ir-vss.png](runs/f9-ir-vss.png). The table gives each target of
@@ -70,8 +75,9 @@ passing (`runs/f9-three-pass-repair.rst`). Its figures are the table
 above. The hand-off views (GDS, netlists, LEF abstract and pin table,
 Liberty and SPEF at three corners, SDC of each mode) are built by `make
 views` and are not committed; `doc/integration.rst` gives the integrator's
-notes. A single `make signoff` from an empty folder at one commit has not
-been run (see Open).
+notes. Run F10 built the same layout with one `make signoff` from an
+empty build folder at commit 2927193 and passed the release bars on it as
+well (`SIGNOFF PASS`, 30 passed; `runs/f10-one-command.rst`).
 
 ## RTL freeze
 
@@ -145,7 +151,8 @@ The stages repeat exactly at a fixed thread count, which is not part of a
 stage's stamp. The Makefile pins the counts of runs F8 and F9, whose stages
 up to the second repair round gave the same figures: 6 for the clock tree
 stages (`TREE_THREADS`), 7 for global routing (`GRT_THREADS`) and 14 for the
-rest (`THREADS`). `THREADS` on make's command line sets every stage to one
+rest (`THREADS`). Run F10, one `make signoff` at these counts, gave F9's
+layout again. `THREADS` on make's command line sets every stage to one
 count; a run at one count throughout has not been made.
 
 `make signoff` builds all of these from a clean checkout, runs `signoff run
@@ -169,14 +176,11 @@ D1). It is not part of `make signoff`.
 ## Open
 
 Nothing is pending at the sign-off: `signoff/pending` is empty, and every
-own check passed on F9. These items remain, each with its run:
+own check passed on F9 and again on F10. These items remain, each with its run:
 
-- F9 is not one `make signoff` from an empty build folder at one commit.
-  Its stages ran under make at three commits, with `make -o` keeping 5_5
-  and 5_6 when 2d09c8e changed `flow/eco_fix.tcl` only by reading
-  `SETUP_MARGIN` (default unchanged), and at F8's per-stage thread counts
-  (`THREADS=6` for the tree, 7 for global route, 14 after). A single run
-  at one `THREADS` has not been made, and its figures may differ.
+- The stages repeat exactly at the thread counts that the Makefile pins
+  (F8 and F9 up to the second repair round, F9 and F10 throughout); a run with one thread count for every stage has not been
+  made, and its figures may differ.
 - The margins are thin: setup +0.006 ns (`res_tready` to
   `frames_tracked[10]`), hold +0.050 ns, capacitance 63.71 fF against
   64 fF at `u_engine.u_bank2_low.u_macro/B_DOUT[0]`, port skew 0.446 ns
