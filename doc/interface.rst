@@ -233,7 +233,8 @@ Resets
 ------
 
 ``rst_n`` resets every register of the ``clk`` domain and ``presetn`` every
-register of the ``pclk`` domain. Each is asserted asynchronously and released
+register of the ``pclk`` domain except the committed bank, which has no
+reset (see Reset during a commit). Each is asserted asynchronously and released
 two ``clk`` (or ``pclk``) edges after the port rises. No port accepts a
 transfer while the logic behind it is in reset:
 
@@ -259,9 +260,8 @@ keeps the configuration it holds until the next ``COMMIT``.
 
 ``rst_n`` must stay low for at least 40 ns (two ``pclk`` periods), so that
 the ``pclk`` side sees the core reset and sends its committed bank again.
-``presetn`` must not be asserted while ``COMMIT_PENDING`` is set, because
-the bank that is crossing would be cleared under the core's capture. While
-the core is in reset, ``LOOP_CYCLES_MAX``, ``FRAME_COUNT`` and
+``presetn`` may be asserted at any time, a commit in flight included (see
+Reset during a commit). While the core is in reset, ``LOOP_CYCLES_MAX``, ``FRAME_COUNT`` and
 ``BIST_STATUS`` read zero, and a ``START`` bit left set through ``rst_n``
 starts no BIST run. Software clears it and sets it again.
 
@@ -269,6 +269,66 @@ An access in the first ``pclk`` cycle after the synchronized ``presetn`` is
 released completes normally, and a beat offered in the first ``clk`` cycle
 after the synchronized ``rst_n`` is released is dropped as unframed (or
 accepted, if it carries ``pix_tuser`` and a configuration is held).
+
+Reset during a commit
+~~~~~~~~~~~~~~~~~~~~~
+
+A ``presetn`` that arrives while a commit crosses leaves the core with one
+of three configurations: the one it held before the ``COMMIT``, the whole
+committed bank, or none. It never holds a bank with reset or mixed fields.
+The outcome follows from the phase of the handshake at which ``presetn`` is
+asserted. The commit raises its request at the second ``pclk`` edge after
+the edge that ends the access phase of the ``COMMIT`` write, and the core's
+request synchronizer takes it at the next ``clk`` edge (C1). The core captures the bank two ``clk`` edges
+later (C3) whether or not ``presetn`` has been asserted in between, since
+its own view of ``presetn`` passes through a synchronizer of the same depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``presetn`` asserted
+     - configuration held
+     - ``CONFIGURED`` after the release
+   * - before the ``COMMIT`` write completes
+     - the one held before
+     - as before
+   * - from the ``COMMIT`` write until C1
+     - the one held before, and the commit is lost
+     - as before
+   * - from C1 on, acknowledge and release included
+     - the committed bank
+     - 1
+   * - together with ``rst_n``, in any phase
+     - none, until the next ``COMMIT``
+     - 0
+
+In silicon the request synchronizer resolves the edge at C1 either way, so
+the outcome changes one ``clk`` edge earlier or later than listed, and both
+sides of it are whole banks. The committed bank is never cleared. It is
+loaded only at a ``pclk`` edge at which neither the request nor the release
+is up, and after ``presetn`` only by a ``COMMIT`` written after the release.
+That ``COMMIT`` loads it at least 80 ns after ``presetn`` was asserted
+(the 20 ns shortest reset of the ``pclk`` side and three ``pclk`` edges),
+while the core stops capturing within three ``clk`` edges (25.5 ns), so no
+capture can meet a change of the bank. ``COMMIT_PENDING`` reads 0 after
+``presetn``, and a bank that had not completed is not sent again after a
+later ``rst_n``. ``CONFIGURED`` passes through a synchronizer that
+``presetn`` clears, so it reads the core's state only from a read whose
+setup phase ends at the fifth ``pclk`` edge after ``presetn`` rises, or
+later. An earlier read returns 0.
+
+Software cannot tell which configuration the core holds after ``presetn``,
+so two chips can go on with different slot bases. After every ``presetn``
+software writes the shadowed registers and ``COMMIT`` again. Until that
+commit has completed (``COMMIT_PENDING`` low) and the frames-tracked count
+of ``FRAME_COUNT`` has advanced by two since then, frames can be written at
+and tracked from the slot bases of either the earlier or the interrupted
+commit, so both slot sets stay reserved.
+
+Release 1.0 lacks this. Its committed bank is reset by ``presetn``, and a
+``presetn`` between C1 and C3 lets the core capture the reset values (slot
+bases 0, identity homography) as a configuration, so on release 1.0
+``presetn`` must not be asserted while ``COMMIT_PENDING`` is set.
 
 Register file
 -------------
