@@ -22,6 +22,15 @@ SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -no_init -python
 
+# release 1.1: the change in eco/, a copy of the RTL and bench that it is applied to, and the ECO's build
+# folder; the ECO's stages run at 8 threads
+ECO_PATCH := eco/bank_reset.patch
+ECO_SRC := build/eco
+ECO_BUILD := build/ofe_eco
+ECO_CONFIG := signoff/ofe_eco.toml
+ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
+ECO_THREADS ?= 8
+
 .PHONY: all synth floorplan place cts global_route route eco final signoff own-checks image checks $(MODES:%=check-%) early check-floorplan ci-flow ci-tests bench-frames ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -214,17 +223,20 @@ ci-flow:
 	$(MAKE) BUILD=build/ci EFFORT=quick build/ci/3_place.odb
 	$(MAKE) -j3 BUILD=build/ci EFFORT=quick checks early check-floorplan
 
-# whole tracked frames on the bench, beyond the sign-off's time budget for bench runs
-bench-frames:
-	JOBS=$(THREADS) RUNS=2 tests/tb/run.sh clusters slot_moves
+# whole tracked frames on release 1.1's bench, beyond the sign-off's time budget for bench runs
+bench-frames: $(ECO_SRC)/design.json
+	JOBS=$(THREADS) RUNS=2 $(ECO_SRC)/tests/tb/run.sh clusters slot_moves
 
-# the model's tests with the bench, its mutants and coverage, the whole frames, and the flow through placement, side by side
+# the model's tests with release 1.1's bench, its mutants and coverage, the whole frames, and release
+# 1.0's flow through placement, side by side; release 1.0's RTL and bench are frozen, so its own
+# configuration is held to the locked limits alone
 ci:
 	$(MAKE) -j3 --output-sync=target THREADS=5 ci-tests bench-frames ci-flow
 
-ci-tests:
+ci-tests: $(ECO_SRC)/design.json
 	python3 -m pytest tests/model -q
-	signoff run signoff/ofe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
+	signoff run signoff/ofe.toml --only lock --out build/signoff/ci -j 1
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco -j 8
 
 # hand-off views of the final database, each stamped like a stage
 .PHONY: views
@@ -287,6 +299,90 @@ drc-full: $(BUILD)/6_final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/ofe.toml > $(BUILD)/ofe_drc_full.toml
 	grep -qx 'density = true' $(BUILD)/ofe_drc_full.toml
 	signoff run $(BUILD)/ofe_drc_full.toml --only drc --out build/signoff/drc_full -j 6
+
+# release 1.1: the change in eco/ applied to a copy of release 1.0's RTL and bench, and a scripted ECO on
+# release 1.0's final database, which the stages above still build unchanged
+.PHONY: eco-copy eco-synth eco-final eco-views eco-signoff eco-own-checks release
+
+eco-copy: $(ECO_SRC)/design.json
+eco-synth: $(ECO_BUILD)/1_synth.v
+eco-final: $(ECO_BUILD)/6_final.gds
+
+$(ECO_SRC)/copy.sum: FORCE
+	$(call stamp,$(ECO_PATCH) design.json $(RTL) $(wildcard tests/tb/* model/*.py) $(shell find tests/cases -type f | sort))
+
+# the copy's design.json names the copy's RTL and bench; the sign-off runs the bench from the project's
+# root, where the cases that the listed runs read are the same, and tests/tb/run.sh runs it in the copy
+$(ECO_SRC)/design.json: $(ECO_SRC)/copy.sum
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tests $(ECO_SRC)/model $@
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model $(ECO_SRC)
+	cp -r tests/tb tests/cases $(ECO_SRC)/tests
+	cp design.json $(ECO_SRC)/design.json
+	patch -d $(ECO_SRC) -p1 --batch --forward < $(ECO_PATCH)
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' -e 's#"tests/tb/#"$(ECO_SRC)/tests/tb/#g' $(ECO_SRC)/design.json > $(ECO_SRC)/design.json.new
+	! grep -E '"(rtl|tests/tb)/' $(ECO_SRC)/design.json.new
+	mv $(ECO_SRC)/design.json.new $@
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+
+# the changed RTL synthesized alone with release 1.0's script, for the equivalence check of the ECO
+$(ECO_BUILD)/synth.sum: FORCE | $(ECO_SRC)/design.json
+	$(call stamp,$(ECO_SRC)/design.json $(ECO_RTL) flow/synth.tcl)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.sum
+	$(call run,OUT_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl,$(ECO_BUILD)/1_synth.log)
+
+# the ECO: the edit, the changed nets routed, the fillers and the GDS
+$(ECO_BUILD)/edit.sum: FORCE | $(BUILD)/6_final.odb
+	$(call stamp,$(BUILD)/6_final.odb flow/kit.tcl flow/parasitics.tcl flow/eco_bank_reset.tcl $(SDC))
+
+$(ECO_BUILD)/7_1_repair.odb: $(ECO_BUILD)/edit.sum
+	$(call run,OUT_DIR=$(ECO_BUILD) START_DB=$(BUILD)/6_final.odb ECO_IN=7 ECO_TAG=7 $(OPENROAD) flow/eco_bank_reset.tcl,$(ECO_BUILD)/7_1_edit.log)
+
+$(ECO_BUILD)/eco_route.sum: FORCE | $(ECO_BUILD)/7_1_repair.odb
+	$(call stamp,$(ECO_BUILD)/7_1_repair.odb flow/kit.tcl flow/parasitics.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC))
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/eco_route.sum
+	$(call run,OUT_DIR=$(ECO_BUILD) ECO_IN=7_1_repair ECO_TAG=7 $(OPENROAD) flow/eco_route.tcl,$(ECO_BUILD)/7_2_route.log)
+
+# the paths through the changed nets, met at every corner
+$(ECO_BUILD)/7_check.log: $(ECO_BUILD)/7_eco.odb flow/eco_bank_check.tcl
+	$(call run,OUT_DIR=$(ECO_BUILD) ECO_IN=7 ECO_TAG=7 $(OPENROAD) flow/eco_bank_check.tcl,$@)
+	@grep '^region' $@
+
+$(ECO_BUILD)/final.sum: FORCE | $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_check.log
+	$(call stamp,$(ECO_BUILD)/7_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.sum
+	$(call run,OUT_DIR=$(ECO_BUILD) FINAL_IN=7_eco $(OPENROAD) flow/final.tcl,$(ECO_BUILD)/6_1_final.log)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(ECO_BUILD)/6_2_gds.log)
+
+$(ECO_BUILD)/7_1_repair.odb $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_check.log $(ECO_BUILD)/6_final.odb: THREADS = $(ECO_THREADS)
+
+# release 1.1's hand-off views, by the same rules in the ECO's build folder
+eco-views: $(ECO_BUILD)/6_final.gds
+	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds views
+
+eco-signoff: eco-views $(ECO_BUILD)/1_synth.v
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 12 --record || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	$(MAKE) -k BUILD=$(ECO_BUILD) SIGNOFF_OUT=build/signoff/ofe_eco SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	  SIGNOFF_TIMING=build/signoff/ofe_eco/timing/func/slow_1p08V_125C FOUR_STATE_NETLIST=$(ECO_BUILD)/6_final.v \
+	  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds own-checks
+
+# both releases from a clean checkout, each signed off with its own configuration and checks
+release:
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 -include tests/gates.mk tests/power.mk
 

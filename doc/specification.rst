@@ -300,6 +300,9 @@ The clocks are asynchronous. Configuration crosses from ``pclk`` to ``clk``
 as one bank, qualified by a four-phase request and acknowledge whose two
 signals pass through two-flop synchronizers. Each side holds the handshake
 idle while the other domain's reset, synchronized into its own, is asserted.
+From release 1.1 the committed bank has no reset and is loaded only while
+the handshake is idle, so ``presetn`` never changes it while the core can
+capture it (interface, Reset during a commit).
 Single events cross as toggles through two-flop synchronizers, and
 multi-bit status through a second request and acknowledge handshake.
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
@@ -657,3 +660,60 @@ The virus must draw at least the workload's standard-cell power in every
 unit of the top level. The SRAM macros are listed beside that comparison and
 not judged. The engine, whose macros draw the most, makes the same macro
 accesses in both runs, so their figures differ only with their data.
+
+Release 1.1
+-----------
+
+Release 1.1 takes the reset off the committed bank, so that ``presetn`` can
+be asserted during a commit (interface, Reset during a commit). It is made
+as an ECO on the final database of release 1.0, whose RTL and flow stay as
+they are. The change of the RTL and bench is the patch in ``eco/``, which
+``make eco-copy`` applies to a copy, and ``flow/eco_bank_reset.tcl`` makes
+the same change on the 1.0 database. The changed RTL, synthesized alone
+with release 1.0's script, is the netlist that the equivalence check
+compares the ECO with.
+
+The bank is 438 flops (``sg13g2_sdfrbpq_1``). They keep their cells, names,
+places and scan chains, and their reset pins leave the ``presetn`` tree for
+tie cells. No flop is added or removed, so the eight chains keep their
+2,085 and 2,084 flops and the clock tree keeps its loads. The nine bank
+bits whose 1.0 reset value is 1 are held inverted in release 1.0, by flops
+that reset to 0 with the inversion folded into the logic at D and Q. Such a
+flop gets an inverter at D and one at Q, so that it holds its bit true and
+pairs with its RTL register. The scan chain reads its Q directly, as in
+release 1.0.
+
+The size of the change follows from the 1.0 database before any routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - count
+     - reasoning
+   * - tie cells (``sg13g2_tiehi``) added
+     - 76
+     - 438 reset pins, at most eight a tie cell (the fanout limit), in groups of flops within 60 um of the lowest, leftmost flop left; the bank lies in clusters of one to eight along the 109 reset nets that reach it
+   * - inverters (``sg13g2_inv_1``) added
+     - 18
+     - two for each of the nine bits held inverted
+   * - reset buffers removed
+     - 25
+     - the leaf buffers of the ``presetn`` tree that drive bank flops alone
+   * - nets whose pins change
+     - 201
+     - the reset nets that the bank leaves, less the 25 that go with their buffers, the nets that feed those buffers, the 76 tie nets, and four nets at each inverted bit
+   * - cells moved or resized
+     - 0
+     - new cells take free sites near their loads: a removed buffer's place or a filler's
+
+The router also moves wires of neighbouring nets to reach the new cells'
+pins. A trial on the same database without the inverters rerouted 58 such
+nets beside 165 changed ones (35%), so the goal allows 300 nets in all.
+The ECO's sign-off configuration holds these as goals: at most 94 cells
+added, 25 removed, 300 nets rerouted and no cell moved. It keeps release
+1.0's pins, pin order, outline and placement, except the 25 removed
+buffers. Every path through the changed nets must meet its setup, hold,
+recovery and removal check at every corner without repair
+(``flow/eco_bank_check.tcl``), and the ECO must keep release 1.0's setup
+and hold slack, port skew and IR drop.

@@ -1,5 +1,6 @@
 BUILD ?= build/ofe
 SIGNOFF_OUT ?= build/signoff/ofe
+SIGNOFF_CONFIG ?= signoff/ofe.toml
 WORKLOAD_OUT ?= $(SIGNOFF_OUT)_workload
 WORKLOAD_CONFIG := $(BUILD)/power/ofe_workload.toml
 
@@ -10,11 +11,11 @@ ir-map:
 	python3 tests/power/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/ir
 
 # the locked limits fix power.workload to the virus, so the workload's power comes from a copy that differs in that line alone
-$(WORKLOAD_CONFIG): signoff/ofe.toml signoff/ofe.limits.toml
+$(WORKLOAD_CONFIG): $(SIGNOFF_CONFIG) signoff/ofe.limits.toml
 	mkdir -p $(@D)
 	sed 's/^workload = "test=virus"$$/workload = "test=workload"/' signoff/ofe.limits.toml > $(@D)/ofe_workload.limits.toml
 	grep -qx 'workload = "test=workload"' $(@D)/ofe_workload.limits.toml
-	sed 's|^include = "signoff/ofe.limits.toml"$$|include = "$(@D)/ofe_workload.limits.toml"|' signoff/ofe.toml > $@
+	sed 's|^include = "signoff/ofe.limits.toml"$$|include = "$(@D)/ofe_workload.limits.toml"|' $(SIGNOFF_CONFIG) > $@
 	grep -qx 'include = "$(@D)/ofe_workload.limits.toml"' $@
 	signoff validate $@
 
