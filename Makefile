@@ -377,10 +377,11 @@ eco-own-checks:
 	  SIGNOFF_TIMING=build/signoff/ofe_eco/timing/func/slow_1p08V_125C FOUR_STATE_NETLIST=$(ECO_BUILD)/6_final.v \
 	  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds own-checks
 
-# both releases from a clean checkout, each signed off with its own configuration and checks
+# both releases from a clean checkout, each signed off with its own configuration and checks: the ECO is
+# built while release 1.0 is signed off, and signed off after it, since both record into runs/signoff.csv
 release:
 	status=0; \
-	$(MAKE) signoff || status=1; \
+	$(MAKE) -k -j2 signoff eco-views eco-synth || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 

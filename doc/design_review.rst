@@ -106,3 +106,52 @@ CI.
      - medium
      - The homography maps current-frame to previous-frame coordinates, d0 = H(p) - p, and d0 is compared with the engine's displacement before negation.
      - ``workload`` (road features not outlying), model test of a known translation
+
+Release 1.1 removes the reset of the committed bank so that ``presetn`` can
+be asserted during a commit. That change was reviewed in the same way, by a
+reader with the requirements, the specification and the change, who worked
+``presetn`` through each cycle of the handshake, frame starts, releases in
+the cycle of a capture, both resets together, pulses from 0.1 ns to 100 ns,
+commits back to back and the send after ``rst_n`` alone, in small
+simulations of the register file and in static timing of release 1.0's
+netlist with the reset arcs enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - On release 1.0, ``presetn`` between C1 and C3 of a commit clears the bank before the core's capture, which takes the reset values (slot bases 0) with ``CONFIGURED`` set, and the next frame's pyramid is written at address 0.
+     - high
+     - The committed bank has no reset and is loaded only with no request or release up (interface, Reset during a commit).
+     - ``commit_reset`` (221 steps of 1 ns from the ``COMMIT`` write, 17 between C1 and C3; fails on the 1.0 RTL at those 17), ``commit_reset_frames`` (records of a tracked frame against the model at three steps)
+   * - R19
+     - Software freed the slots of the earlier commit when the frames-tracked count had advanced by two. A frame queued for tracking when the new commit completed was then tracked against a frame still written at the old bases.
+     - medium
+     - Both slot sets stay reserved until the count has advanced by three, counted from a read at least ten ``pclk`` cycles after ``COMMIT_PENDING`` reads 0.
+     - not covered by a bench run
+   * - R20
+     - ``CONFIGURED`` read 0 in the first two accesses after the release, though the table gave it as 1 or as before.
+     - low
+     - The interface says from which edge ``CONFIGURED`` holds the core's state.
+     - ``commit_reset`` (reads from the fifth edge; earlier reads are not checked)
+   * - R21
+     - The table gave no outcome for ``presetn`` during the send after ``rst_n`` alone, and "together with ``rst_n``" was wrong when ``rst_n`` came first.
+     - low
+     - Rows for the send after ``rst_n`` and a definition of the ``rst_n`` row.
+     - ``commit_reset`` (both resets at three phases); the send after ``rst_n`` is not covered by a bench run
+   * - R22
+     - A ``COMMIT`` written during the send after ``rst_n`` leaves a copy pending while the request is up. A ``presetn`` just before a ``pclk`` edge that clears the request before the pending copy lets the bank load the shadow registers as they are being reset, and the core takes them at that send's C3. In release 1.0's netlist the copy flop's reset output falls 0.2 to 0.25 ns before the idle term rises, so it does not happen there, but nothing constrains that order.
+     - low
+     - Open. A fix loads the bank from a registered enable that ``presetn`` clears, one flop with its lockup latch and scan stitching. Until then software waits for ``CONFIGURED`` before such a ``COMMIT`` (interface, Reset during a commit).
+     - not covered: a zero-delay simulation clears every flop at once and cannot show it
+   * - R23
+     - The integration notes and the interface's Resets section still gave release 1.0's rules (``presetn`` not during ``COMMIT_PENDING``, the bank lost).
+     - medium
+     - Both rewritten for release 1.1, with the 1.0 rule kept for release 1.0.
+     - not a bench item

@@ -315,16 +315,24 @@ two-flop synchronizer two edges of its own clock after the port rises.
        ``COMMIT`` has completed since ``presetn`` was released
    * - ``presetn`` alone
      - ``apb_pready``, ``apb_pslverr`` and ``irq`` are low and ``STATUS`` is
-       cleared. The committed bank is lost, and the core goes on with the
-       configuration it holds until the next ``COMMIT``
+       cleared. The ``pclk`` side no longer sends its bank again after a
+       later ``rst_n``, and the core goes on with the configuration it holds
+       once a commit in flight has been captured or lost, until the next
+       ``COMMIT`` (release 1.1; interface, Reset during a commit)
    * - both
      - the block starts without a configuration and drops pixel beats until
        a ``COMMIT`` has crossed
 
 ``rst_n`` must stay low for at least 40 ns (two ``pclk`` periods), so that
-the ``pclk`` side sees the core reset. ``presetn`` must not be asserted
-while ``COMMIT_PENDING`` is set. In test mode the reset synchronizers are
-bypassed and the reset ports drive the flops directly.
+the ``pclk`` side sees the core reset. In release 1.1 ``presetn`` may be
+asserted during a commit. The core then holds the configuration it held
+before the commit, the whole committed bank or none, and software writes
+its registers and ``COMMIT`` again after every ``presetn``. One case is
+still open: after ``rst_n`` alone, software waits for ``CONFIGURED`` before
+it writes ``COMMIT``, if a ``COMMIT`` had completed before the ``rst_n``
+(interface, Reset during a commit). In release 1.0 ``presetn`` must not be
+asserted while ``COMMIT_PENDING`` is set. In test mode the reset
+synchronizers are bypassed and the reset ports drive the flops directly.
 
 Timing at the boundary
 ----------------------

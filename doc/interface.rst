@@ -242,8 +242,9 @@ transfer while the logic behind it is in reset:
   and every AXI ready are low. Outstanding AXI transactions are abandoned,
   since the interconnect port is reset with the block.
 * While ``presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low
-  and ``irq`` is low. The core finishes the frame in progress on its committed
-  configuration and goes on with later frames on the same configuration.
+  and ``irq`` is low. The core finishes the frame in progress on its stream
+  copy and goes on with later frames on the configuration that it holds once
+  a commit in flight has been captured or lost (see Reset during a commit).
 * While only ``rst_n`` is asserted, APB accesses complete normally. ``COMMIT``
   and ``STATUS`` read their reset values, because the ``STATUS`` bits are
   held cleared while the core is in reset. A commit request written then is
@@ -255,8 +256,9 @@ After ``rst_n`` is released the core has no configuration. It holds
 from the ``pclk`` domain. The ``pclk`` side sends its committed bank again
 by itself once it sees the core out of reset, if a ``COMMIT`` has completed
 since ``presetn`` was released; otherwise it sends nothing until the next
-``COMMIT``. After ``presetn`` alone, the committed bank is lost, and the core
-keeps the configuration it holds until the next ``COMMIT``.
+``COMMIT``. After ``presetn`` alone, the ``pclk`` side no longer sends its
+bank again after a later ``rst_n``, and the core keeps the configuration it
+holds until the next ``COMMIT``.
 
 ``rst_n`` must stay low for at least 40 ns (two ``pclk`` periods), so that
 the ``pclk`` side sees the core reset and sends its committed bank again.
@@ -275,13 +277,16 @@ Reset during a commit
 
 A ``presetn`` that arrives while a commit crosses leaves the core with one
 of three configurations: the one it held before the ``COMMIT``, the whole
-committed bank, or none. It never holds a bank with reset or mixed fields.
-The outcome follows from the phase of the handshake at which ``presetn`` is
-asserted. The commit raises its request at the second ``pclk`` edge after
-the edge that ends the access phase of the ``COMMIT`` write, and the core's
-request synchronizer takes it at the next ``clk`` edge (C1). The core captures the bank two ``clk`` edges
-later (C3) whether or not ``presetn`` has been asserted in between, since
-its own view of ``presetn`` passes through a synchronizer of the same depth.
+committed bank, or none, never a bank with reset or mixed fields (one case
+that remains open is described below). The outcome follows from the phase of the handshake at which ``presetn``
+reaches the core's synchronizers. The commit raises its request at the
+second ``pclk`` edge after the edge that ends the access phase of the
+``COMMIT`` write, and the core's request synchronizer takes it at the next
+``clk`` edge (C1). The core captures the bank two ``clk`` edges later (C3)
+whether or not ``presetn`` has been asserted in between, since its own view
+of ``presetn`` passes through a synchronizer of the same depth. After
+``rst_n`` alone the ``pclk`` side sends its bank again by the same
+handshake, with C1 and C3 counted from that request.
 
 .. list-table::
    :header-rows: 1
@@ -298,32 +303,58 @@ its own view of ``presetn`` passes through a synchronizer of the same depth.
    * - from C1 on, acknowledge and release included
      - the committed bank
      - 1
-   * - together with ``rst_n``, in any phase
+   * - during the send after ``rst_n`` alone, before its C1
+     - none, until the next ``COMMIT``
+     - 0
+   * - during the send after ``rst_n`` alone, from its C1 on
+     - the bank sent
+     - 1
+   * - while ``rst_n`` is asserted, or with ``rst_n`` asserted after it and before the next ``COMMIT`` completes
      - none, until the next ``COMMIT``
      - 0
 
-In silicon the request synchronizer resolves the edge at C1 either way, so
-the outcome changes one ``clk`` edge earlier or later than listed, and both
-sides of it are whole banks. The committed bank is never cleared. It is
-loaded only at a ``pclk`` edge at which neither the request nor the release
-is up, and after ``presetn`` only by a ``COMMIT`` written after the release.
-That ``COMMIT`` loads it at least 80 ns after ``presetn`` was asserted
-(the 20 ns shortest reset of the ``pclk`` side and three ``pclk`` edges),
-while the core stops capturing within three ``clk`` edges (25.5 ns), so no
-capture can meet a change of the bank. ``COMMIT_PENDING`` reads 0 after
-``presetn``, and a bank that had not completed is not sent again after a
-later ``rst_n``. ``CONFIGURED`` passes through a synchronizer that
-``presetn`` clears, so it reads the core's state only from a read whose
-setup phase ends at the fifth ``pclk`` edge after ``presetn`` rises, or
-later. An earlier read returns 0.
+In silicon the request synchronizer resolves the edge at C1 either way, and
+the boundaries lie at the synchronizers, so measured at the pins the
+outcome can change one ``clk`` period earlier or later than listed. Both
+sides of it are whole banks. ``CONFIGURED`` passes through a synchronizer
+that ``presetn`` clears, so it reads the core's state only from a read
+whose setup phase ends at the fifth ``pclk`` edge after ``presetn`` rises,
+or later. An earlier read returns 0, and so does ``COMMIT_PENDING``. No
+bank is sent again after a later ``rst_n`` until a ``COMMIT`` written after
+the release has completed.
+
+The committed bank is never cleared. It is loaded only at a ``pclk`` edge
+at which neither the request nor the release is up, and after ``presetn``
+only by a ``COMMIT`` written after the release. That ``COMMIT`` loads it no
+earlier than the fifth ``pclk`` edge after ``presetn`` rises (two for the
+release, the setup and access edges, then the copy), so more than 80 ns
+after ``presetn`` is asserted however short the pulse, and 40 ns in test
+mode, where the synchronizers are bypassed. The core captures for the last
+time at most three ``clk`` edges (25.5 ns) after ``presetn`` reaches its
+synchronizers, which the 8.51 ns bound on the reset wires puts within 34 ns
+of the pin, so no capture can meet a change of the bank.
+
+One case remains open. A ``COMMIT`` written while the ``pclk`` side sends
+its bank again after ``rst_n`` alone (``COMMIT_PENDING`` reads 0 during
+that send) waits with its copy pending while the request is up. If
+``presetn`` then arrives just before a ``pclk`` edge and clears the request
+before the pending copy, the bank can load the shadow registers as they are
+being reset, and the core takes them at C3 of that send. Whether it can
+happen depends on the order in which the reset reaches three flops, which
+nothing constrains, so software that writes ``COMMIT`` after ``rst_n``
+alone first waits for ``CONFIGURED`` to read 1, if a ``COMMIT`` had
+completed before the ``rst_n``.
 
 Software cannot tell which configuration the core holds after ``presetn``,
-so two chips can go on with different slot bases. After every ``presetn``
-software writes the shadowed registers and ``COMMIT`` again. Until that
-commit has completed (``COMMIT_PENDING`` low) and the frames-tracked count
-of ``FRAME_COUNT`` has advanced by two since then, frames can be written at
-and tracked from the slot bases of either the earlier or the interrupted
-commit, so both slot sets stay reserved.
+so the slot bases in use can differ from one reset to the next. After every
+``presetn`` software writes the shadowed registers and ``COMMIT`` again.
+Frames can be written at and tracked from the slot bases of either the
+earlier or the interrupted commit until the frames-tracked count of
+``FRAME_COUNT`` has advanced by three, counted from a read of ``FRAME_COUNT``
+at least ten ``pclk`` cycles after ``COMMIT_PENDING`` reads 0, so both slot
+sets stay reserved until then. Two frames can be queued for tracking when
+the commit completes, and the frame after them is the first that is tracked
+against a frame written on the new bases.
 
 Release 1.0 lacks this. Its committed bank is reset by ``presetn``, and a
 ``presetn`` between C1 and C3 lets the core capture the reset values (slot
@@ -681,5 +712,7 @@ Where requests meet
      - see Resets: the frame in progress is lost, records stop without a summary, AXI transactions are abandoned
    * - ``presetn`` alone during traffic
      - see Resets: the core goes on with its configuration, ``STATUS`` is cleared
+   * - ``presetn`` and a commit in flight
+     - see Reset during a commit: the core holds the configuration before the commit, the committed bank or none
    * - two write responses, or a write and a read error, for one frame
      - each sets its bit, the interrupt is raised once per bit

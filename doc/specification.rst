@@ -300,9 +300,10 @@ The clocks are asynchronous. Configuration crosses from ``pclk`` to ``clk``
 as one bank, qualified by a four-phase request and acknowledge whose two
 signals pass through two-flop synchronizers. Each side holds the handshake
 idle while the other domain's reset, synchronized into its own, is asserted.
-From release 1.1 the committed bank has no reset and is loaded only while
-the handshake is idle, so ``presetn`` never changes it while the core can
-capture it (interface, Reset during a commit).
+From release 1.1 the committed bank has no reset. It is loaded only by a
+``COMMIT`` with no request or release up, and after ``presetn`` no earlier
+than 80 ns after its assertion, later than the core's last capture
+(interface, Reset during a commit).
 Single events cross as toggles through two-flop synchronizers, and
 multi-bit status through a second request and acknowledge handshake.
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through

@@ -102,7 +102,7 @@ reason = "requests, acknowledges, event toggles, START and each side's reset lev
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.bank_*"]
-reason = "the committed bank has no reset and is loaded only while no request or release is up, so it holds still in pclk from the request until the acknowledge, and the core takes it only when the synchronized request is seen"
+reason = "the committed bank has no reset and is loaded only by a COMMIT with no request or release up, and after presetn no earlier than four pclk edges after its release, so it holds still from its load until the core's last capture; the core takes it only on the synchronized request with presetn synchronized released"
 
 [[crossing]]
 scheme = "qualified"

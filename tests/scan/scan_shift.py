@@ -193,6 +193,15 @@ def scan_successors(netlist, net, ends):
     return found
 
 
+# a flop whose reset pin a tie cell holds high has no reset state
+def not_reset(netlist, name):
+    reset = netlist.net(name, "RESET_B")
+    if not reset:
+        return False
+    driver = through_buffers(netlist, reset)[0]
+    return driver is not None and driver != "assign" and netlist.master(driver) == "sg13g2_tiehi"
+
+
 def trace(netlist):
     # chain ends: each scan_out port behind the AND gate that scan_en opens
     ends = {}
@@ -216,7 +225,7 @@ def trace(netlist):
     chains = []
     on_chain = set()
     for index in range(CHAINS):
-        chain = {"flops": [], "latches": 0, "parity": [], "domains": [], "complete": False}
+        chain = {"flops": [], "latches": 0, "parity": [], "domains": [], "unreset": [], "complete": False}
         chains.append(chain)
         net = f"scan_in[{index}]"
         if netlist.ports.get(net) != "input":
@@ -248,6 +257,7 @@ def trace(netlist):
             on_chain.add(name)
             chain["parity"].append(inverted)
             chain["flops"].append(name)
+            chain["unreset"].append(not_reset(netlist, name))
             domain = clock_root(netlist, netlist.net(name, "CLK"), clocks)
             if not chain["domains"] or chain["domains"][-1][0] != domain:
                 chain["domains"].append([domain, 0])
@@ -359,9 +369,10 @@ def check_chain(index, chain, bits_in, bits_out, phase):
         fail(f"chain {index}, {phase}: no traced length to compare, the pattern {describe(measured)}")
         return measured
 
-    # the reset state comes out first, the last flop's first
+    # the reset state comes out first, the last flop's first; a flop without a reset gives no known bit
     flushed = np.bitwise_xor.accumulate(parity[::-1])[:-1]
-    mismatch = np.flatnonzero(bits_out[:length] != flushed)
+    known = ~np.array(chain["unreset"][::-1], dtype=bool)
+    mismatch = np.flatnonzero((bits_out[:length] != flushed) & known)
     if len(mismatch):
         cycle = int(mismatch[0])
         fail(f"chain {index}, {phase}: reset state not shifted out, cycle {cycle} reads {bits_out[cycle]} for {flushed[cycle]}")
@@ -421,7 +432,7 @@ def main():
         domains = ", ".join(f"{domain} {count}" for domain, count in chain["domains"])
         broken = "" if chain["complete"] else ", broken"
         print(f"chain {index}: {len(chain['flops'])} flops, {chain['latches']} lockup latches, "
-              f"{sum(chain['parity'])} inversions, domains {domains}{broken}")
+              f"{sum(chain['parity'])} inversions, {sum(chain['unreset'])} without reset, domains {domains}{broken}")
     print(f"trace: {sum(len(chain['flops']) for chain in chains)} flops in {CHAINS} chains, {time.time() - started:.0f} s")
 
     executable = build_model(args.build, netlist_path, models, kit)
