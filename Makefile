@@ -223,9 +223,10 @@ ci-flow:
 	$(MAKE) BUILD=build/ci EFFORT=quick build/ci/3_place.odb
 	$(MAKE) -j3 BUILD=build/ci EFFORT=quick checks early check-floorplan
 
-# whole tracked frames on release 1.1's bench, beyond the sign-off's time budget for bench runs
+# whole tracked frames on release 1.1's bench, beyond the sign-off's time budget for bench runs, and the records of
+# tracked frames after a presetn during a commit
 bench-frames: $(ECO_SRC)/design.json
-	JOBS=$(THREADS) RUNS=2 $(ECO_SRC)/tests/tb/run.sh clusters slot_moves
+	JOBS=$(THREADS) RUNS=2 $(ECO_SRC)/tests/tb/run.sh clusters slot_moves commit_reset_frames
 
 # the model's tests with release 1.1's bench, its mutants and coverage, the whole frames, and release
 # 1.0's flow through placement, side by side; release 1.0's RTL and bench are frozen, so its own
@@ -235,7 +236,7 @@ ci:
 
 ci-tests: $(ECO_SRC)/design.json
 	python3 -m pytest tests/model -q
-	signoff run signoff/ofe.toml --only lock --out build/signoff/ci -j 1
+	signoff run signoff/ofe.toml --only lock,design --out build/signoff/ci -j 1
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco -j 8
 
 # hand-off views of the final database, each stamped like a stage
@@ -326,6 +327,9 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/copy.sum
 
 $(ECO_RTL): $(ECO_SRC)/design.json
 
+# the ECO's own rules, left out where make runs release 1.0's rules in the ECO's folder (its views and checks)
+ifneq ($(BUILD),$(ECO_BUILD))
+
 # the changed RTL synthesized alone with release 1.0's script, for the equivalence check of the ECO
 $(ECO_BUILD)/synth.sum: FORCE | $(ECO_SRC)/design.json
 	$(call stamp,$(ECO_SRC)/design.json $(ECO_RTL) flow/synth.tcl)
@@ -361,6 +365,8 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(ECO_BUILD)/6_2_gds.log)
 
 $(ECO_BUILD)/7_1_repair.odb $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_check.log $(ECO_BUILD)/6_final.odb: THREADS = $(ECO_THREADS)
+
+endif
 
 # release 1.1's hand-off views, by the same rules in the ECO's build folder
 eco-views: $(ECO_BUILD)/6_final.gds

@@ -446,10 +446,17 @@ interface document (Register file).
 Hand-off views
 --------------
 
-``make views`` writes the views into the build folder (``build/ofe``) from
-the final database ``6_final.odb``, and ``make signoff`` builds them before
-it runs the sign-off. They are not committed. The sign-off's copy of the
-database and its reports are in ``build/signoff/ofe``.
+``make views`` writes release 1.0's views into the build folder
+(``build/ofe``) from the final database ``6_final.odb``, and ``make
+signoff`` builds them before it runs the sign-off. ``make eco-views``
+writes release 1.1's views, under the same names, into ``build/ofe_eco``
+from the ECO's final database, and ``make eco-signoff`` signs them off with
+``signoff/ofe_eco.toml``. They are not committed. The sign-off's copy of
+the database and its reports are in ``build/signoff/ofe`` and
+``build/signoff/ofe_eco``. Release 1.1 changes nothing at the pins: its LEF
+abstract and pin table are byte for byte release 1.0's (run E5), and its
+Liberty views differ in the cell area and in the timing of the arcs that
+pass near the changed nets.
 
 .. list-table::
    :header-rows: 1
