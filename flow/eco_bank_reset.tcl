@@ -1,9 +1,3 @@
-# Release 1.1 on the final database of release 1.0: the committed configuration bank loses its reset
-# (interface, Reset during a commit). Its flops keep their cells, names and places, and each group of at
-# most eight of their reset pins is tied high by a new tie cell set in a free site near the group. Reset
-# buffers left without a load are removed, and every net whose pins changed loses its wires for
-# flow/eco_route.tcl. No cell that stays is moved or resized.
-#
 # Release 1.0 holds the bank bits whose reset value is 1 inverted, in flops that reset to 0 with the
 # inversion folded into the logic at D and Q. Without a reset nothing fixes that polarity, and the
 # register comparison against the RTL pairs each flop with its register as it stands, so each such flop
