@@ -436,6 +436,16 @@ Area is the standard-cell area without the macros
      - 0 markers from the main and extra decks; 149 density markers
      -
      - ``d1-extra-rules-density.rst``
+   * - E5
+     - b1c79cc and 49eb4a2, on F10's final database
+     - release 1.1's ECO (the committed bank without reset), two trials: the first failed ``equiv`` and ``rtl`` at the nine bits held inverted, the second passed every check but ``record``; the bench run ``commit_reset`` fails on the 1.0 RTL
+     - +0.006
+     - 0
+     - +0.050
+     - 0
+     - clean (sign-off ``drc``)
+     - 2,553,577
+     - ``e5-bank-reset-eco.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened

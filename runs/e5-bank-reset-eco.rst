@@ -129,6 +129,17 @@ nets. The scan shift check failed on the ECO netlist at first, since it
 expected every flop to shift out a reset state; it now takes a flop whose
 reset pin a tie cell holds high as having none (438 such flops in chain 3).
 
+The project's own checks on trial 2's database all passed (run one by one,
+with trial 2's sign-off folder): scan shift through the eight chains of
+2,085 and 2,084 flops with 0 failures, 438 flops of chain 3 without a
+reset state; the four-state simulation of the final netlist, 566 ``clk``
+edges with no unknown control output; the IR map, 15.35 mV VDD and
+14.47 mV VSS at 1.25 times the virus power; per-unit power, the virus above
+the workload in every unit (standard cells 142.495 mW against 129.223 mW);
+the final floorplan check, 0 unwired nets; and the views read back as a
+macro. The LEF abstract and pin table of the ECO's views are byte for byte
+release 1.0's.
+
 What was not checked
 --------------------
 

@@ -18,3 +18,22 @@ ofe,setup_slack_ns,0.005821
 ofe,synth_cells,127503
 ofe,timed_endpoints,122530
 ofe,wire_length_um,8.98422e+06
+ofe_eco,bench_axi_read_busy_pct,58
+ofe_eco,bench_axi_read_toggle_pct,73
+ofe_eco,bench_axi_write_busy_pct,11
+ofe_eco,bench_cycles_per_feature,418
+ofe_eco,bench_loop_cycles,7
+ofe_eco,bench_track_start_ns,187301
+ofe_eco,cell_area_um2,2.55358e+06
+ofe_eco,core_area_um2,7.23474e+06
+ofe_eco,die_area_um2,7.47731e+06
+ofe_eco,excepted_endpoints,3182
+ofe_eco,exceptions,15
+ofe_eco,hold_slack_ns,0.050037
+ofe_eco,max_delays_ns,8.51
+ofe_eco,period_ns,8.51
+ofe_eco,power_mw,161.995
+ofe_eco,setup_slack_ns,0.005954
+ofe_eco,synth_cells,127372
+ofe_eco,timed_endpoints,122092
+ofe_eco,wire_length_um,8.98546e+06
