@@ -384,11 +384,13 @@ eco-own-checks:
 	  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds own-checks
 
 # both releases from a clean checkout, each signed off with its own configuration and checks: the ECO is
-# built while release 1.0 is signed off, and signed off after it, since both record into runs/signoff.csv
+# built while release 1.0 is signed off, and signed off after it, since both record into runs/signoff.csv;
+# then the release bars on the ECO's configuration, in a folder of their own
 release:
 	status=0; \
 	$(MAKE) -k -j2 signoff eco-views eco-synth || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	signoff run $(ECO_CONFIG) -j 12 --release --out build/signoff/ofe_eco_release || status=1; \
 	exit $$status
 
 -include tests/gates.mk tests/power.mk

@@ -79,6 +79,63 @@ notes. Run F10 built the same layout with one `make signoff` from an
 empty build folder at commit 2927193 and passed the release bars on it as
 well (`SIGNOFF PASS`, 30 passed; `runs/f10-one-command.rst`).
 
+## Release 1.1
+
+Release 1.1 lets `presetn` be asserted at any time, during a commit
+included: the committed configuration bank has no reset, so the core holds
+the configuration it held before the commit, the whole committed bank or
+none, where release 1.0 could capture the reset values
+(`doc/interface.rst`, Reset during a commit). One case, found by the
+design review of the change, is still open (R22 in `doc/design_review.rst`,
+and Open below). It is an ECO on release 1.0's
+final database. Release 1.0's RTL, bench and flow stay as they are and
+`make` still builds its database; the RTL and bench change is the patch
+`eco/bank_reset.patch`, which `make eco-copy` applies to a copy in
+`build/eco`. `make eco-final` runs the ECO into `build/ofe_eco`
+(`flow/eco_bank_reset.tcl`): the bank's 438 reset pins go to 76 new tie
+cells, the nine bits that release 1.0 holds inverted get an inverter at D
+and Q, the 25 reset buffers left without a load are removed, and the 201
+changed nets are routed again; no cell moves and no flop is added, so the
+scan chains and clock tree are unchanged. `flow/eco_bank_check.tcl` then
+times every path through the changed nets, and the final stage, GDS and
+views follow with release 1.0's scripts. The pins, pin order, outline and
+placement are release 1.0's, which the sign-off's `frozen` check holds
+(`signoff/ofe_eco.toml`).
+
+Run E5 built release 1.1 on run F10's final database, which is release
+1.0's, and the sign-off judged it `SIGNOFF PASS` with
+`signoff/ofe_eco.toml` (30 passed, none pending), with every own check
+passing on the ECO's database (`runs/e5-bank-reset-eco.rst`). The table
+gives release 1.1's figures from E5 against release 1.0's from F10.
+
+| target | limit | release 1.0 (F10) | release 1.1 | run |
+|---|---|---|---|---|
+| `presetn` during a commit (bench `commit_reset`, 221 steps of 1 ns) | the interface's outcome, never a reset or mixed bank | fails at the 17 steps between C1 and C3 (slot base 0) | pass at every step; one case open (R22) | E5 |
+| bench runs on the RTL | all pass, under 40 s together | 10 of 10 | 11 of 11 (31.5 s together under load, `commit_reset` 3.5 s alone) | E5 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | F10, E5 |
+| line and branch coverage | 90% each | 96.9%, 94.2% | 96.9%, 94.2% | F10, E5 |
+| ECO size (specification, Release 1.1) | at most 94 cells added, 25 removed, 300 nets rerouted, 0 moved | | 94 added, 25 removed, 0 resized, 0 moved, 267 nets rerouted | E5 |
+| kept from release 1.0 (sign-off `frozen`) | pins, pin order, outline, placement | | kept, the 25 removed buffers listed | E5 |
+| RTL against the final netlist | proved | proved | proved (`equiv` against the changed RTL synthesized alone, and `rtl`) | F10, E5 |
+| setup slack, every mode, slow corner, extracted | 0 ns | +0.005821 ns | +0.005954 ns | F10, E5 |
+| hold slack, every mode, every corner, extracted | 0 ns | +0.050044 ns | +0.050037 ns (the same path, outside the changed nets) | F10, E5 |
+| paths through the changed nets | met at every corner without repair | | +6.612 ns setup, +0.168 ns hold at the fast corner | E5 |
+| port registers' clock arrival | within 0.5 ns of the mean | 0.446 ns | 0.446 ns | F10, E5 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | met (28 of 28) | F10, E5 |
+| static IR drop at the virus power | 1.6% per rail | 1.023% | 1.023% | F10, E5 |
+| IR drop at 1.25 times the virus power | 24 mV | 15.35 mV VDD, 14.47 mV VSS | 15.35 mV VDD, 14.47 mV VSS | F10, E5 |
+| virus power against the workload, every unit's standard cells | virus above | 142.50 mW against 129.22 mW | 142.50 mW against 129.22 mW, above in every unit | F10, E5 |
+| scan shift through every chain | pass | 8 chains of 2,085 and 2,084 | the same chains, 438 flops without a reset state | F10, E5 |
+| no unknown control output after reset (four-state) | pass | pass, 566 edges (synthesized netlist) | pass, 566 edges (final netlist) | F10, E5 |
+| LVS, DRC (main deck), antenna, routing | clean | clean | clean | F10, E5 |
+
+To build release 1.0 alone, run `make signoff`; to build both releases and
+sign off each with its own configuration and checks, run `make release`
+(release 1.0's sign-off and the ECO side by side, then the ECO's sign-off
+and own checks, `make eco-signoff`, then `signoff run --release` on the
+ECO's configuration into `build/signoff/ofe_eco_release`). Release 1.1's hand-off views are in
+`build/ofe_eco`, release 1.0's in `build/ofe`, under the same file names.
+
 ## RTL freeze
 
 The RTL is frozen at commit a50142c, the last commit that changed `rtl/`
@@ -102,13 +159,14 @@ rail has six 20 um block pins on TopMetal1, centred at these points (um):
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `ofe.sv` is the top level |
+| `rtl/` | SystemVerilog, one module per file; `ofe.sv` is the top level (release 1.0) |
+| `eco/` | release 1.1's change of the RTL and bench, as a patch on release 1.0's |
 | `doc/` | specification, interface, integration notes, review table (reStructuredText) |
 | `model/` | Python reference model and the generator of the bench's cases |
 | `tests/` | top-level bench (`tests/tb`), unit benches, model tests, generated cases, floorplan check |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
 | `flow/` | Yosys synthesis and OpenROAD stages (Tcl, Python on OpenDB) |
-| `signoff/` | sign-off configuration; `ofe.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configurations, `ofe.toml` for release 1.0 and `ofe_eco.toml` for release 1.1; `ofe.limits.toml` holds the specification's limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -122,10 +180,14 @@ Python 3 with numpy and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT`.
     bash .ci/run
 
 It runs `make ci`: the model tests, `signoff run signoff/ofe.toml --only
-lock,design,bench,mutants,coverage`, the two whole tracked frames of the
-bench whose box, summary and event records are compared with the model
-(`make bench-frames`, run M4), synthesis and the flow through
-placement with its checks (unconstrained endpoints, constraints that match
+lock,design` for release 1.0, whose RTL and bench are frozen (the lock is
+not applicable where the locked limits are not beside the checkout, and a
+run that judges nothing fails), `signoff run
+signoff/ofe_eco.toml --only lock,design,bench,mutants,coverage` on release
+1.1's copy of the RTL and bench, the two whole tracked frames of release
+1.1's bench whose box, summary and event records are compared with the
+model (`make bench-frames`, run M4), release 1.0's synthesis and the flow
+through placement with its checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), `signoff run --early` on
 the placed database, and the floorplan and scan check. The tests and the
 flow run side by side.
@@ -176,7 +238,22 @@ D1). It is not part of `make signoff`.
 ## Open
 
 Nothing is pending at the sign-off: `signoff/pending` is empty, and every
-own check passed on F9 and again on F10. These items remain, each with its run:
+own check passed on F9 and again on F10, and on release 1.1's database in
+E5. These items remain, each with its run:
+
+- Release 1.1, design review R22: a `COMMIT` written while the `pclk` side
+  sends its bank again after `rst_n` alone, followed by `presetn` just
+  before a `pclk` edge, can let the bank load the shadow registers as they
+  are being reset, and the core take them. It depends on the order in which
+  the reset reaches three flops, which nothing constrains; in release 1.0's
+  netlist that order keeps it from happening, and it was not timed on
+  release 1.1's. The fix is a registered load enable for the bank (one
+  flop, with its lockup latch and scan stitching), not made in this ECO;
+  until then software waits for `CONFIGURED` before such a `COMMIT`. No
+  bench run covers it, since a zero-delay simulation clears every flop at
+  once.
+- Release 1.1 was signed off on F10's release 1.0 database (E5); a single
+  `make release` from an empty build folder has not been run to its end.
 
 - The stages repeat exactly at the thread counts that the Makefile pins
   (F8 and F9 up to the second repair round, F9 and F10 throughout); a run with one thread count for every stage has not been
