@@ -438,7 +438,7 @@ Area is the standard-cell area without the macros
      - ``d1-extra-rules-density.rst``
    * - E5
      - b1c79cc and 49eb4a2, on F10's final database
-     - release 1.1's ECO (the committed bank without reset), two trials: the first failed ``equiv`` and ``rtl`` at the nine bits held inverted, the second passed every check but ``record``; the bench run ``commit_reset`` fails on the 1.0 RTL
+     - release 1.1's ECO (the committed bank without reset), two trials: the first failed ``equiv`` and ``rtl`` at the nine bits held inverted, the second passed every check but ``record``, and ``SIGNOFF PASS`` (30 passed) with ``--record``; the bench run ``commit_reset`` fails on the 1.0 RTL
      - +0.006
      - 0
      - +0.050

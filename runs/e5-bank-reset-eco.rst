@@ -80,7 +80,9 @@ repair was needed, so none was made.
 
 The sign-off gave 30 passed and failed ``record`` alone, since no row of
 ``ofe_eco`` was recorded yet. ``frozen`` passed 5 of 5, ``equiv`` and
-``rtl`` passed, and ``goals`` 7 of 7.
+``rtl`` passed, and ``goals`` 7 of 7. The same configuration run again on
+the same database with ``--record`` gave ``SIGNOFF PASS`` (30 passed) and
+wrote the ``ofe_eco`` rows of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
