@@ -372,9 +372,12 @@ endif
 eco-views: $(ECO_BUILD)/6_final.gds
 	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds views
 
+# the ECO's sign-off records its figures; make release applies the release bars instead, whose record
+# check then compares the figures with the rows in runs/signoff.csv
+ECO_SIGNOFF_FLAGS ?= --record
 eco-signoff: eco-views $(ECO_BUILD)/1_synth.v
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 12 --record || status=1; \
+	signoff run $(ECO_CONFIG) -j 12 $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
@@ -384,13 +387,11 @@ eco-own-checks:
 	  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds own-checks
 
 # both releases from a clean checkout, each signed off with its own configuration and checks: the ECO is
-# built while release 1.0 is signed off, and signed off after it, since both record into runs/signoff.csv;
-# then the release bars on the ECO's configuration, in a folder of their own
+# built while release 1.0 is signed off (with --record), and signed off after it with the release bars
 release:
 	status=0; \
 	$(MAKE) -k -j2 signoff eco-views eco-synth || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	signoff run $(ECO_CONFIG) -j 12 --release --out build/signoff/ofe_eco_release || status=1; \
+	$(MAKE) ECO_SIGNOFF_FLAGS=--release eco-signoff || status=1; \
 	exit $$status
 
 -include tests/gates.mk tests/power.mk

@@ -131,9 +131,9 @@ gives release 1.1's figures from E5 against release 1.0's from F10.
 
 To build release 1.0 alone, run `make signoff`; to build both releases and
 sign off each with its own configuration and checks, run `make release`
-(release 1.0's sign-off and the ECO side by side, then the ECO's sign-off
-and own checks, `make eco-signoff`, then `signoff run --release` on the
-ECO's configuration into `build/signoff/ofe_eco_release`). Release 1.1's hand-off views are in
+(release 1.0's sign-off with `--record` and the ECO side by side, then the
+ECO's sign-off with `--release` and its own checks; `make eco-signoff`
+alone signs the ECO off with `--record`). Release 1.1's hand-off views are in
 `build/ofe_eco`, release 1.0's in `build/ofe`, under the same file names.
 
 ## RTL freeze
