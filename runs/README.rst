@@ -446,6 +446,16 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,553,577
      - ``e5-bank-reset-eco.rst``
+   * - F11
+     - b2d907f
+     - ``make release`` from an empty build folder, stopped for want of time during release 1.0's sign-off and the ECO's route: every stage figure equal to F9's, the ECO's edit equal to E5's; no sign-off ended
+     - -0.013 (read at 5_7)
+     - -0.01
+     - +0.049
+     - 0
+     - not run
+     -
+     - ``f11-release-partial.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened

@@ -254,6 +254,13 @@ E5. These items remain, each with its run:
   once.
 - Release 1.1 was signed off on F10's release 1.0 database (E5); a single
   `make release` from an empty build folder has not been run to its end.
+  Run F11 started one at commit b2d907f and was stopped during release
+  1.0's sign-off and the ECO's route (`runs/f11-release-partial.rst`):
+  every stage figure up to there equals F9's and the ECO's edit equals
+  E5's, and at its pace a whole run needs about 6.5 hours on this machine. Neither release was signed off by F11, and the release bars
+  (`signoff run --release`) have not yet been applied to release 1.1's
+  configuration to the end: the one run started on E5's database was lost
+  with the machine that ran it.
 
 - The stages repeat exactly at the thread counts that the Makefile pins
   (F8 and F9 up to the second repair round, F9 and F10 throughout); a run with one thread count for every stage has not been
