@@ -5,7 +5,7 @@ F11 is ``make release`` in a clean worktree of commit b2d907f with an empty
 build folder: release 1.0's flow, views, sign-off and own checks, with
 release 1.1's copy and synthesis beside them, then the ECO, its views, its
 sign-off and own checks. It started at 09:11:00 on 2026-12-23 and was
-stopped by hand at about 14:57, during release 1.0's sign-off and the
+stopped by hand at about 14:55, during release 1.0's sign-off and the
 ECO's route, since the session that ran it had to end: the rest of the run
 did not fit. No sign-off ended, so F11 decides nothing about either
 release; it gives the stage figures of release 1.0 rebuilt from empty,
