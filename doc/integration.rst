@@ -454,7 +454,7 @@ from the ECO's final database, and ``make eco-signoff`` signs them off with
 ``signoff/ofe_eco.toml``. They are not committed. The sign-off's copy of
 the database and its reports are in ``build/signoff/ofe`` and
 ``build/signoff/ofe_eco``. Release 1.1 changes nothing at the pins: its LEF
-abstract and pin table are byte for byte release 1.0's (run E5), and its
+abstract and pin table are byte for byte release 1.0's (runs E5 and F11), and its
 Liberty views differ in the cell area and in the timing of the arcs that
 pass near the changed nets.
 

@@ -5,9 +5,9 @@ Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1 and in Q1, T1, S3 and C3,
 from global routes in G1 to G3, I1 and F3, and from extracted parasitics in
-F1, E1 to E3, F2, X1, F6, F7, F8, F9, F10 and E4's routed trial (E4's second trial gives
+F1, E1 to E3, F2, X1, F6, F7, F8, F9, F10, F11 and E4's routed trial (E4's second trial gives
 the timer's reading inside the stage); hold is the worst hold slack at the
-fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9, F10 and E4 the worst over the
+fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9, F10, F11 and E4 the worst over the
 slow, typical and fast corners.
 Area is the standard-cell area without the macros
 (1,824,684 um²).
@@ -447,15 +447,15 @@ Area is the standard-cell area without the macros
      - 2,553,577
      - ``e5-bank-reset-eco.rst``
    * - F11
-     - b2d907f
-     - ``make release`` from an empty build folder, stopped for want of time during release 1.0's sign-off and the ECO's route: every stage figure equal to F9's, the ECO's edit equal to E5's; no sign-off ended
-     - -0.013 (read at 5_7)
-     - -0.01
-     - +0.049
+     - b2d907f, then 516b756
+     - ``make release`` from an empty build folder, in two invocations (the first stopped for want of time, the second going on from the ECO's route): ``SIGNOFF PASS`` for release 1.0 (29 passed) and for release 1.1 with ``--release`` (31 passed), every own check passing on both databases; every figure equal to F10's and E5's (the columns give release 1.1's)
+     - +0.006
      - 0
-     - not run
-     -
-     - ``f11-release-partial.rst``
+     - +0.050
+     - 0
+     - clean (sign-off ``drc``)
+     - 2,553,577
+     - ``f11-release.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened

@@ -105,29 +105,38 @@ placement are release 1.0's, which the sign-off's `frozen` check holds
 Run E5 built release 1.1 on run F10's final database, which is release
 1.0's, and the sign-off judged it `SIGNOFF PASS` with
 `signoff/ofe_eco.toml` (30 passed, none pending), with every own check
-passing on the ECO's database (`runs/e5-bank-reset-eco.rst`). The table
-gives release 1.1's figures from E5 against release 1.0's from F10.
+passing on the ECO's database (`runs/e5-bank-reset-eco.rst`). Run F11
+then built both releases with `make release` from an empty build folder,
+in two invocations (commit b2d907f, stopped for want of time during the
+sign-off, then 516b756, which changed only that target's recipe, the CI
+script and the records, going on from the ECO's route): `SIGNOFF PASS` for
+release 1.0 (29 passed), `SIGNOFF PASS` for release 1.1 with `signoff run
+signoff/ofe_eco.toml --release` (31 passed, nothing unrun, its `record`
+check equal to E5's rows), and every own check passing on both databases,
+each figure equal to F10's and E5's (`runs/f11-release.rst`). The table
+gives release 1.1's figures from E5 and F11 against release 1.0's from F10
+and F11.
 
-| target | limit | release 1.0 (F10) | release 1.1 | run |
+| target | limit | release 1.0 (F10, F11) | release 1.1 | run |
 |---|---|---|---|---|
 | `presetn` during a commit (bench `commit_reset`, 221 steps of 1 ns) | the interface's outcome, never a reset or mixed bank | fails at the 17 steps between C1 and C3 (slot base 0) | pass at every step; one case open (R22) | E5 |
 | bench runs on the RTL | all pass, under 40 s together | 10 of 10 | 11 of 11 (31.5 s together under load, `commit_reset` 3.5 s alone) | E5 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | F10, E5 |
-| line and branch coverage | 90% each | 96.9%, 94.2% | 96.9%, 94.2% | F10, E5 |
-| ECO size (specification, Release 1.1) | at most 94 cells added, 25 removed, 300 nets rerouted, 0 moved | | 94 added, 25 removed, 0 resized, 0 moved, 267 nets rerouted | E5 |
-| kept from release 1.0 (sign-off `frozen`) | pins, pin order, outline, placement | | kept, the 25 removed buffers listed | E5 |
-| RTL against the final netlist | proved | proved | proved (`equiv` against the changed RTL synthesized alone, and `rtl`) | F10, E5 |
-| setup slack, every mode, slow corner, extracted | 0 ns | +0.005821 ns | +0.005954 ns | F10, E5 |
-| hold slack, every mode, every corner, extracted | 0 ns | +0.050044 ns | +0.050037 ns (the same path, outside the changed nets) | F10, E5 |
-| paths through the changed nets | met at every corner without repair | | +6.612 ns setup, +0.168 ns hold at the fast corner | E5 |
-| port registers' clock arrival | within 0.5 ns of the mean | 0.446 ns | 0.446 ns | F10, E5 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | met (28 of 28) | F10, E5 |
-| static IR drop at the virus power | 1.6% per rail | 1.023% | 1.023% | F10, E5 |
-| IR drop at 1.25 times the virus power | 24 mV | 15.35 mV VDD, 14.47 mV VSS | 15.35 mV VDD, 14.47 mV VSS | F10, E5 |
-| virus power against the workload, every unit's standard cells | virus above | 142.50 mW against 129.22 mW | 142.50 mW against 129.22 mW, above in every unit | F10, E5 |
-| scan shift through every chain | pass | 8 chains of 2,085 and 2,084 | the same chains, 438 flops without a reset state | F10, E5 |
-| no unknown control output after reset (four-state) | pass | pass, 566 edges (synthesized netlist) | pass, 566 edges (final netlist) | F10, E5 |
-| LVS, DRC (main deck), antenna, routing | clean | clean | clean | F10, E5 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | F10, E5, F11 |
+| line and branch coverage | 90% each | 96.9%, 94.2% | 96.9%, 94.2% | F10, E5, F11 |
+| ECO size (specification, Release 1.1) | at most 94 cells added, 25 removed, 300 nets rerouted, 0 moved | | 94 added, 25 removed, 0 resized, 0 moved, 267 nets rerouted | E5, F11 |
+| kept from release 1.0 (sign-off `frozen`) | pins, pin order, outline, placement | | kept, the 25 removed buffers listed | E5, F11 |
+| RTL against the final netlist | proved | proved | proved (`equiv` against the changed RTL synthesized alone, and `rtl`) | F10, E5, F11 |
+| setup slack, every mode, slow corner, extracted | 0 ns | +0.005821 ns | +0.005954 ns | F10, E5, F11 |
+| hold slack, every mode, every corner, extracted | 0 ns | +0.050044 ns | +0.050037 ns (the same path, outside the changed nets) | F10, E5, F11 |
+| paths through the changed nets | met at every corner without repair | | +6.612 ns setup, +0.168 ns hold at the fast corner | E5, F11 |
+| port registers' clock arrival | within 0.5 ns of the mean | 0.446 ns | 0.446 ns | F10, E5, F11 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | met (28 of 28) | F10, E5, F11 |
+| static IR drop at the virus power | 1.6% per rail | 1.023% | 1.023% | F10, E5, F11 |
+| IR drop at 1.25 times the virus power | 24 mV | 15.35 mV VDD, 14.47 mV VSS | 15.35 mV VDD, 14.47 mV VSS | F10, E5, F11 |
+| virus power against the workload, every unit's standard cells | virus above | 142.50 mW against 129.22 mW | 142.50 mW against 129.22 mW, above in every unit | F10, E5, F11 |
+| scan shift through every chain | pass | 8 chains of 2,085 and 2,084 | the same chains, 438 flops without a reset state | F10, E5, F11 |
+| no unknown control output after reset (four-state) | pass | pass, 566 edges (synthesized netlist) | pass, 566 edges (final netlist) | F10, E5, F11 |
+| LVS, DRC (main deck), antenna, routing | clean | clean | clean | F10, E5, F11 |
 
 To build release 1.0 alone, run `make signoff`; to build both releases and
 sign off each with its own configuration and checks, run `make release`
@@ -238,8 +247,8 @@ D1). It is not part of `make signoff`.
 ## Open
 
 Nothing is pending at the sign-off: `signoff/pending` is empty, and every
-own check passed on F9 and again on F10, and on release 1.1's database in
-E5. These items remain, each with its run:
+own check passed on F9 and again on F10 and F11, and on release 1.1's
+database in E5 and F11. These items remain, each with its run:
 
 - Release 1.1, design review R22: a `COMMIT` written while the `pclk` side
   sends its bank again after `rst_n` alone, followed by `presetn` just
@@ -252,15 +261,14 @@ E5. These items remain, each with its run:
   until then software waits for `CONFIGURED` before such a `COMMIT`. No
   bench run covers it, since a zero-delay simulation clears every flop at
   once.
-- Release 1.1 was signed off on F10's release 1.0 database (E5); a single
-  `make release` from an empty build folder has not been run to its end.
-  Run F11 started one at commit b2d907f and was stopped during release
-  1.0's sign-off and the ECO's route (`runs/f11-release-partial.rst`):
-  every stage figure up to there equals F9's and the ECO's edit equals
-  E5's, and at its pace a whole run needs about 6.5 hours on this machine. Neither release was signed off by F11, and the release bars
-  (`signoff run --release`) have not yet been applied to release 1.1's
-  configuration to the end: the one run started on E5's database was lost
-  with the machine that ran it.
+- `make release` has been run from an empty build folder only in two
+  invocations (F11, `runs/f11-release.rst`): the first was stopped during
+  release 1.0's sign-off so that its session could end, and the second, at a
+  commit that changed no stage's input, went on to both `SIGNOFF PASS`
+  lines. One uninterrupted run needs about 7 h 15 min on this machine. The
+  rebuilt release 1.0 `6_final.odb` was not compared byte for byte with
+  F10's, whose sums were not recorded; F11's sign-off rewrote F10's
+  committed figures unchanged, and F11 records its own sums.
 
 - The stages repeat exactly at the thread counts that the Makefile pins
   (F8 and F9 up to the second repair round, F9 and F10 throughout); a run with one thread count for every stage has not been
