@@ -278,11 +278,22 @@ $(BUILD)/ofe_%.sdc: $(BUILD)/views_sdc.sum
 	$(call run,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl,$(BUILD)/views_sdc_$*.log)
 
 # the abstract and the slow view read back as a macro in a small top, against the sign-off's timing of the same ports
-.PHONY: views-load
+.PHONY: views-load reset-order eco-reset-order
 SIGNOFF_TIMING ?= build/signoff/ofe/timing/func/slow_1p08V_125C
 views-load: $(BUILD)/ofe.lef $(BUILD)/ofe_slow.lib
 	$(call run,SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(OPENROAD) tests/flow/views_load.tcl,$(BUILD)/views_load.log)
 	@sed -n '/^signal pins/,$$p' $(BUILD)/views_load.log
+
+# design review R22: the order in which presetn reaches the bank's copy enable, timed at each view corner
+# on the final database and its extraction (tests/flow/reset_order.tcl); not one of the own checks
+reset-order: $(VIEW_CORNERS:%=$(BUILD)/ofe_%.spef)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/ofe_$$corner.spef CORNER=$$corner $(OPENROAD) tests/flow/reset_order.tcl \
+	    > $(BUILD)/reset_order_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(slow|typ|fast), |^FAIL|^Error' $(BUILD)/reset_order_$$corner.log; \
+	done; \
+	exit $$status
 
 # the whole layout from a clean checkout, its hand-off views, the sign-off command on it, then the project's own checks
 signoff: views
@@ -385,6 +396,9 @@ eco-own-checks:
 	$(MAKE) -k BUILD=$(ECO_BUILD) SIGNOFF_OUT=build/signoff/ofe_eco SIGNOFF_CONFIG=$(ECO_CONFIG) \
 	  SIGNOFF_TIMING=build/signoff/ofe_eco/timing/func/slow_1p08V_125C FOUR_STATE_NETLIST=$(ECO_BUILD)/6_final.v \
 	  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds own-checks
+
+eco-reset-order:
+	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds reset-order
 
 # both releases from a clean checkout, each signed off with its own configuration and checks: the ECO is
 # built while release 1.0 is signed off (with --record), and signed off after it with the release bars
