@@ -446,6 +446,16 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,553,577
      - ``e5-bank-reset-eco.rst``
+   * - E6
+     - df517b4, on F11's databases
+     - review R22: the order in which ``presetn`` reaches the bank's copy enable, timed at three corners on both releases: ``commit_copy`` falls 63 to 192 ps before the idle term can rise; the script fails on a derated copy flop
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
+     - ``e6-reset-order.rst``
    * - F11
      - b2d907f, then 516b756
      - ``make release`` from an empty build folder, in two invocations (the first stopped for want of time, the second going on from the ECO's route): ``SIGNOFF PASS`` for release 1.0 (29 passed) and for release 1.1 with ``--release`` (31 passed), every own check passing on both databases; every figure equal to F10's and E5's (the columns give release 1.1's)

@@ -311,6 +311,6 @@ What was not run or not shown
 - The sign-off left out the kit's extra DRC rules and density for a
   design of this size, as it did for release 1.0 (see the README's Open
   list, D1).
-- Design review R22 is still open: no zero-delay run shows it, and the
-  order in which ``presetn`` reaches the three flops that decide it was not
-  timed on the ECO's netlist.
+- Design review R22 is still open: no zero-delay run shows it. Run E6
+  (``e6-reset-order.rst``) later timed the order in which ``presetn``
+  reaches the three flops that decide it on this run's two databases.

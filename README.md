@@ -244,6 +244,11 @@ the kit's extra rules and density rules turned on, from a copy of
 `signoff/ofe.toml` that it writes into the build folder (over an hour; run
 D1). It is not part of `make signoff`.
 
+`make reset-order` (release 1.0) and `make eco-reset-order` (release 1.1)
+time the order in which `presetn` reaches the bank's copy enable at each
+view corner, for design review R22 (`tests/flow/reset_order.tcl`, run E6).
+They are not part of `make signoff` or `make release`.
+
 ## Open
 
 Nothing is pending at the sign-off: `signoff/pending` is empty, and every
@@ -254,9 +259,12 @@ database in E5 and F11. These items remain, each with its run:
   sends its bank again after `rst_n` alone, followed by `presetn` just
   before a `pclk` edge, can let the bank load the shadow registers as they
   are being reset, and the core take them. It depends on the order in which
-  the reset reaches three flops, which nothing constrains; in release 1.0's
-  netlist that order keeps it from happening, and it was not timed on
-  release 1.1's. The fix is a registered load enable for the bank (one
+  the reset reaches three flops, which nothing constrains. Run E6
+  (`runs/e6-reset-order.rst`, `make reset-order` and `make
+  eco-reset-order`) timed it on both releases' final databases: the copy
+  flop's output falls at the enable gate 63 ps (fast corner) to 192 ps
+  (slow) before the idle term can rise, so it does not happen in these
+  layouts; the script is not one of the own checks. The fix is a registered load enable for the bank (one
   flop, with its lockup latch and scan stitching), not made in this ECO;
   until then software waits for `CONFIGURED` before such a `COMMIT`. No
   bench run covers it, since a zero-delay simulation clears every flop at
