@@ -408,6 +408,32 @@ release:
 	$(MAKE) ECO_SIGNOFF_FLAGS=--release eco-signoff || status=1; \
 	exit $$status
 
+# release 1.2, its first two steps (specification, Release 1.2): the hot spots of release 1.1 at 1.25 times
+# the virus power, from the sign-off's power and IR checks alone on its final database, and the candidate
+# moves of the clock buffers at each spot, judged by the quick IR analysis on scratch copies
+SPREAD_SIGNOFF := build/signoff/ofe_eco_ir
+SPREAD_DIR := $(ECO_BUILD)/spread
+.PHONY: hot-spots spread-trial
+
+$(SPREAD_SIGNOFF)/ir/VSS.voltage.csv: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v
+	signoff run $(ECO_CONFIG) --only power,ir --out $(SPREAD_SIGNOFF) -j 4
+
+hot-spots: $(SPREAD_SIGNOFF)/ir/VSS.voltage.csv
+	mkdir -p $(SPREAD_DIR)
+	openroad -no_init -python flow/ir_spots.py $(ECO_BUILD)/6_final.odb $(SPREAD_SIGNOFF)/ir $(SPREAD_SIGNOFF)/power/instances.tsv \
+	  $(SPREAD_DIR)/spots > $(SPREAD_DIR)/spots.log 2>&1 || (tail -20 $(SPREAD_DIR)/spots.log; exit 1)
+	python3 tests/power/ir_map.py $(SPREAD_SIGNOFF)/ir $(SPREAD_DIR)/map
+	cat $(SPREAD_DIR)/spots.txt
+
+# the trial's query counts clusters from 0.15 mW within 40 um; the moves that it keeps are committed in
+# eco/clock_spread_moves.tsv, since release 1.2's build reads no sign-off folder of release 1.1
+spread-trial: hot-spots $(ECO_BUILD)/ofe_typ.spef
+	rm -rf $(SPREAD_DIR)/trial
+	CLUSTER_MW=0.15 flow/spread_trial.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/ofe_typ.spef $(SPREAD_SIGNOFF)/power/instances.tsv \
+	  $(SPREAD_DIR)/spots.tsv $(SPREAD_DIR)/trial 10
+	python3 flow/spread_keep.py $(SPREAD_DIR)/trial $(SPREAD_DIR)/moves.tsv
+	diff eco/clock_spread_moves.tsv $(SPREAD_DIR)/moves.tsv
+
 -include tests/gates.mk tests/power.mk
 
 clean-flow:
