@@ -616,6 +616,198 @@ those of the analysis at 1.25 times the virus power.
 A tap pin needs at least 3.6 um of TopMetal1 for the busiest tap's current.
 The pins stay 20 um wide, as frozen with the outline.
 
+Hot spots
+~~~~~~~~~
+
+The hot spots of release 1.1 are the worst local maxima of each rail's
+drop at 1.25 times the virus power: each the worst cell pin within 40 um of
+itself and at least 40 um from a worse one, ten a rail. They are read from
+the sign-off's power and IR checks alone on release 1.1's final database
+(run I2, ``make hot-spots``, ``flow/ir_spots.py``). The drop of each is
+split along its way from the taps: the collector part is the least drop
+of a cell pin under the foot of the nearest strap of the rail (the taps,
+the collector and one rail stack), the strap part is the least drop under
+that strap within 40 um of the spot's height less the collector part, and
+the local part is the rest (the rail stacks and rails around the spot and
+its own cells' current). These are readings of cell pins, not of the
+grid's nodes, so each part holds the last stack and rail piece of the pin
+that it reads. The clock buffers are those within 40 um of the spot and
+their share of the power of all cells there. "Trial" is the drop that the
+quick analysis gives with the moves that run I2 kept (Release 1.2), all
+applied at once; "1.2" is the released figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 20 12 8 8
+
+   * - rail, spot (um)
+     - beneath
+     - 1.1 (mV)
+     - collector / strap / local (mV), share from the taps
+     - clock buffers (mW), share
+     - trial (mV)
+     - 1.2 (mV)
+   * - VDD 1 (2,090.9, 2,029.9)
+     - row channel between tile-cache banks 0 and 1, west column
+     - 15.35
+     - 8.49 / 5.19 / 1.67 (89%)
+     - 0.190, 45%
+     - 15.35
+     - not built
+   * - VDD 2 (2,216.4, 1,606.0)
+     - row below tile-cache bank 2, west column: ``clkbuf_6_61_0`` and ``clkbuf_6_60_0``
+     - 14.99
+     - 8.46 / 5.06 / 1.47 (90%)
+     - 0.303, 63%
+     - 14.45
+     - not built
+   * - VDD 3 (1,691.8, 1,350.0)
+     - west of tile-cache bank 3: the clock's delay buffers ``delaybuf_15`` to ``_18``, ``clkbuf_3_6_1``
+     - 14.95
+     - 4.14 / 7.60 / 3.22 (79%)
+     - 0.228, 88%
+     - 14.33
+     - not built
+   * - VDD 4 (2,293.6, 2,022.6)
+     - row channel between banks 0 and 1, west column, fill unit
+     - 14.89
+     - 8.46 / 5.05 / 1.38 (91%)
+     - 0.185, 52%
+     - 14.90
+     - not built
+   * - VDD 5 (2,180.4, 2,029.4)
+     - row channel between banks 0 and 1, west column
+     - 14.82
+     - 8.67 / 4.98 / 1.17 (92%)
+     - 0.072, 19%
+     - 14.82
+     - not built
+   * - VDD 6 (2,405.0, 2,022.3)
+     - row channel between banks 0 and 1, west column, AXI read unit
+     - 14.80
+     - 7.92 / 5.39 / 1.48 (90%)
+     - 0.097, 41%
+     - 14.80
+     - not built
+   * - VDD 7 (2,100.4, 1,606.0)
+     - row below bank 2, west column
+     - 14.73
+     - 8.67 / 4.73 / 1.34 (91%)
+     - 0.152, 59%
+     - 14.50
+     - not built
+   * - VDD 8 (1,999.9, 2,234.0)
+     - north of bank 0 at the core's north edge, AXI read unit
+     - 14.72
+     - 8.49 / 5.12 / 1.12 (92%)
+     - 0.026, 14%
+     - 14.73
+     - not built
+   * - VDD 9 (2,068.6, 2,234.5)
+     - north of bank 0 at the core's north edge
+     - 14.69
+     - 8.49 / 5.12 / 1.08 (93%)
+     - 0.026, 14%
+     - 14.69
+     - not built
+   * - VDD 10 (2,551.7, 1,666.8)
+     - channel between the tile-cache columns beside bank 2: ``clkbuf_6_62_0``
+     - 14.68
+     - 6.92 / 5.57 / 2.19 (85%)
+     - 0.156, 68%
+     - 13.87
+     - not built
+   * - VSS 1 (2,216.4, 1,603.1)
+     - as VDD 2
+     - 14.47
+     - 6.97 / 4.79 / 2.70 (81%)
+     - 0.303, 61%
+     - 13.61
+     - not built
+   * - VSS 2 (2,127.4, 1,602.7)
+     - row below bank 2, west column
+     - 13.58
+     - 6.67 / 4.92 / 1.99 (85%)
+     - 0.136, 51%
+     - 13.39
+     - not built
+   * - VSS 3 (2,454.5, 1,602.7)
+     - row below bank 2, at the channel between the columns
+     - 13.58
+     - 6.24 / 5.28 / 2.05 (85%)
+     - 0.109, 72%
+     - 13.38
+     - not built
+   * - VSS 4 (2,075.3, 2,026.1)
+     - row channel between banks 0 and 1, west column
+     - 13.55
+     - 6.67 / 5.28 / 1.60 (88%)
+     - 0.141, 41%
+     - 13.55
+     - not built
+   * - VSS 5 (2,139.4, 2,026.1)
+     - row channel between banks 0 and 1, west column
+     - 13.49
+     - 6.67 / 5.28 / 1.53 (89%)
+     - 0.045, 14%
+     - 13.49
+     - not built
+   * - VSS 6 (2,257.9, 2,026.1)
+     - row channel between banks 0 and 1, west column
+     - 13.13
+     - 6.80 / 5.06 / 1.27 (90%)
+     - 0.102, 33%
+     - 13.13
+     - not built
+   * - VSS 7 (2,272.8, 1,950.5)
+     - row channel between banks 0 and 1, just above bank 1
+     - 13.01
+     - 6.80 / 5.06 / 1.15 (91%)
+     - 0.071, 32%
+     - 13.01
+     - not built
+   * - VSS 8 (2,169.6, 2,230.2)
+     - north of bank 0 at the core's north edge
+     - 13.00
+     - 6.97 / 5.35 / 0.69 (95%)
+     - 0.024, 16%
+     - 13.01
+     - not built
+   * - VSS 9 (2,499.8, 2,063.9)
+     - channel between the tile-cache columns, at the row channel between banks 0 and 1
+     - 13.00
+     - 5.28 / 6.67 / 1.06 (92%)
+     - 0.136, 38%
+     - 13.00
+     - not built
+   * - VSS 10 (2,559.4, 2,063.9)
+     - as VSS 9
+     - 12.98
+     - 5.28 / 6.67 / 1.04 (92%)
+     - 0.045, 19%
+     - 12.98
+     - not built
+
+At every spot 79% to 95% of the drop lies in the collector and the strap,
+which the outline, the taps and the grid fix, so no placement change can
+move it; a clock-buffer move can lower the local part alone, 0.7 to 3.2 mV.
+VDD 1, the rail's worst, has its three largest clock buffers
+(``clkbuf_8_246_0``, ``clkbuf_leaf_714``, ``clkbuf_leaf_699``) without a
+free run within 60 um, and the two that can move raise it (run I2), so the
+VDD worst stays at 15.35 mV. VSS 4's two movable buffers raise it too,
+and VDD 4 to 9 and VSS 2, 3 and 5 to 10 hold no buffer of a cluster that
+the query finds (Release 1.2), so no move of their own was tried; VDD 7
+and VSS 2 and 3 fall 0.2 mV with the moves kept for their neighbours.
+These figures are set by their distance from the taps: tile-cache
+banks 0 to 2 lie 1,500 to 2,200 um north of the south taps, at the far end
+of the straps and, for x 2,000 to 2,300 um, near the midpoint between two
+south taps, the far point of the collector. With the outline and the taps
+frozen, no ECO moves that part. The local part runs through the rail
+stacks (Via1 to Via4) and the Metal1 rails, below TopMetal1, which a
+metal change on the routed database would have to reroute signal wires to
+widen. Straps or vias added on TopMetal1 or TopVia1 were not analysed in
+run I2.
+
 Power workload
 ~~~~~~~~~~~~~~
 
@@ -718,3 +910,76 @@ buffers. Every path through the changed nets must meet its setup, hold,
 recovery and removal check at every corner without repair
 (``flow/eco_bank_check.tcl``), and the ECO must keep release 1.0's setup
 and hold slack, port skew and IR drop.
+
+Release 1.2
+-----------
+
+The requirements (Power) ask that the virus hot spots be cleared with
+added straps and vias and by spreading clock buffers, without losing
+timing. The grid did the straps and vias (run I1); release 1.2 spreads
+the clock buffers, as a placement ECO on release 1.1's final database,
+whose logic, pins, outline and clock tree stay as they are. It is measured
+before it is made.
+
+1. The hot spots of release 1.1 (Power grid, Hot spots; ``make
+   hot-spots``, run I2).
+2. The clusters: ``flow/clock_query.tcl`` takes the buffers and inverters
+   that the clock ports reach through such cells, each with its power at
+   the typical corner from its loads at the clock's frequency (the clock
+   sets every activity of the tree, so no workload changes it), and
+   groups those whose clock buffers within 40 um draw at least 0.15 mW,
+   about 1.5 times the mean power of all cells in a circle of that size
+   (20.6 mW/mm², Load). It lists the free runs within 60 um of each:
+   abutting filler cells at least the buffer's width.
+3. The trial (``make spread-trial``): for each spot with cluster buffers
+   within 40 um, each such buffer to a free run in another row within 60
+   um, furthest from the spot, with the buffers of levels 0 to 4 of the
+   tree left in place in one variant; each variant judged alone on a
+   scratch copy by the quick analysis (``flow/ir_quick.tcl``), which gave
+   the sign-off's drop at every spot of release 1.1 to 0.01 mV. A spot's
+   moves are kept when it gains at least 0.3 mV and no other spot rises
+   by more than 0.05 mV, the variant that keeps levels 0 to 4 first
+   (``flow/spread_keep.py``). Run I2 kept 15 moves at three clusters
+   (``eco/clock_spread_moves.tsv``, generated, with its generator): VDD 2
+   and VSS 1 (0.54 and 0.86 mV), VDD 3 (0.62 mV) and VDD 10 (0.81 mV). All
+   at once they take the VSS maximum from 14.47 to 13.61 mV; the VDD
+   maximum stays at 15.35 mV (VDD 1), whose buffers have no free run
+   within 60 um.
+4. The ECO (``flow/eco_clock_spread.tcl`` and the stages after it): the
+   query again, each kept move checked against the clusters found and
+   placed on fillers alone, the moved buffers' nets rerouted, then
+   extraction at three corners and repair in passes, each from the
+   extraction of the pass before after its route, as release 1.0's last
+   repair does, by resizing in place and buffers in free sites; antenna,
+   fillers, GDS, views.
+5. Without losing timing: setup and hold within 1 ps of release 1.1's at
+   sign-off (at least +0.005 and +0.049 ns), port skew within 0.45 ns,
+   clock slew within 150 ps, clock fanout within 8, and each SRAM's clock
+   lead no further from 0.6 ns than in release 1.1.
+
+The moves are 47 to 60 um long: within 30 um the cluster below bank 2
+finds one free run, and VDD 3's moves within 30 um raise it (run I2). A move of a level-5 to level-8 buffer changes the arrival at its
+registers, and through the mean arrival the budgets of every port path
+(the port budgets count from the mean arrival of the registers; a level-4
+buffer reaches about 965 of 15,449 registers, so a change d there moves the
+mean by about d/16). The size of the change and its goals on
+``cells_moved``, ``cells_added``, ``cells_resized`` and
+``nets_rerouted`` follow from a trial of the whole ECO, moves, route and
+every repair pass, which has not been run: release 1.2 has no sign-off
+configuration yet, and this section gives no goal.
+
+The ECO's first stage with the 15 kept moves, routed on a scratch copy
+before any repair (run I2), kept setup at +0.001 ns but missed hold by
+0.176 ns at the fast corner: the move of ``clkbuf_6_61_0`` (level 6, 47
+um) lengthened its 1.9 mm output net by 284 um, and its three level-8
+loads then clock their registers 0.6 ns after their own input, late
+against paths from other branches. By step 5 that move is made shorter or
+dropped before any repair. Without it (a second routed trial) the cluster
+below bank 2 gains 0.06 mV at VSS 1 and nothing at VDD 2, under the bar,
+and hold still missed by 0.081 ns, at the inputs of tile-cache bank 1's
+east SRAM: its clock buffer shares ``clknet_5_31_0`` with the moved
+``clkbuf_6_62_0`` (VDD 10), which the reroute lengthened by 383 um. So
+the moves that carry the gains are the level-6 buffers' and cost hold
+through the nets around them; the set of moves is to be judged again, a
+cluster at a time, routed and timed, before the ECO goes on, and
+``eco/clock_spread_moves.tsv`` is not yet final.

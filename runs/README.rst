@@ -466,6 +466,16 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,553,577
      - ``f11-release.rst``
+   * - I2
+     - 759fb8b rebuilt, scripts of this run's commit
+     - releases 1.0 and 1.1 rebuilt to their views with F11's sums; release 1.1's hot spots from the sign-off's ``power`` and ``ir`` checks alone; 15 clock-buffer moves kept by a quick IR trial (VSS maximum 14.47 to 13.61 mV at 1.25 times, VDD 15.35 mV unchanged); the ECO's first stage on a scratch copy; no release
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
+     - ``i2-hot-spots.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened
@@ -480,7 +490,7 @@ Area is the standard-cell area without the macros
 ``signoff.csv`` is written by the sign-off command's ``--record``; it holds
 the figures of the last sign-off, F10's, which are equal to F9's. The layout pictures (``f2-routed.png``
 to ``f9-routed.png``) are drawn by ``flow/image.py`` from the final DEF, and
-the IR maps (``f2-ir-vdd.png`` to ``f9-ir-vss.png``) by
+the IR maps (``f2-ir-vdd.png`` to ``f9-ir-vss.png``, and I2's) by
 ``tests/power/ir_map.py`` from the run's voltage files. The current of each
 supply pin in the integration notes is summed from F9's IR solution by
 ``h1-tap-current.py`` (F2's before it).
