@@ -177,6 +177,12 @@ clkbuf_6_60_0_clk_regs, not a filler``, exit 1), and a trial whose two
 spots send one buffer to two places stopped ``flow/spread_keep.py``
 (``FAIL b1 goes to two places``, exit 1).
 
+``make hot-spots`` (at about 00:35 on 2026-12-24) and ``make
+spread-trial`` (00:51 to 01:05), run again in the same build folder with
+the scripts of commit 6343500, found the same 20 spots, printed the same summary, and the moves that
+they kept equalled ``eco/clock_spread_moves.tsv`` (the target's ``diff``
+passed).
+
 The route (``flow/eco_route.tcl``, ``THREADS=8``, by hand) went from 377
 to 0 violations with 0 antenna violations. The 23 nets grew from 9,063 to
 10,727 um of wire in all; the longest growths were the nets that feed
