@@ -982,4 +982,6 @@ east SRAM: its clock buffer shares ``clknet_5_31_0`` with the moved
 the moves that carry the gains are the level-6 buffers' and cost hold
 through the nets around them; the set of moves is to be judged again, a
 cluster at a time, routed and timed, before the ECO goes on, and
-``eco/clock_spread_moves.tsv`` is not yet final.
+``eco/clock_spread_moves.tsv`` is not yet final. VDD 3's seven moves
+alone, routed, missed nothing but left setup at +0.004 ns and hold at
++0.032 ns, outside the bar of step 5 before any repair.

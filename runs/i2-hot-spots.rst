@@ -235,13 +235,22 @@ carry the gains at VSS 1, VDD 2 and VDD 10, thus give timing away through
 the nets around them, before any repair; the seven moves at VDD 3 were
 not judged alone.
 
+A third trial made VDD 3's seven moves alone (the quick analysis: 0.62 mV
+at VDD 3). Nine clock nets were rerouted (68, 3, 2 and then 0
+violations), and read the same way the layout gave setup +0.004 ns and
+hold +0.032 ns (fast corner, at the scan input of
+``u_engine.u_core.read_valid[2]``), against release 1.1's +0.006 and
++0.050 ns: no miss, but 2 ps of setup and 18 ps of hold given away before
+any repair, outside the bar of 1 ps in step 5 of Release 1.2.
+
 Not done
 --------
 
 - The moves are not settled: the level-6 moves at VSS 1 / VDD 2 and VDD 10
   miss hold once routed, and without them only VDD 3's and part of VDD 10's
-  gains may stand, which lower neither rail's maximum. A trial of each
-  cluster's moves alone, routed and timed, is next.
+  gains may stand, which lower neither rail's maximum; VDD 3's moves alone
+  give away 2 ps of setup and 18 ps of hold once routed. VDD 10's moves
+  without ``clkbuf_6_62_0``, and shorter moves, are not yet tried.
 - The ECO's repair passes, final stage, GDS, views, sign-off configuration
   and goals, release 1.2 and its make target: not built (specification,
   Release 1.2, lists what remains).
