@@ -429,7 +429,7 @@ hot-spots: $(SPREAD_SIGNOFF)/ir/VSS.voltage.csv
 # eco/clock_spread_moves.tsv, since release 1.2's build reads no sign-off folder of release 1.1
 spread-trial: hot-spots $(ECO_BUILD)/ofe_typ.spef
 	rm -rf $(SPREAD_DIR)/trial
-	CLUSTER_MW=0.15 flow/spread_trial.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/ofe_typ.spef $(SPREAD_SIGNOFF)/power/instances.tsv \
+	CLUSTER_MW=0.15 WIRE_UM=15 flow/spread_trial.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/ofe_typ.spef $(SPREAD_SIGNOFF)/power/instances.tsv \
 	  $(SPREAD_DIR)/spots.tsv $(SPREAD_DIR)/trial 10
 	python3 flow/spread_keep.py $(SPREAD_DIR)/trial $(SPREAD_DIR)/moves.tsv
 	diff eco/clock_spread_moves.tsv $(SPREAD_DIR)/moves.tsv

@@ -140,6 +140,43 @@ dict for {y entry} $rows {
   }
 }
 
+# the other pins of each cluster buffer's input and output nets, so that a move can be judged by the wire
+# that it adds to or takes from the two nets (the buffer's own clock arrival and that of its sinks)
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [um $x] [um $y]
+}
+set net_table [open $out/nets.tsv w]
+puts $net_table "instance\trole\tnet\tx_um\ty_um"
+foreach members $clusters {
+  foreach name $members {
+    set inst [lindex [dict get $place $name] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        continue
+      }
+      set role [expr {[$iterm isOutputSignal] ? "out" : "in"}]
+      set net [$iterm getNet]
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          puts $net_table [join [list [plain $name] $role [plain [$net getName]] {*}[lmap v [pin_xy $other] {format %.2f $v}]] \t]
+        }
+      }
+      foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        puts $net_table [join [list [plain $name] $role [plain [$net getName]] [format %.2f [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]] \
+          [format %.2f [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]] \t]
+      }
+    }
+  }
+}
+close $net_table
+
 set table [open $out/clusters.tsv w]
 puts $table "cluster\tinstance\tmaster\tx_um\ty_um\twidth_um\tpower_mw\tnear_mw"
 set run_table [open $out/runs.tsv w]

@@ -45,6 +45,14 @@ def main():
                 place = (move["x_um"], move["y_um"], move["orient"])
                 if moves.setdefault(move["instance"], place) != place:
                     sys.exit(f"FAIL {move['instance']} goes to two places")
+    unmoved = trial / "unmoved.txt"
+    if not unmoved.exists():
+        sys.exit(f"FAIL {unmoved} is missing")
+    for line in unmoved.read_text().splitlines():
+        variant, text = line.split(": ", 1)
+        spot = variant.rsplit("_", 1)[0]
+        if spot not in spots and variant.endswith("_kept"):
+            lines.append(f"{spot}: not moved, {text}")
     places = [(float(x), float(y), name) for name, (x, y, _) in moves.items()]
     for x, y, name in places:
         for ox, oy, other in places:

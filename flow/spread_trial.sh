@@ -17,6 +17,7 @@ db=$1 spef=$2 power=$3 spots=$4 out=$5 jobs=${6:-8}
 reach=${SPREAD_REACH:-60}
 keep='^clkbuf_[0-4]_'
 mkdir -p "$out"
+: > "$out/unmoved.txt"
 
 CLUSTER_DB=$db CLUSTER_SPEF=$spef CLUSTER_OUT=$out/clusters openroad -no_init -exit flow/clock_clusters.tcl > "$out/clusters.log" 2>&1 \
   || { tail -20 "$out/clusters.log"; exit 1; }
@@ -31,9 +32,10 @@ tail -n +2 "$spots" | cut -f1,2 | while read -r rail rank; do
     name=${rail}_${rank}_$kind
     mkdir -p "$out/$name"
     pattern=$([ $kind = all ] && echo '^$' || echo "$keep")
-    python3 flow/spread_moves.py "$out/clusters/clusters.tsv" "$out/clusters/runs.tsv" "$spots" "$rail" "$rank" "$reach" \
+    python3 flow/spread_moves.py "$out/clusters/clusters.tsv" "$out/clusters/runs.tsv" "$out/clusters/nets.tsv" "$spots" "$rail" "$rank" "$reach" \
       "$pattern" "$out/$name/moves.tsv" > "$out/$name/moves.log"
     if [ "$(wc -l < "$out/$name/moves.tsv")" -le 1 ]; then
+      echo "$name: $(grep -c 'no free run' "$out/$name/moves.log") buffers without a free run that keeps their nets; $(tail -1 "$out/$name/moves.log")" >> "$out/unmoved.txt"
       rm -rf "${out:?}/$name"
     fi
   done
