@@ -238,6 +238,7 @@ ci-tests: $(ECO_SRC)/design.json
 	python3 -m pytest tests/model -q
 	signoff run signoff/ofe.toml --only lock,design --out build/signoff/ci -j 1
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco -j 8
+	signoff run $(ECO2_CONFIG) --only lock,design --out build/signoff/ci_eco2 -j 1
 
 # hand-off views of the final database, each stamped like a stage
 .PHONY: views
@@ -429,10 +430,129 @@ hot-spots: $(SPREAD_SIGNOFF)/ir/VSS.voltage.csv
 # eco/clock_spread_moves.tsv, since release 1.2's build reads no sign-off folder of release 1.1
 spread-trial: hot-spots $(ECO_BUILD)/ofe_typ.spef
 	rm -rf $(SPREAD_DIR)/trial
-	CLUSTER_MW=0.15 WIRE_UM=15 flow/spread_trial.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/ofe_typ.spef $(SPREAD_SIGNOFF)/power/instances.tsv \
+	CLUSTER_MW=0.15 WIRE_UM=15 NET_UM=800 flow/spread_trial.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/ofe_typ.spef $(SPREAD_SIGNOFF)/power/instances.tsv \
 	  $(SPREAD_DIR)/spots.tsv $(SPREAD_DIR)/trial 10
 	python3 flow/spread_keep.py $(SPREAD_DIR)/trial $(SPREAD_DIR)/moves.tsv
 	diff eco/clock_spread_moves.tsv $(SPREAD_DIR)/moves.tsv
+
+# release 1.2 (specification, Release 1.2): release 1.1's TopMetal1 straps widened to 30 um on its final
+# database (flow/eco_straps.py), a change on TopMetal1 alone, which carries no signal wire, so no cell moves and
+# no net is rerouted; then the fillers' check, GDS and views. The clock-buffer moves of eco/clock_spread_moves.tsv
+# would come before the final stage (flow/eco_clock_spread.tcl, then a route and repair passes), but the trial of
+# run I3 kept none, so the table holds no move and the build checks that it holds none.
+ECO2_BUILD := build/ofe_eco2
+ECO2_CONFIG := signoff/ofe_eco2.toml
+ECO2_MOVES := eco/clock_spread_moves.tsv
+.PHONY: eco2-final eco2-views eco2-signoff eco2-own-checks eco2-except eco2-density eco2-timing eco2-arrivals release-1.2
+
+eco2-final: $(ECO2_BUILD)/6_final.gds
+
+ifneq ($(BUILD),$(ECO2_BUILD))
+ifneq ($(BUILD),$(ECO_BUILD))
+
+$(ECO2_BUILD)/straps.sum: FORCE | $(ECO_BUILD)/6_final.odb
+	$(call stamp,$(ECO_BUILD)/6_final.odb flow/eco_straps.py $(ECO2_MOVES))
+
+$(ECO2_BUILD)/8_0_straps.odb: $(ECO2_BUILD)/straps.sum
+	@if grep -v '^#' $(ECO2_MOVES) | tail -n +2 | grep -q .; then \
+	  echo "$(ECO2_MOVES) holds moves: release 1.2's stages make none (specification, Release 1.2)"; exit 1; fi
+	$(call run,$(OPENROAD_PYTHON) flow/eco_straps.py $(ECO_BUILD)/6_final.odb $@,$(ECO2_BUILD)/8_0_straps.log)
+	@grep '^eco_straps' $(ECO2_BUILD)/8_0_straps.log
+
+$(ECO2_BUILD)/final.sum: FORCE | $(ECO2_BUILD)/8_0_straps.odb
+	$(call stamp,$(ECO2_BUILD)/8_0_straps.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+
+$(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/final.sum
+	$(call run,OUT_DIR=$(ECO2_BUILD) FINAL_IN=8_0_straps $(OPENROAD) flow/final.tcl,$(ECO2_BUILD)/6_1_final.log)
+
+$(ECO2_BUILD)/6_final.gds: $(ECO2_BUILD)/6_final.odb
+	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(ECO2_BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(ECO2_BUILD)/6_2_gds.log)
+
+$(ECO2_BUILD)/6_final.odb: THREADS = $(ECO_THREADS)
+
+endif
+endif
+
+# TopMetal1's share of the die against the kit's global density bounds (TM1.c, TM1.d), which the sign-off's
+# DRC leaves out with the density deck
+eco2-density: $(ECO2_BUILD)/6_final.odb
+	$(OPENROAD_PYTHON) flow/tm1_density.py $(ECO_BUILD)/6_final.odb 2>&1 | grep -E 'TopMetal1|FAIL'
+	$(OPENROAD_PYTHON) flow/tm1_density.py $(ECO2_BUILD)/6_final.odb 2>&1 | grep -E 'TopMetal1|FAIL'
+
+# release 1.2's timing from its views' extraction, read as the repair passes read it, and the clock arrivals at
+# every register against release 1.1's, at the slow and fast corners (flow/eco2_arrivals.tcl)
+eco2-timing: $(ECO2_BUILD)/ofe_slow.spef
+	mkdir -p $(ECO2_BUILD)/timing
+	$(call run,TIMING_DB=$(ECO2_BUILD)/6_final.odb TIMING_SPEF=$(ECO2_BUILD)/ofe OUT_DIR=$(ECO2_BUILD)/timing ECO_IN=final ECO_TAG=r12 \
+	  THREADS=4 $(OPENROAD) flow/eco_timing.tcl,$(ECO2_BUILD)/timing/timing.log)
+	grep -A9 '^== hold at' $(ECO2_BUILD)/timing/timing.log | grep -E '^==|VIOLATED|MET' | awk '/^==/{print; n=0; next} n++<1'
+
+eco2-arrivals: $(ECO2_BUILD)/ofe_slow.spef $(ECO_BUILD)/ofe_slow.spef
+	mkdir -p $(ECO2_BUILD)/arrivals
+	for corner in slow fast; do \
+	  for release in 11:$(ECO_BUILD) 12:$(ECO2_BUILD); do \
+	    DB=$${release#*:}/6_final.odb SPEF=$${release#*:}/ofe_$$corner.spef CORNER=$$corner MOVES=$(ECO2_MOVES) \
+	      OUT=$(ECO2_BUILD)/arrivals/r$${release%%:*}_$$corner $(OPENROAD) flow/eco2_arrivals.tcl \
+	      > $(ECO2_BUILD)/arrivals/r$${release%%:*}_$$corner.log 2>&1 || { tail -5 $(ECO2_BUILD)/arrivals/r$${release%%:*}_$$corner.log; exit 1; }; \
+	  done; \
+	  python3 flow/eco2_arrivals.py $(ECO2_BUILD)/arrivals/r11_$$corner.tsv $(ECO2_BUILD)/arrivals/r12_$$corner.tsv $$corner || exit 1; \
+	done
+
+# the frozen check's except list and the ECO's size, from release 1.1's and 1.2's final databases
+# (flow/eco2_except.py); the list in signoff/ofe_eco2.toml must equal the one that this build gives
+eco2-except: $(ECO2_BUILD)/6_final.odb
+	$(OPENROAD_PYTHON) flow/eco2_except.py $(ECO_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.odb $(ECO2_MOVES) \
+	  $(ECO2_BUILD)/except.toml > $(ECO2_BUILD)/except.log 2>&1 || (tail -20 $(ECO2_BUILD)/except.log; exit 1)
+	cat $(ECO2_BUILD)/except.log
+	python3 flow/eco2_except.py --compare $(ECO2_BUILD)/except.toml $(ECO2_CONFIG)
+
+eco2-views: $(ECO2_BUILD)/6_final.gds
+	$(MAKE) BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.odb -o $(ECO2_BUILD)/6_final.gds views
+
+ECO2_SIGNOFF_FLAGS ?= --release
+eco2-signoff: eco2-views eco2-except $(ECO_BUILD)/1_synth.v
+	status=0; \
+	signoff run $(ECO2_CONFIG) -j 12 $(ECO2_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco2-own-checks || status=1; \
+	exit $$status
+
+eco2-own-checks:
+	$(MAKE) -k BUILD=$(ECO2_BUILD) SIGNOFF_OUT=build/signoff/ofe_eco2 SIGNOFF_CONFIG=$(ECO2_CONFIG) \
+	  SIGNOFF_TIMING=build/signoff/ofe_eco2/timing/func/slow_1p08V_125C FOUR_STATE_NETLIST=$(ECO2_BUILD)/6_final.v \
+	  -o $(ECO2_BUILD)/6_final.odb -o $(ECO2_BUILD)/6_final.gds own-checks
+
+# release 1.2 from an empty build folder: release 1.0's flow, release 1.1's ECO and views, release 1.2's ECO,
+# views and sign-off with the release bars and its own checks; then the sign-offs of releases 1.0 and 1.1, each
+# into its own folder. About 8.5 hours at run F11's pace: make's content stamps let a second invocation resume.
+release-1.2:
+	status=0; \
+	$(MAKE) -k eco-synth eco2-signoff || status=1; \
+	$(MAKE) -k signoff || status=1; \
+	$(MAKE) -k ECO_SIGNOFF_FLAGS=--release eco-signoff || status=1; \
+	exit $$status
+
+# the expected figure at every hot spot for the whole change: the quick analysis of the database with the
+# straps widened, with release 1.1's instance powers
+.PHONY: spread-expected
+spread-expected: hot-spots $(ECO2_BUILD)/8_0_straps.odb
+	mkdir -p $(SPREAD_DIR)/expected
+	QUICK_DB=$(ECO2_BUILD)/8_0_straps.odb QUICK_POWER=$(SPREAD_SIGNOFF)/power/instances.tsv QUICK_OUT=$(SPREAD_DIR)/expected/ir \
+	  $(OPENROAD) flow/ir_quick.tcl > $(SPREAD_DIR)/expected/quick.log 2>&1 || (tail -20 $(SPREAD_DIR)/expected/quick.log; exit 1)
+	$(OPENROAD_PYTHON) flow/ir_spots.py $(ECO2_BUILD)/8_0_straps.odb $(SPREAD_DIR)/expected/ir $(SPREAD_SIGNOFF)/power/instances.tsv \
+	  $(SPREAD_DIR)/expected/spots $(SPREAD_DIR)/spots.tsv > $(SPREAD_DIR)/expected/spots.log 2>&1 || (tail -20 $(SPREAD_DIR)/expected/spots.log; exit 1)
+	rm -f $(SPREAD_DIR)/expected/ir/*.csv
+	grep -E '^(VDD|VSS):' $(SPREAD_DIR)/expected/spots.txt
+
+# release 1.2's figure at every hot spot of release 1.1 (the spots of make hot-spots), from release 1.2's
+# sign-off, and its IR maps
+.PHONY: eco2-hot-spots
+eco2-hot-spots: hot-spots
+	test -f build/signoff/ofe_eco2/ir/VSS.voltage.csv
+	mkdir -p $(ECO2_BUILD)/spots
+	$(OPENROAD_PYTHON) flow/ir_spots.py $(ECO2_BUILD)/6_final.odb build/signoff/ofe_eco2/ir build/signoff/ofe_eco2/power/instances.tsv \
+	  $(ECO2_BUILD)/spots/spots $(SPREAD_DIR)/spots.tsv > $(ECO2_BUILD)/spots/spots.log 2>&1 || (tail -20 $(ECO2_BUILD)/spots/spots.log; exit 1)
+	python3 tests/power/ir_map.py build/signoff/ofe_eco2/ir $(ECO2_BUILD)/spots/map
+	grep -E '^(VDD|VSS):' $(ECO2_BUILD)/spots/spots.txt
 
 -include tests/gates.mk tests/power.mk
 

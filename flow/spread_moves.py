@@ -10,8 +10,12 @@
 # in another row than its own, where neither the buffer's input net nor its output net changes its
 # length by more than WIRE_UM (environment, default 15 um; the length is the rectilinear spanning tree
 # of the net's pins, the buffer's taken at its centre), since a longer or shorter clock wire moves the
-# arrival at every register below the buffer. Among those places the one furthest from the spot is
-# chosen and, between equal ones, the furthest south; a run takes one buffer. KEEP is a regular expression: buffers whose names match
+# arrival at every register below the buffer. A buffer whose input or output net spans more than NET_UM
+# (environment, default 800 um, the same spanning tree) is not moved at all: the route of the ECO gives
+# such a net a new path, which can be hundreds of um longer whatever the move (run I3: a 3.8 um move of
+# clkbuf_6_62_0 took its 1,471 um input net to 1,799 um and missed hold at an SRAM on that net). Among
+# the places left the one furthest from the spot is chosen and, between equal ones, the furthest south; a
+# run takes one buffer. KEEP is a regular expression: buffers whose names match
 # it stay where they are (the high-level buffers, whose wires the port budgets follow). OUT receives
 # the moves (instance, x_um, y_um, orient) and prints each with its distance.
 import csv
@@ -55,6 +59,7 @@ def main():
     clusters, runs, nets, spots = read(sys.argv[1]), read(sys.argv[2]), read(sys.argv[3]), read(sys.argv[4])
     rail, rank, reach, keep, out = sys.argv[5], sys.argv[6], float(sys.argv[7]), re.compile(sys.argv[8]), sys.argv[9]
     wire = float(os.environ.get("WIRE_UM", "15"))
+    longest = float(os.environ.get("NET_UM", "800"))
     pins = {}
     for row in nets:
         pins.setdefault((row["instance"], row["role"]), []).append((float(row["x_um"]), float(row["y_um"])))
@@ -71,6 +76,10 @@ def main():
         if (name, "in") not in pins or (name, "out") not in pins:
             sys.exit(f"FAIL {name} has no input or output net in {sys.argv[3]}")
         before = {role: spanning(pins[(name, role)] + [(x, y)]) for role in ("in", "out")}
+        if max(before.values()) > longest:
+            print(f"{name}: not moved, its input net spans {before['in']:.0f} um and its output net "
+                  f"{before['out']:.0f} um, more than {longest:g} um")
+            continue
         best = None
         for run in runs:
             if run["instance"] != name:

@@ -35,7 +35,7 @@ tail -n +2 "$spots" | cut -f1,2 | while read -r rail rank; do
     python3 flow/spread_moves.py "$out/clusters/clusters.tsv" "$out/clusters/runs.tsv" "$out/clusters/nets.tsv" "$spots" "$rail" "$rank" "$reach" \
       "$pattern" "$out/$name/moves.tsv" > "$out/$name/moves.log"
     if [ "$(wc -l < "$out/$name/moves.tsv")" -le 1 ]; then
-      echo "$name: $(grep -c 'no free run' "$out/$name/moves.log") buffers without a free run that keeps their nets; $(tail -1 "$out/$name/moves.log")" >> "$out/unmoved.txt"
+      echo "$name: $(grep -c 'no free run' "$out/$name/moves.log") buffers without a free run that keeps their nets, $(grep -c 'not moved, its input net' "$out/$name/moves.log") on a net too long to move; $(tail -1 "$out/$name/moves.log")" >> "$out/unmoved.txt"
       rm -rf "${out:?}/$name"
     fi
   done
