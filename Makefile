@@ -428,16 +428,16 @@ hot-spots: $(SPREAD_SIGNOFF)/ir/VSS.voltage.csv
 
 # the trial's query counts clusters from 0.15 mW within 40 um; the moves that it keeps are committed in
 # eco/clock_spread_moves.tsv, since release 1.2's build reads no sign-off folder of release 1.1
-spread-trial: hot-spots $(ECO_BUILD)/ofe_typ.spef
+spread-trial: hot-spots eco-views
 	rm -rf $(SPREAD_DIR)/trial
 	CLUSTER_MW=0.15 WIRE_UM=15 NET_UM=800 flow/spread_trial.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/ofe_typ.spef $(SPREAD_SIGNOFF)/power/instances.tsv \
 	  $(SPREAD_DIR)/spots.tsv $(SPREAD_DIR)/trial 10
 	python3 flow/spread_keep.py $(SPREAD_DIR)/trial $(SPREAD_DIR)/moves.tsv
 	diff eco/clock_spread_moves.tsv $(SPREAD_DIR)/moves.tsv
 
-# release 1.2 (specification, Release 1.2): release 1.1's TopMetal1 straps widened to 30 um on its final
-# database (flow/eco_straps.py), a change on TopMetal1 alone, which carries no signal wire, so no cell moves and
-# no net is rerouted; then the fillers' check, GDS and views. The clock-buffer moves of eco/clock_spread_moves.tsv
+# release 1.2 (specification, Release 1.2): release 1.1's TopMetal1 straps widened from 20 to 23 um on its
+# final database (flow/eco_straps.py), a change on TopMetal1 alone, which carries no signal wire, so no cell
+# moves and no net is rerouted; then the fillers' check, GDS and views. The clock-buffer moves of eco/clock_spread_moves.tsv
 # would come before the final stage (flow/eco_clock_spread.tcl, then a route and repair passes), but the trial of
 # run I3 kept none, so the table holds no move and the build checks that it holds none.
 ECO2_BUILD := build/ofe_eco2

@@ -3,24 +3,27 @@
 #
 #   openroad -no_init -python flow/eco_straps.py IN_DB OUT_DB [WIDTH_UM SPACE_UM]
 #
-# WIDTH_UM is 30 and SPACE_UM 3 unless given (the release's figures, so that make's stamp on this file
-# covers them): 30 um takes TopMetal1 from 39.6% to 57.1% of the die in run I3, under the kit's
-# maximum of 70% (TM1.d); 40 um would pass it.
+# WIDTH_UM is 23 and SPACE_UM 3 unless given (the release's figures, so that make's stamp on this file
+# covers them). A wider strap lowers the drop at the hot spots but covers more of the signal wires below,
+# whose capacitance to it slows the paths that they carry. In run I3, at the views' extraction, 23 um
+# gave the worst setup path +0.00535 ns against release 1.1's +0.006, within the 1 ps of the
+# specification, where 25 um gave +0.00427 and 30 um +0.0029 ns (0.002931 at sign-off).
 #
 # A strap is a TopMetal1 box of VDD or VSS, 20 um wide and taller than 500 um (the straps that run across
-# the core). Each grows about its centre to WIDTH_UM, less where another net's TopMetal1 shape (a wire or
-# a pin) beside it would come closer than SPACE_UM (where that shape is a strap that grows too, each takes
-# half of the room between them), and never past the core's east and west edges. The
-# via stacks and TopVia1 arrays under the straps stay as they are. The script prints each strap's old and
-# new edges and stops when no strap is found, when a strap cannot grow at all, or when two grown straps
-# of different nets come closer than SPACE_UM.
+# the core, and the two west collectors). Each grows about its centre to WIDTH_UM, less where a TopMetal1
+# shape (a wire or a pin, of any net, that the strap does not touch) beside it would come closer than
+# SPACE_UM, where that shape is a strap that grows too each taking half of the room between them, and
+# never past the core's east and west edges. A strap stays one box. The via stacks and TopVia1 arrays
+# under the straps stay as they are. The script prints each strap's old and new edges and stops when no
+# strap is found, when a strap cannot grow at all, or when a grown strap comes closer than SPACE_UM to a
+# shape that it does not touch.
 import sys
 
 import odb
 
 STRAP_UM = 20.0
 TALL_UM = 500.0
-WIDTH_UM = 30.0
+WIDTH_UM = 23.0
 SPACE_UM = 3.0
 
 
@@ -67,7 +70,11 @@ def main():
         left, right = centre - half, centre + half
         left, right = max(left, core.xMin()), min(right, core.xMax())
         for name, ox0, oy0, ox1, oy1, grows in shapes:
-            if name == net.getName() or oy1 + space <= y0 or oy0 - space >= y1:
+            if oy1 + space <= y0 or oy0 - space >= y1:
+                continue
+            # a shape of the same net that the strap touches (the collector that it ends on, the strap itself)
+            # merges with it; any other keeps its distance, whatever its net, or the gap becomes a notch
+            if name == net.getName() and ox0 <= x1 and ox1 >= x0 and oy0 <= y1 and oy1 >= y0:
                 continue
             # another strap that grows too gets half of the room between the two
             if ox1 <= x0:
@@ -85,14 +92,24 @@ def main():
     # grown straps of different nets must keep the spacing between themselves too
     for i, (net, _, box, left, right) in enumerate(planned):
         for other, _, obox, oleft, oright in planned[i + 1:]:
-            if other.getName() == net.getName():
-                continue
             if obox.yMax() + space <= box.yMin() or obox.yMin() - space >= box.yMax():
                 continue
             gap = max(oleft - right, left - oright)
             if gap < space:
                 sys.exit(f"FAIL grown straps of {net.getName()} at x {left / dbu:.2f} and {other.getName()} at "
                          f"x {oleft / dbu:.2f} lie {gap / dbu:.2f} um apart")
+    # and each grown strap from every other shape that it does not touch
+    for net, _, box, left, right in planned:
+        for name, ox0, oy0, ox1, oy1, grows in shapes:
+            if grows or oy1 + space <= box.yMin() or oy0 - space >= box.yMax():
+                continue
+            if (name == net.getName() and ox0 <= box.xMax() and ox1 >= box.xMin() and oy0 <= box.yMax()
+                    and oy1 >= box.yMin()):
+                continue
+            gap = max(ox0 - right, left - ox1)
+            if gap < space:
+                sys.exit(f"FAIL the grown {net.getName()} strap at x {left / dbu:.2f}..{right / dbu:.2f} lies "
+                         f"{gap / dbu:.2f} um from {name}'s TopMetal1 at x {ox0 / dbu:.2f}..{ox1 / dbu:.2f}")
 
     added = 0.0
     for net, swire, box, left, right in planned:

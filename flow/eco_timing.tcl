@@ -19,6 +19,9 @@ foreach {corner scale} $spread {
 read_constraints func
 set_propagated_clock [all_clocks]
 report_stage read
+# the worst slacks again to 0.01 ps, to compare releases within the 1 ps of the specification (Release 1.2)
+report_worst_slack -max -digits 5
+report_worst_slack -min -digits 5
 # the worst hold endpoints at each corner, over every path group
 foreach corner {slow typ fast} {
   puts "== hold at $corner"
