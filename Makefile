@@ -479,13 +479,23 @@ eco2-density: $(ECO2_BUILD)/6_final.odb
 	$(OPENROAD_PYTHON) flow/tm1_density.py $(ECO_BUILD)/6_final.odb 2>&1 | grep -E 'TopMetal1|FAIL'
 	$(OPENROAD_PYTHON) flow/tm1_density.py $(ECO2_BUILD)/6_final.odb 2>&1 | grep -E 'TopMetal1|FAIL'
 
-# release 1.2's timing from its views' extraction, read as the repair passes read it, and the clock arrivals at
-# every register against release 1.1's, at the slow and fast corners (flow/eco2_arrivals.tcl)
-eco2-timing: $(ECO2_BUILD)/ofe_slow.spef
+# release 1.2's timing from its views' extraction, read as the repair passes read it, against release 1.1's read
+# the same way (worst slacks to 0.01 ps and each SRAM's clock lead), and the clock arrivals at every register
+# against release 1.1's, at the slow and fast corners (flow/eco2_arrivals.tcl)
+eco2-timing: $(ECO2_BUILD)/ofe_slow.spef $(ECO_BUILD)/ofe_slow.spef
 	mkdir -p $(ECO2_BUILD)/timing
-	$(call run,TIMING_DB=$(ECO2_BUILD)/6_final.odb TIMING_SPEF=$(ECO2_BUILD)/ofe OUT_DIR=$(ECO2_BUILD)/timing ECO_IN=final ECO_TAG=r12 \
-	  THREADS=4 $(OPENROAD) flow/eco_timing.tcl,$(ECO2_BUILD)/timing/timing.log)
-	grep -A9 '^== hold at' $(ECO2_BUILD)/timing/timing.log | grep -E '^==|VIOLATED|MET' | awk '/^==/{print; n=0; next} n++<1'
+	for release in 11:$(ECO_BUILD) 12:$(ECO2_BUILD); do \
+	  TIMING_DB=$${release#*:}/6_final.odb TIMING_SPEF=$${release#*:}/ofe OUT_DIR=$(ECO2_BUILD)/timing ECO_IN=final \
+	    ECO_TAG=r$${release%%:*} THREADS=4 $(OPENROAD) flow/eco_timing.tcl > $(ECO2_BUILD)/timing/r$${release%%:*}.log 2>&1 \
+	    || { tail -20 $(ECO2_BUILD)/timing/r$${release%%:*}.log; exit 1; }; \
+	  echo "r$${release%%:*} (release 1.1 is r11, release 1.2 r12):"; grep -E '^worst slack (max|min) [-0-9.]{7,}$$' $(ECO2_BUILD)/timing/r$${release%%:*}.log; \
+	done
+	grep '^sram .*/A_CLK ' $(ECO2_BUILD)/timing/r11.log | awk '{print $$2, $$11}' > $(ECO2_BUILD)/timing/leads11.txt
+	grep '^sram .*/A_CLK ' $(ECO2_BUILD)/timing/r12.log | awk '{print $$11}' > $(ECO2_BUILD)/timing/leads12.txt
+	paste -d ' ' $(ECO2_BUILD)/timing/leads11.txt $(ECO2_BUILD)/timing/leads12.txt | sed 's/,//g' | \
+	  awk '{d1 = $$2 - 0.6; d2 = $$3 - 0.6; if (d1 < 0) d1 = -d1; if (d2 < 0) d2 = -d2; \
+	    printf "%s lead 1.1 %.3f ns, 1.2 %.3f ns%s\n", $$1, $$2, $$3, (d2 > d1 + 0.0005 ? ", further from 0.6 ns" : ""); n++} \
+	    END {if (n != 15) {print "FAIL " n " SRAM leads read, not 15"; exit 1}}'
 
 eco2-arrivals: $(ECO2_BUILD)/ofe_slow.spef $(ECO_BUILD)/ofe_slow.spef
 	mkdir -p $(ECO2_BUILD)/arrivals

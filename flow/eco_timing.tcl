@@ -1,11 +1,13 @@
 # The timing of a routed database from its extraction, read as the repair passes read it (the
 # extraction before the constraints, so that the port budgets' reference pins are the sign-off's),
-# in mode func at the three corners: the stage report of flow/parasitics.tcl, with its paths.
+# in mode func at the three corners: the stage report of flow/parasitics.tcl, with its paths, and each
+# SRAM's clock lead (flow/sram_clock.tcl).
 #
 #   TIMING_DB=... TIMING_SPEF=STEM OUT_DIR=... ECO_IN=... ECO_TAG=... openroad -no_init -exit flow/eco_timing.tcl
 #
 # STEM_slow.spef, STEM_typ.spef and STEM_fast.spef are the extraction at each corner.
 source flow/kit.tcl
+source flow/sram_clock.tcl
 source flow/parasitics.tcl
 set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
@@ -28,3 +30,5 @@ foreach corner {slow typ fast} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -sort_by_slack -format end -digits 3
 }
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded -digits 3 > $out/${eco_tag}_read_hold_all.rpt
+# each SRAM's clock lead over the registers of its wrapper, as the route stage reports it
+sram_clock::report
