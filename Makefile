@@ -473,6 +473,11 @@ $(ECO2_BUILD)/6_final.odb: THREADS = $(ECO_THREADS)
 endif
 endif
 
+# a picture of release 1.2's final layout (flow/image.py, as release 1.0's routed pictures)
+.PHONY: eco2-image
+eco2-image: $(ECO2_BUILD)/6_final.odb
+	$(call run,klayout -zz -r flow/image.py -rd def_file=$(ECO2_BUILD)/6_final.def -rd png=$(ECO2_BUILD)/6_final.png,$(ECO2_BUILD)/6_final_image.log)
+
 # TopMetal1's share of the die against the kit's global density bounds (TM1.c, TM1.d), which the sign-off's
 # DRC leaves out with the density deck
 eco2-density: $(ECO2_BUILD)/6_final.odb
