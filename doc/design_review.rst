@@ -158,30 +158,40 @@ netlist with the reset arcs enabled.
    * - R24
      - The VSS worst of release 1.1, 14.47 mV at ``clkbuf_6_61_0`` (2,216.4, 1,603.1 um), lies 4.6 um from the midpoint between the south VSS taps at x 1,668.72 and 2,773.2 um, the far point of the collector, where the budget puts about 7.4 mV, and the strap adds about 5 mV more. A plan that expects spreading to clear the spot overstates what a move can do.
      - medium
-     - The hot-spot table splits each spot's drop into collector, strap and local parts and judges each move by a quick analysis before it is made; only the local part can fall, and the table records the spots that no ECO moves (specification, Power grid, Hot spots).
-     - run I2: the VSS worst splits into 6.97 / 4.79 / 2.70 mV; the kept moves take it to 13.61 mV in the quick analysis; release 1.2 not built
+     - The hot-spot table splits each spot's drop into collector, strap and local parts and judges each change by a quick analysis before it is made; the strap part is lowered by widening the TopMetal1 straps, the collector part is recorded as set by the frozen taps (specification, Power grid, Hot spots; Release 1.2).
+     - runs I2 and I3: the VSS worst splits into 6.97 / 4.79 / 2.70 mV; release 1.2's straps take the rail maxima from 15.35 / 14.47 to 14.60 / 13.65 mV (VDD / VSS) at sign-off, and the VSS worst's strap part from 4.79 to 4.10 mV
    * - R25
      - Repair passes read +0.025 to +0.029 ns inside the stage and -0.031 to +0.006 ns after their reroute (run F9), so one repair pass timed without its wires can lose 4 to 9 times release 1.1's setup margin.
      - high
-     - Repair in passes, each from the extraction that the pass before made after its route, the last one with its 0.05 ns setup margin, as release 1.0's last repair does (specification, Release 1.2, step 4).
-     - not yet covered: the ECO's repair passes have not run
+     - Release 1.2 makes no change that needs a repair: no cell moves and no net below TopMetal1 is rerouted, and its timing is read from the extraction of the final database before the sign-off (specification, Release 1.2). A release that moves cells would repair in passes, each from the extraction that the pass before made after its route.
+     - run I3 (``make eco2-timing``: setup +0.00535 ns, hold +0.05022 ns from the views' extraction); no repair pass was run
    * - R26
      - The port budgets count from the mean clock arrival of the registers. A change d at a level-4 buffer (about 965 of 15,449 registers) moves that mean by about d/16, so the worst path, ``res_tready`` to ``frames_tracked[10]``, a port path, changes though neither its clock nor its data arrival did.
      - medium
-     - The trial keeps levels 0 to 4 of the tree in place where the spot still gains 0.3 mV (VDD 3 keeps ``clkbuf_3_6_1``, giving up 1.04 mV of gain); the ECO reports the mean arrival before and after and times every port path.
-     - run I2 (the kept moves hold no buffer of level 0 to 4); the mean arrival after the ECO is not yet measured
+     - The trial keeps levels 0 to 4 of the tree in place and no buffer moves in release 1.2; ``make eco2-arrivals`` gives the mean arrival of each clock before and after at the slow and fast corners, and the sign-off times every port path.
+     - run I3: the wider straps move ``clk``'s mean arrival by +0.46 ps at the slow corner and +0.16 ps at the fast one (``make eco2-arrivals``); at 30 um it moved by +2.44 ps
    * - R27
      - The VSS cluster sits in the top row of the channel between tile-cache banks 2 and 3 (about 3,000 nets, bank 2's pin registers). A ``sg13g2_buf_16`` is 12 um wide and the widest filler 3.84 um, so a move needs a free run of abutting fillers, and the router also moves neighbouring wires and clock trunks.
      - medium
-     - The query lists the free runs of at least the buffer's width within 60 um; a move lands on fillers alone or stops the ECO; the moved buffers' nets are rerouted after an incremental global route.
-     - run I2: within 30 um one buffer of that cluster finds a run, within 60 um five of eight; the incremental global route of the 23 nets gave no overflow message; routed on a scratch copy, the 23 clock nets grew by 1,664 um and hold missed by 0.176 ns at the fast corner under the moved ``clkbuf_6_61_0``, before any repair; the reroute of neighbouring nets is not yet counted
+     - The query lists the free runs of at least the buffer's width within 60 um; a move lands on fillers alone or stops the ECO; a move is kept only where its two nets keep their length within 15 um, and a buffer on a net over 800 um does not move (R30).
+     - runs I2 and I3: within 60 um five of the cluster's eight buffers find a run; in I3's trial six have no run that keeps their nets and two sit on nets over 800 um, so no move is made
    * - R28
      - A placement freeze and goals on ``cells_moved`` and ``cells_added`` set before the repair is known would either fail the release or be set loose after the fact; a repair that displaces a neighbour breaks ``[frozen]`` placement.
      - medium
-     - The goals come from a trial of the whole ECO (moves, route, every repair pass) with its figures and an allowance, and the ECO script writes the ``except`` list of moved and displaced cells, each with its reason (specification, Release 1.2).
-     - not yet covered: no trial of the whole ECO has run, and release 1.2 has no sign-off configuration
+     - The goals are the figures of a trial of the whole change with the allowance stated, and ``flow/eco2_except.py`` writes the ``except`` list from the two final databases, which ``make eco2-except`` compares with the configuration (specification, Release 1.2).
+     - run I3: trial and release both 0 cells added, removed, resized or moved and 2 nets rerouted (VDD, VSS); the except list is empty
    * - R29
      - One make target that builds release 1.2 from an empty folder runs release 1.0's flow, release 1.1's ECO, release 1.2's ECO and three sign-offs, about 8.5 hours at run F11's pace, more than a session.
      - low
-     - Plan for two invocations resumed by make's content stamps, and record how it ran and the SHA-1 sums of the rebuilt databases. Run I2 rebuilt releases 1.0 and 1.1 to their views in 3 h 18 min on this machine, with F11's sums.
-     - run I2 (rebuild); the release 1.2 target is not yet written
+     - ``make release-1.2``, planned as two invocations resumed by make's content stamps; the run records how it ran and the SHA-1 sums of the rebuilt databases.
+     - runs I2 (releases 1.0 and 1.1 rebuilt with F11's sums) and I3 (release 1.2's stages and sign-off on them); no single invocation from an empty folder has run
+   * - R30
+     - A move of a clock buffer reroutes the whole of its input and output nets. A long clock net gets a new path whatever the length of the move: a 3.8 um move of ``clkbuf_6_62_0`` took its 1,471 um input net to 1,799 um, and an SRAM's clock buffer on that net then missed hold by 0.066 ns.
+     - high
+     - Moves are bound to keep each net's spanning tree within 15 um, and buffers on nets that span more than 800 um stay in place (``flow/spread_moves.py``, ``NET_UM``).
+     - run I3 (the routed trial of VDD 10's three moves, and the trial after the bound, which keeps no move)
+   * - R31
+     - Wider TopMetal1 straps lie over more of the signal and clock wires below, and each wire under them gains capacitance: at 30 um the clock's mean arrival moved 2.4 ps and the worst setup path lost 3 ps, outside the 1 ps that release 1.2 may give away.
+     - high
+     - Each width is timed from the views' extraction before it is chosen; 23 um is the widest of those tried within 1 ps (specification, Release 1.2, The straps).
+     - run I3 (widths 20, 23, 25 and 30 um timed; the sign-off of a 30 um trial read +0.002931 ns)

@@ -123,12 +123,21 @@ and 5H/6. The positions and sizes below are those of F2's database. A
 change to the supply grid can move or resize the pins, so the abstract and
 ``ofe_pins.csv`` of the signing run are the reference.
 
-Inside the block, TopMetal1 straps of 10 um run north and south in 15 pairs,
-a VDD strap 14 um west of a VSS strap, 220.9 um from pair to pair. Along the
-west edge a 20 um VDD collector lies at x = 9.6 to 29.6 um and a 20 um VSS
-collector at x = 34.6 to 54.6 um, both on TopMetal1, and two Metal5
-collectors run along the south edge. Metal5 straps run east and west over
-the cells and the SRAMs, and Metal1 rails follow the rows.
+Inside the block, TopMetal1 straps run north and south across the core at
+109.3 um pitch for each rail, VDD and VSS alternating every 54.65 um, 30
+of each rail, with one more VDD strap in each of the two macro channels
+(specification, Power grid). They are 20 um wide in releases 1.0 and 1.1
+and 23 um wide in release 1.2, whose only change they are; the abstract
+lists each one. Along the south edge a VDD collector (y = 0 to 21 um) and
+a VSS collector (y = 22.64 to 43.64 um) run on TopMetal1, with Metal5
+plates where VDD crosses the VSS collector. Along the west edge a 20 um
+VDD collector lies at x = 9.6 to 29.6 um and a 20 um VSS collector at x =
+34.6 to 54.6 um, both on TopMetal1 (in release 1.2 the VDD collector
+reaches x = 30.6 um and the VSS collector x = 33.6 to 55.49 um). Metal5
+straps run east and west over the SRAMs, and Metal1 rails follow the rows.
+The description of releases 1.0 and 1.1 here earlier gave a grid of F2's
+time (10 um straps in 15 pairs); the figures above are read from release
+1.1's database (run I3, ``flow/eco_straps.py``'s listing).
 
 A south pin is 20 x 20 um, centred on the strap of its rail, and reaches
 the south edge. A west VDD pin spans 29.6 x 20 um from the edge across the
@@ -241,6 +250,12 @@ um. The IR maps are ``runs/f9-ir-vdd.png`` and ``runs/f9-ir-vss.png``,
 drawn from the voltage of every cell's supply pin in the sign-off's
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` (F2's, before the grid
 was derived from the virus power: 33.38 mV and 34.09 mV at 1.25 times).
+Release 1.2, with its straps at 23 um, measured 11.7 mV (0.974%) on VDD
+and 10.9 mV (0.910%) on VSS at the virus power, and 14.60 and 13.65 mV at
+1.25 times (run I3; maps ``runs/i3-ir-vdd.png`` and
+``runs/i3-ir-vss.png``). The currents of the pins in the table above are
+F9's; they were not measured again for release 1.2, whose wider straps
+change how the current divides between the pins.
 
 Clocks and resets
 -----------------
@@ -458,6 +473,16 @@ abstract and pin table are byte for byte release 1.0's (runs E5 and F11), and it
 Liberty views differ in the cell area and in the timing of the arcs that
 pass near the changed nets.
 
+``make eco2-views`` writes release 1.2's views, under the same names, into
+``build/ofe_eco2`` from its final database, and ``make eco2-signoff`` signs
+them off with ``signoff/ofe_eco2.toml`` (its reports in
+``build/signoff/ofe_eco2``). Release 1.2 changes only the TopMetal1 straps
+(Power): its netlists, pin table and SDC views are byte for byte release
+1.1's, its LEF abstract differs in the 64 TopMetal1 obstruction rectangles
+of the straps, and its Liberty and SPEF views differ by the capacitance
+that the wider straps add to the wires below them (run I3). Each release's
+views belong to its own folder; a chip takes all of them from one.
+
 .. list-table::
    :header-rows: 1
 
@@ -574,7 +599,7 @@ own timing and grid should leave room for them:
      - figure (F9)
      - limit
    * - setup slack
-     - +0.006 ns at the slow corner, ``res_tready`` to ``frames_tracked[10]``
+     - +0.006 ns at the slow corner, ``res_tready`` to ``frames_tracked[10]`` (+0.005297 ns in release 1.2, run I3)
      - 0 ns
    * - hold slack
      - +0.050 ns at the fast corner, +0.100 ns slow
@@ -586,7 +611,7 @@ own timing and grid should leave room for them:
      - 0.446 ns from the mean at the slow corner, 0 of 595 over
      - 0.5 ns
    * - static IR drop at 1.25 times the virus power
-     - 15.35 mV VDD, 14.47 mV VSS
+     - 15.35 mV VDD, 14.47 mV VSS (14.60 and 13.65 mV in release 1.2, run I3)
      - 24 mV
 
 The block has no fill. The sign-off does not run the kit's extra DRC
@@ -595,7 +620,8 @@ rules or its density rules for a design of this size; with both turned on
 the density rules failed: Activ 33.52% against the kit's 35% minimum,
 Metal1 26.91%, Metal2 17.80%, Metal3 22.12%, Metal4 14.53%, Metal5 9.57%
 (35% minimum each, and 25% in every 800 x 800 um window), TopMetal1
-39.61%, TopMetal2 0% (25% minimum). The chip's fill must bring the block's
+39.61% (45.1% in release 1.2 by ``flow/tm1_density.py``, run I3; the deck
+was not run on release 1.2's GDS), TopMetal2 0% (25% minimum). The chip's fill must bring the block's
 area to the kit's densities. The block's extraction and timing have no
 fill coupling, and its setup margin at sign-off is 5.8 ps (F9). LVS, the main DRC deck and the antenna
 check are clean in F9 and F10.

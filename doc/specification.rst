@@ -482,7 +482,8 @@ Power grid
 The block takes supply at six taps per rail, three on the south edge and
 three on the west edge, each a 20 um block pin on TopMetal1 at the points
 frozen with the outline. TopMetal1 collectors run along the south edge,
-below the core, and along the west edge. TopMetal1 straps, 20 um wide, run
+below the core, and along the west edge. TopMetal1 straps, 20 um wide (23
+um in release 1.2, Release 1.2), run
 north and south across the whole core at 109.3 um pitch for each rail, with
 VDD and VSS alternating every 54.65 um, and end on the south collector of
 their rail. Metal1 rails follow the rows and reach each strap of their rail
@@ -565,6 +566,7 @@ each rail as follows.
        end. With J = 21.4 nA/um² (155.1 mA over the core) and L = 2,200 um,
        7 mV needs w/P = 0.155 of each rail. 20 um at 109.3 um gives 0.183,
        and the busiest column then takes 9 mV, 2 mV of it from the margin.
+       Release 1.2's 23 um gives 0.210.
    * - crossings, stacks and rails
      - 3 mV
      - A Metal5 plate with its two TopVia1 arrays measures 0.16 ohm and
@@ -632,9 +634,11 @@ the local part is the rest (the rail stacks and rails around the spot and
 its own cells' current). These are readings of cell pins, not of the
 grid's nodes, so each part holds the last stack and rail piece of the pin
 that it reads. The clock buffers are those within 40 um of the spot and
-their share of the power of all cells there. "Trial" is the drop that the
-quick analysis gives with the moves that run I2 kept (Release 1.2), all
-applied at once; "1.2" is the released figure.
+their share of the power of all cells there. "Expected" is the drop that
+the quick analysis gives on release 1.2's database (straps at 23 um, no
+buffer moved; ``make spread-expected``) with release 1.1's instance
+powers; "1.2" is the figure of release 1.2's sign-off (``make
+eco2-hot-spots``, run I3), at the same places.
 
 .. list-table::
    :header-rows: 1
@@ -645,168 +649,164 @@ applied at once; "1.2" is the released figure.
      - 1.1 (mV)
      - collector / strap / local (mV), share from the taps
      - clock buffers (mW), share
-     - trial (mV)
+     - expected (mV)
      - 1.2 (mV)
    * - VDD 1 (2,090.9, 2,029.9)
      - row channel between tile-cache banks 0 and 1, west column
      - 15.35
      - 8.49 / 5.19 / 1.67 (89%)
      - 0.190, 45%
-     - 15.35
-     - not built
+     - 14.60
+     - 14.60
    * - VDD 2 (2,216.4, 1,606.0)
      - row below tile-cache bank 2, west column: ``clkbuf_6_61_0`` and ``clkbuf_6_60_0``
      - 14.99
      - 8.46 / 5.06 / 1.47 (90%)
      - 0.303, 63%
-     - 14.45
-     - not built
+     - 14.30
+     - 14.30
    * - VDD 3 (1,691.8, 1,350.0)
      - west of tile-cache bank 3: the clock's delay buffers ``delaybuf_15`` to ``_18``, ``clkbuf_3_6_1``
      - 14.95
      - 4.14 / 7.60 / 3.22 (79%)
      - 0.228, 88%
-     - 14.33
-     - not built
+     - 14.25
+     - 14.26
    * - VDD 4 (2,293.6, 2,022.6)
      - row channel between banks 0 and 1, west column, fill unit
      - 14.89
      - 8.46 / 5.05 / 1.38 (91%)
      - 0.185, 52%
-     - 14.90
-     - not built
+     - 14.14
+     - 14.15
    * - VDD 5 (2,180.4, 2,029.4)
      - row channel between banks 0 and 1, west column
      - 14.82
      - 8.67 / 4.98 / 1.17 (92%)
      - 0.072, 19%
-     - 14.82
-     - not built
+     - 14.08
+     - 14.08
    * - VDD 6 (2,405.0, 2,022.3)
      - row channel between banks 0 and 1, west column, AXI read unit
      - 14.80
      - 7.92 / 5.39 / 1.48 (90%)
      - 0.097, 41%
-     - 14.80
-     - not built
+     - 14.05
+     - 14.05
    * - VDD 7 (2,100.4, 1,606.0)
      - row below bank 2, west column
      - 14.73
      - 8.67 / 4.73 / 1.34 (91%)
      - 0.152, 59%
-     - 14.50
-     - not built
+     - 14.04
+     - 14.04
    * - VDD 8 (1,999.9, 2,234.0)
      - north of bank 0 at the core's north edge, AXI read unit
      - 14.72
      - 8.49 / 5.12 / 1.12 (92%)
      - 0.026, 14%
-     - 14.73
-     - not built
+     - 13.98
+     - 13.98
    * - VDD 9 (2,068.6, 2,234.5)
      - north of bank 0 at the core's north edge
      - 14.69
      - 8.49 / 5.12 / 1.08 (93%)
      - 0.026, 14%
-     - 14.69
-     - not built
+     - 13.94
+     - 13.94
    * - VDD 10 (2,551.7, 1,666.8)
      - channel between the tile-cache columns beside bank 2: ``clkbuf_6_62_0``
      - 14.68
      - 6.92 / 5.57 / 2.19 (85%)
      - 0.156, 68%
-     - 13.87
-     - not built
+     - 13.97
+     - 13.97
    * - VSS 1 (2,216.4, 1,603.1)
      - as VDD 2
      - 14.47
      - 6.97 / 4.79 / 2.70 (81%)
      - 0.303, 61%
-     - 13.61
-     - not built
+     - 13.65
+     - 13.65
    * - VSS 2 (2,127.4, 1,602.7)
      - row below bank 2, west column
      - 13.58
      - 6.67 / 4.92 / 1.99 (85%)
      - 0.136, 51%
-     - 13.39
-     - not built
+     - 12.76
+     - 12.76
    * - VSS 3 (2,454.5, 1,602.7)
      - row below bank 2, at the channel between the columns
      - 13.58
      - 6.24 / 5.28 / 2.05 (85%)
      - 0.109, 72%
-     - 13.38
-     - not built
+     - 12.75
+     - 12.76
    * - VSS 4 (2,075.3, 2,026.1)
      - row channel between banks 0 and 1, west column
      - 13.55
      - 6.67 / 5.28 / 1.60 (88%)
      - 0.141, 41%
-     - 13.55
-     - not built
+     - 12.69
+     - 12.70
    * - VSS 5 (2,139.4, 2,026.1)
      - row channel between banks 0 and 1, west column
      - 13.49
      - 6.67 / 5.28 / 1.53 (89%)
      - 0.045, 14%
-     - 13.49
-     - not built
+     - 12.63
+     - 12.63
    * - VSS 6 (2,257.9, 2,026.1)
      - row channel between banks 0 and 1, west column
      - 13.13
      - 6.80 / 5.06 / 1.27 (90%)
      - 0.102, 33%
-     - 13.13
-     - not built
+     - 12.26
+     - 12.27
    * - VSS 7 (2,272.8, 1,950.5)
      - row channel between banks 0 and 1, just above bank 1
      - 13.01
      - 6.80 / 5.06 / 1.15 (91%)
      - 0.071, 32%
-     - 13.01
-     - not built
+     - 12.15
+     - 12.15
    * - VSS 8 (2,169.6, 2,230.2)
      - north of bank 0 at the core's north edge
      - 13.00
      - 6.97 / 5.35 / 0.69 (95%)
      - 0.024, 16%
-     - 13.01
-     - not built
+     - 12.14
+     - 12.14
    * - VSS 9 (2,499.8, 2,063.9)
      - channel between the tile-cache columns, at the row channel between banks 0 and 1
      - 13.00
      - 5.28 / 6.67 / 1.06 (92%)
      - 0.136, 38%
-     - 13.00
-     - not built
+     - 12.09
+     - 12.09
    * - VSS 10 (2,559.4, 2,063.9)
      - as VSS 9
      - 12.98
      - 5.28 / 6.67 / 1.04 (92%)
      - 0.045, 19%
-     - 12.98
-     - not built
+     - 12.07
+     - 12.08
 
-At every spot 79% to 95% of the drop lies in the collector and the strap,
-which the outline, the taps and the grid fix, so no placement change can
-move it; a clock-buffer move can lower the local part alone, 0.7 to 3.2 mV.
-VDD 1, the rail's worst, has its three largest clock buffers
-(``clkbuf_8_246_0``, ``clkbuf_leaf_714``, ``clkbuf_leaf_699``) without a
-free run within 60 um, and the two that can move raise it (run I2), so the
-VDD worst stays at 15.35 mV. VSS 4's two movable buffers raise it too,
-and VDD 4 to 9 and VSS 2, 3 and 5 to 10 hold no buffer of a cluster that
-the query finds (Release 1.2), so no move of their own was tried; VDD 7
-and VSS 2 and 3 fall 0.2 mV with the moves kept for their neighbours.
-These figures are set by their distance from the taps: tile-cache
-banks 0 to 2 lie 1,500 to 2,200 um north of the south taps, at the far end
-of the straps and, for x 2,000 to 2,300 um, near the midpoint between two
-south taps, the far point of the collector. With the outline and the taps
-frozen, no ECO moves that part. The local part runs through the rail
-stacks (Via1 to Via4) and the Metal1 rails, below TopMetal1, which a
-metal change on the routed database would have to reroute signal wires to
-widen. Straps or vias added on TopMetal1 or TopVia1 were not analysed in
-run I2.
+At every spot 79% to 95% of release 1.1's drop lies in the collector and
+the strap, so no placement change can move most of it; a clock-buffer move
+can lower the local part alone, 0.7 to 3.2 mV. No move is made: those that
+gain 0.3 mV give timing away once routed, and none that keeps its clock
+nets gains anything (Release 1.2). Release 1.2 widens the straps from 20 to
+23 um, which lowers the strap part at every spot; the collector part stays,
+since tile-cache banks 0 to 2 lie 1,500 to 2,200 um north of the south
+taps, at the far end of the straps and, for x 2,000 to 2,300 um, near the
+midpoint between two south taps, the far point of the collector, which
+lies along the die's edge below the core and cannot widen with the
+outline and taps frozen. The local part runs through the rail stacks (Via1
+to Via4) and the Metal1 rails, below TopMetal1, which a change on the
+routed database would have to reroute signal wires to widen. No TopVia1
+was added: the straps reach the rails through the stacks, and a TopVia1
+joins TopMetal1 only to Metal5, which carries signals over the cells.
 
 Power workload
 ~~~~~~~~~~~~~~
@@ -916,10 +916,10 @@ Release 1.2
 
 The requirements (Power) ask that the virus hot spots be cleared with
 added straps and vias and by spreading clock buffers, without losing
-timing. The grid did the straps and vias (run I1); release 1.2 spreads
-the clock buffers, as a placement ECO on release 1.1's final database,
-whose logic, pins, outline and clock tree stay as they are. It is measured
-before it is made.
+timing. Release 1.2 is an ECO on release 1.1's final database, measured
+before it was made (runs I2 and I3). What it changes is the grid on
+TopMetal1 alone: the straps of both rails are widened from 20 to 23 um.
+No clock buffer moves, and no cell, net or wire below TopMetal1 changes.
 
 1. The hot spots of release 1.1 (Power grid, Hot spots; ``make
    hot-spots``, run I2).
@@ -930,58 +930,209 @@ before it is made.
    groups those whose clock buffers within 40 um draw at least 0.15 mW,
    about 1.5 times the mean power of all cells in a circle of that size
    (20.6 mW/mm², Load). It lists the free runs within 60 um of each:
-   abutting filler cells at least the buffer's width.
-3. The trial (``make spread-trial``): for each spot with cluster buffers
-   within 40 um, each such buffer to a free run in another row within 60
-   um, furthest from the spot, with the buffers of levels 0 to 4 of the
-   tree left in place in one variant; each variant judged alone on a
-   scratch copy by the quick analysis (``flow/ir_quick.tcl``), which gave
-   the sign-off's drop at every spot of release 1.1 to 0.01 mV. A spot's
-   moves are kept when it gains at least 0.3 mV and no other spot rises
-   by more than 0.05 mV, the variant that keeps levels 0 to 4 first
-   (``flow/spread_keep.py``). Run I2 kept 15 moves at three clusters
-   (``eco/clock_spread_moves.tsv``, generated, with its generator): VDD 2
-   and VSS 1 (0.54 and 0.86 mV), VDD 3 (0.62 mV) and VDD 10 (0.81 mV). All
-   at once they take the VSS maximum from 14.47 to 13.61 mV; the VDD
-   maximum stays at 15.35 mV (VDD 1), whose buffers have no free run
-   within 60 um.
-4. The ECO (``flow/eco_clock_spread.tcl`` and the stages after it): the
-   query again, each kept move checked against the clusters found and
-   placed on fillers alone, the moved buffers' nets rerouted, then
-   extraction at three corners and repair in passes, each from the
-   extraction of the pass before after its route, as release 1.0's last
-   repair does, by resizing in place and buffers in free sites; antenna,
-   fillers, GDS, views.
-5. Without losing timing: setup and hold within 1 ps of release 1.1's at
-   sign-off (at least +0.005 and +0.049 ns), port skew within 0.45 ns,
-   clock slew within 150 ps, clock fanout within 8, and each SRAM's clock
-   lead no further from 0.6 ns than in release 1.1.
+   abutting filler cells at least the buffer's width, and the pins of each
+   buffer's input and output nets.
+3. The trial of the moves (``make spread-trial``): for each spot, each
+   cluster buffer within 40 um goes to a free run in another row within
+   60 um, furthest from the spot, where neither its input net nor its
+   output net changes its length (the rectilinear spanning tree of its
+   pins) by more than 15 um; a buffer on a net that spans more than 800 um
+   is not moved at all. Each spot's moves are judged alone on a scratch
+   copy by the quick analysis (``flow/ir_quick.tcl``, equal to the
+   sign-off's drop at every spot of release 1.1 to 0.01 mV) and kept
+   where the spot gains at least 0.3 mV and no other spot rises by more
+   than 0.05 mV (``flow/spread_keep.py``). Run I3 kept none
+   (``eco/clock_spread_moves.tsv``, generated, holds no move; its comment
+   lines give each spot's reason).
+4. The straps (``flow/eco_straps.py``): each TopMetal1 strap of VDD and
+   VSS, 20 um wide, grows about its centre to 23 um, less where a
+   TopMetal1 shape that it does not touch would come within 3 um; it
+   stays one box. TopMetal1 carries no signal
+   wire, so nothing is rerouted; the via stacks and TopVia1 arrays stay.
+5. The ECO's stages (``make eco2-final``): the straps, the final stage
+   (fillers checked, none placed), GDS, views. The build stops if the
+   table of moves holds a move, since the route and repair passes that a
+   move needs are not stages of this release.
+6. Without losing timing: setup and hold within 1 ps of release 1.1's at
+   sign-off (at least +0.004954 and +0.049037 ns; 1.1 reads +0.005954 and
+   +0.050037 ns), port skew within 0.45 ns, clock slew within 150 ps, clock
+   fanout within 8, and each SRAM's clock lead no further from 0.6 ns than
+   in release 1.1.
 
-The moves are 47 to 60 um long: within 30 um the cluster below bank 2
-finds one free run, and VDD 3's moves within 30 um raise it (run I2). A move of a level-5 to level-8 buffer changes the arrival at its
-registers, and through the mean arrival the budgets of every port path
-(the port budgets count from the mean arrival of the registers; a level-4
-buffer reaches about 965 of 15,449 registers, so a change d there moves the
-mean by about d/16). The size of the change and its goals on
-``cells_moved``, ``cells_added``, ``cells_resized`` and
-``nets_rerouted`` follow from a trial of the whole ECO, moves, route and
-every repair pass, which has not been run: release 1.2 has no sign-off
-configuration yet, and this section gives no goal.
+Why no buffer moves
+~~~~~~~~~~~~~~~~~~~
 
-The ECO's first stage with the 15 kept moves, routed on a scratch copy
-before any repair (run I2), kept setup at +0.001 ns but missed hold by
-0.176 ns at the fast corner: the move of ``clkbuf_6_61_0`` (level 6, 47
-um) lengthened its 1.9 mm output net by 284 um, and its three level-8
-loads then clock their registers 0.6 ns after their own input, late
-against paths from other branches. By step 5 that move is made shorter or
-dropped before any repair. Without it (a second routed trial) the cluster
-below bank 2 gains 0.06 mV at VSS 1 and nothing at VDD 2, under the bar,
-and hold still missed by 0.081 ns, at the inputs of tile-cache bank 1's
-east SRAM: its clock buffer shares ``clknet_5_31_0`` with the moved
-``clkbuf_6_62_0`` (VDD 10), which the reroute lengthened by 383 um. So
-the moves that carry the gains are the level-6 buffers' and cost hold
-through the nets around them; the set of moves is to be judged again, a
-cluster at a time, routed and timed, before the ECO goes on, and
-``eco/clock_spread_moves.tsv`` is not yet final. VDD 3's seven moves
-alone, routed, missed nothing but left setup at +0.004 ns and hold at
-+0.032 ns, outside the bar of step 5 before any repair.
+Run I2's trial chose the free run furthest from each spot, and kept 15
+moves of 47 to 60 um that took the VSS maximum from 14.47 to 13.61 mV in
+the quick analysis. Routed on scratch copies before any repair, they
+missed hold by 0.176 ns, and by 0.081 ns without the level-6 buffer
+``clkbuf_6_61_0``: the moved level-6 buffers' nets grew by 284 and 383 um,
+and the registers and SRAM below them were clocked late. The moves that
+carried the gains were those buffers', so by step 6 they were to be made
+shorter or dropped.
+
+Run I3 made them shorter: with each move bound to change its two nets by at
+most 15 um, only VDD 10's three moves (3.8 to 18.6 um) were left, with
+0.81 mV at that spot. Made and routed (the ECO's first stage, by make),
+they missed hold by 0.066 ns at the fast corner before any repair, at
+``u_engine.u_bank1_high.u_macro/A_DIN[3]``: the 3.8 um move of
+``clkbuf_6_62_0`` left its input net ``clknet_5_31_0`` as long between
+its pins, but the router gave the net, 1,471 um of wire, a new path of
+1,799 um, and that SRAM's clock buffer on the same net made its clock lead
+0.459 ns where it had been 0.614 ns. A long clock net's route is thus not
+kept by a short move. With buffers on nets over 800 um left in place, the
+two moves left gain 0.00 mV, and every other spot either has no cluster
+buffer within 40 um or none with a free run that keeps its nets. So no
+move gains 0.3 mV without giving timing away, and none is made.
+
+The straps
+~~~~~~~~~~
+
+At every spot 79% to 95% of the drop lies in the collector and the strap
+(Hot spots). The collector lies along the die's edge, below the core, and
+cannot widen with the outline frozen; the straps can, on TopMetal1, where
+nothing but the grid lies. Their part falls with their width, but a wider
+strap covers more of the signal and clock wires below it, whose capacitance
+to it slows every path that they carry. Measured on the same database with
+the views' extraction (``flow/eco_timing.tcl``, run I3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - strap width
+     - VDD / VSS maximum, quick analysis (mV)
+     - worst setup slack (ns)
+     - worst hold slack (ns)
+     - TopMetal1 density
+   * - 20 um (release 1.1)
+     - 15.35 / 14.47
+     - +0.00609
+     - +0.05005
+     - 39.6%
+   * - 23 um (release 1.2)
+     - 14.60 / 13.65
+     - +0.00535
+     - +0.05022
+     - 45.1%
+   * - 25 um
+     - 14.17 / 13.23
+     - +0.00427
+     - +0.05003
+     -
+   * - 30 um
+     - 13.28 / 12.41
+     - +0.003 (+0.002931 at sign-off)
+     - +0.050
+     - 57.1%
+   * - 34 um
+     - 12.82 / 11.92
+     - not timed
+     - not timed
+     - 63.7%
+   * - 40 um
+     - 12.32 / 11.34
+     - not timed
+     - not timed
+     - 73.7%, over the kit's 70% (TM1.d)
+
+At 30 um the clock's mean arrival at the registers moved by +2.4 ps at the
+slow corner (+7.2 ps at most at one register), and the worst paths, the
+engine's solver (``u_engine.u_core.ex[2]`` to ``u_solver.carry_x[36]``)
+and the port path ``res_tready`` to ``frames_tracked[10]``, lost 3 to 5 ps
+along their wires. 23 um is the widest of those tried that stays within
+the 1 ps of step 6. Keeping the new metal off the wires of the clock nets
+and of the nets on the four setup paths within 0.05 ns of failing was
+tried at 30 um and dropped. Off their Metal5 wires alone, the worst path
+still lost 3 ps and the mean clock arrival 2.1 ps. Off all their wires,
+timing stayed at release 1.1's (+0.006 / +0.050 ns, mean arrival +0.3 ps),
+but 30% of the new metal was left out, and the quick analysis of straps
+cut into a hundred boxes each gave no gain at all (15.36 / 14.58 mV), a
+result that was not traced; a strap split once, as one test, gave 13.45 /
+12.41 mV against 13.28 / 12.41 mV whole. Release 1.2's straps are one box
+each.
+
+The size of the change, from the sign-off's ``frozen`` check of run I3's
+trial of the whole change (straps at 30 um; the 23 um build gives the same
+counts): no cell added, removed, resized or moved, and two nets rerouted,
+the supply nets VDD and VSS. The goals of ``signoff/ofe_eco2.toml`` are
+these figures with no allowance, since a change on TopMetal1 alone can
+change no cell; its ``[frozen]`` table keeps release 1.1's logic, netlist,
+pins, pin order, outline, placement, clock tree, cells and fill, and every
+layer from Metal1 to TopVia1, with nothing excepted.
+
+Release 1.2's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Run I3 signed release 1.2 off with ``signoff/ofe_eco2.toml`` (``SIGNOFF
+PASS``, 30 passed, with ``--record``; then ``SIGNOFF PASS``, 31 passed, with
+``--release``, nothing unrun and its ``record`` check equal to the first
+run's rows). Its figures
+against release 1.1's (F11) and step 6's bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - release 1.1 (F11)
+     - release 1.2 (I3)
+   * - setup slack, every mode and corner
+     - at least +0.004954 ns
+     - +0.005954 ns
+     - +0.005297 ns (``res_tready`` to ``frames_tracked[10]``)
+   * - hold slack, every mode and corner
+     - at least +0.049037 ns
+     - +0.050037 ns
+     - +0.05022 ns (fast corner, ``u_engine.u_bank1_high.u_macro/A_DIN[3]``)
+   * - port registers' clock arrival from the mean
+     - at most 0.45 ns
+     - 0.446 ns
+     - 0.446 ns (0.44611), 0 of 595 over
+   * - clock slew
+     - at most 150 ps
+     - 140.7 ps
+     - 140.8 ps
+   * - clock fanout
+     - at most 8
+     - 8
+     - 8
+   * - SRAM clock leads (``make eco2-timing``)
+     - none further from 0.6 ns than in 1.1
+     - 0.370 to 0.784 ns
+     - each within 1 ps of 1.1's, 0.370 to 0.783 ns
+   * - slew, capacitance, fanout
+     - Liberty's and the SDC's limits
+     - met
+     - met; nearest 63.77 fF against 64 fF (63.71 in 1.1)
+   * - static drop at the virus power (sign-off ``ir``)
+     - 1.6%
+     - 1.023% VDD, 0.965% VSS
+     - 0.974% VDD, 0.910% VSS
+   * - drop at 1.25 times the virus power
+     - 24 mV
+     - 15.35 mV VDD, 14.47 mV VSS
+     - 14.60 mV VDD, 13.65 mV VSS
+   * - power of the virus
+     -
+     - 162.0 mW
+     - 162.0 mW
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 2
+     -
+     - 0, 0, 0, 0; 2 (VDD, VSS)
+   * - kept from release 1.1 (sign-off ``frozen``)
+     - logic, netlist, pins, pin order, outline, placement, clock tree, cells, Metal1 to TopVia1
+     -
+     - all kept, nothing excepted
+   * - TopMetal1 density (``make eco2-density``)
+     - 25% to 70% (kit)
+     - 39.6%
+     - 45.1%
+   * - LVS, DRC (main deck), antenna, routing
+     - clean
+     - clean
+     - clean
+
+The clock's mean arrival at the registers moved by +0.46 ps at the slow
+corner and +0.16 ps at the fast one (``make eco2-arrivals``). The hot
+spots' figures are in the table of Power grid, Hot spots.

@@ -5,9 +5,9 @@ Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1 and in Q1, T1, S3 and C3,
 from global routes in G1 to G3, I1 and F3, and from extracted parasitics in
-F1, E1 to E3, F2, X1, F6, F7, F8, F9, F10, F11 and E4's routed trial (E4's second trial gives
+F1, E1 to E3, F2, X1, F6, F7, F8, F9, F10, F11, I3 and E4's routed trial (E4's second trial gives
 the timer's reading inside the stage); hold is the worst hold slack at the
-fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9, F10, F11 and E4 the worst over the
+fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9, F10, F11, I3 and E4 the worst over the
 slow, typical and fast corners.
 Area is the standard-cell area without the macros
 (1,824,684 um²).
@@ -476,6 +476,16 @@ Area is the standard-cell area without the macros
      - not run
      -
      - ``i2-hot-spots.rst``
+   * - I3
+     - a150fc6 (stages), c6caaf6 (sign-off rows)
+     - release 1.2: release 1.1's TopMetal1 straps widened from 20 to 23 um (no clock-buffer move, no cell or net below TopMetal1 changed); ``SIGNOFF PASS`` with ``signoff/ofe_eco2.toml`` (30 passed); IR at 1.25 times 14.60 / 13.65 mV against 15.35 / 14.47 mV; widths of 25 and 30 um cost 1.8 and 3.0 ps of setup
+     - +0.005
+     - 0
+     - +0.050
+     - not run
+     - clean (sign-off ``drc``)
+     - 2,553,577
+     - ``i3-release-1-2.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened
@@ -488,9 +498,9 @@ Area is the standard-cell area without the macros
      - ``t1-address-path.rst``
 
 ``signoff.csv`` is written by the sign-off command's ``--record``; it holds
-the figures of the last sign-off, F10's, which are equal to F9's. The layout pictures (``f2-routed.png``
+the figures of release 1.0's last recorded sign-off, F10's, which are equal to F9's, those of release 1.1 (``ofe_eco`` rows, E5's) and those of release 1.2 (``ofe_eco2`` rows, I3's). The layout pictures (``f2-routed.png``
 to ``f9-routed.png``) are drawn by ``flow/image.py`` from the final DEF, and
-the IR maps (``f2-ir-vdd.png`` to ``f9-ir-vss.png``, and I2's) by
+the IR maps (``f2-ir-vdd.png`` to ``f9-ir-vss.png``, and I2's and I3's) by
 ``tests/power/ir_map.py`` from the run's voltage files. The current of each
 supply pin in the integration notes is summed from F9's IR solution by
 ``h1-tap-current.py`` (F2's before it).

@@ -12,6 +12,13 @@ and a result stream out.
 
 ![routed layout](runs/f9-routed.png)
 
+Three releases are built from this repository, each an ECO on the one
+before and each signed off with its own configuration: 1.0 (runs F9, F10,
+F11), 1.1 (E5, F11) and 1.2 (I3), the latest, whose wider supply straps
+lower the worst static drop at 1.25 times the virus power from 15.35 to
+14.60 mV. The sections Release 1.0 to Release 1.2 below give each; the
+table here is release 1.0's.
+
 The block is signed off: run F9 ran the whole flow from an empty build
 folder and the sign-off command judged its layout `SIGNOFF PASS` (29 checks
 passed, none pending), and the project's own checks all passed on it
@@ -145,41 +152,74 @@ ECO's sign-off with `--release` and its own checks; `make eco-signoff`
 alone signs the ECO off with `--record`). Release 1.1's hand-off views are in
 `build/ofe_eco`, release 1.0's in `build/ofe`, under the same file names.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 is to spread the clock buffers at the virus hot spots of
-release 1.1, as a placement ECO on its final database (specification,
-Release 1.2). It is not built: only its first two steps and a first trial
-of the ECO's first stage have run (run I2, `runs/i2-hot-spots.rst`).
+Release 1.2 lowers the static drop at the virus hot spots by widening the
+TopMetal1 supply straps of both rails from 20 to 23 um, as an ECO on
+release 1.1's final database (specification, Release 1.2). Nothing else
+changes: no cell, net, pin, clock buffer or wire below TopMetal1, which
+the sign-off's `frozen` check holds (`signoff/ofe_eco2.toml`). Its logic
+and netlist are release 1.1's. The requirements also name the spreading
+of clock buffers; runs I2 and I3 measured it and make no move, since the
+moves that lower a spot by 0.3 mV or more missed hold once routed and
+those that keep their clock nets gain nothing (`runs/i2-hot-spots.rst`,
+`runs/i3-release-1-2.rst`).
 
-- `make hot-spots` runs the sign-off's `power` and `ir` checks alone on
-  release 1.1's final database (into `build/signoff/ofe_eco_ir`) and
-  `flow/ir_spots.py` on its voltages: ten local maxima a rail at 1.25
-  times the virus power, each split into collector, strap and local
-  parts, with its clock buffers. The table is in the specification (Power
-  grid, Hot spots). 79% to 95% of every spot's drop lies in the collector
-  and strap, which the frozen outline and taps fix.
-- `make spread-trial` runs the cluster query (`flow/clock_query.tcl`),
-  the candidate moves of each spot's clock buffers, and the quick IR
-  analysis (`flow/ir_quick.tcl`, equal to the sign-off's drop at every
-  spot to 0.01 mV in I2) on scratch copies, and checks that the moves it
-  keeps (`flow/spread_keep.py`) equal `eco/clock_spread_moves.tsv`, the
-  committed, generated table that the ECO reads.
-- Run I2 kept 15 moves of 47 to 60 um at three clusters. Together they
-  take the VSS maximum from 14.47 to 13.61 mV in the quick analysis; the
-  VDD maximum, 15.35 mV, stays, since its buffers have no free run within
-  60 um. The sign-off's `ir` figure (1.023%, set by VDD) would not change.
-- `flow/eco_clock_spread.tcl` makes the moves (the query again, each move
-  checked against the clusters found and placed on fillers alone, the
-  moved buffers' nets rerouted); it ran once, by hand, on a scratch copy.
-  Routed on that copy before any repair, the 15 moves kept setup at
-  +0.001 ns but missed hold by 0.176 ns (fast corner) under the moved
-  level-6 buffer `clkbuf_6_61_0`; without that move the cluster below
-  bank 2 gains less than 0.3 mV, and hold still missed by 0.081 ns at an
-  SRAM whose clock net the VDD 10 move lengthened. The moves are to be
-  judged again, a cluster at a time, routed and timed. The repair passes,
-  the final stage, views, the sign-off configuration with its goals and
-  `[frozen]` table, and the release target are not written yet.
+- `make hot-spots` and `make spread-trial` are the measurement: release
+  1.1's hot spots from its sign-off's `power` and `ir` checks, and the
+  candidate moves judged by a quick IR analysis (`flow/ir_quick.tcl`) on
+  scratch copies; the trial writes `eco/clock_spread_moves.tsv`, which
+  holds no move and whose comment lines give each spot's reason.
+- `make eco2-final` widens the straps (`flow/eco_straps.py`), runs the
+  final stage and writes the GDS into `build/ofe_eco2`; `make eco2-views`
+  writes the hand-off views there. It stops if the table of moves holds a
+  move.
+- `make eco2-signoff` runs `signoff run signoff/ofe_eco2.toml --release`
+  and release 1.2's own checks; `make eco2-except`, `eco2-density`,
+  `eco2-timing` and `eco2-arrivals` give the frozen check's except list,
+  TopMetal1's density, the timing and SRAM clock leads against release
+  1.1's, and the clock arrivals against release 1.1's.
+- `make release-1.2` builds all three releases from an empty build folder
+  in order (release 1.0's flow, 1.1's ECO, 1.2's ECO, views and sign-off
+  with `--release` and its own checks, then the sign-offs of 1.0 and
+  1.1, each in its own folder), about 8.5 hours: two invocations, resumed
+  by make's content stamps.
+
+Run I3 built release 1.2 with make on the release 1.0 and 1.1 databases
+that run I2 had rebuilt from an empty build folder (F11's SHA-1 sums), at
+the files of commit a150fc6, and signed it off: `signoff run
+signoff/ofe_eco2.toml --record` gave `SIGNOFF PASS` (30 passed), and
+`make eco2-signoff` at commit c6caaf6, with `--release`, `SIGNOFF PASS`
+(31 passed, nothing unrun, its `record` check equal to the first run's
+rows), with every own check passing on release 1.2's database (scan
+shift through all 8 chains, four-state, IR map, per-unit power, final
+floorplan check, views read back). CI passed on commit ce3f78d. The
+table gives release 1.2's figures against release 1.1's (F11); the IR
+maps are [runs/i3-ir-vdd.png](runs/i3-ir-vdd.png) and
+[runs/i3-ir-vss.png](runs/i3-ir-vss.png), the layout
+[runs/i3-routed.png](runs/i3-routed.png).
+
+| target | limit or bar | release 1.1 (F11) | release 1.2 (I3) |
+|---|---|---|---|
+| setup slack, every mode and corner | 0 ns; within 1 ps of 1.1 | +0.005954 ns | +0.005297 ns |
+| hold slack, every mode and corner | 0 ns; within 1 ps of 1.1 | +0.050037 ns | +0.05022 ns |
+| port registers' clock arrival | within 0.5 ns of the mean; 0.45 ns for this release | 0.446 ns | 0.446 ns, 0 of 595 over |
+| clock slew, fanout | 150 ps, 8 | 140.7 ps, 8 | 140.8 ps, 8 |
+| SRAM clock leads | no further from 0.6 ns than in 1.1 | 0.370 to 0.784 ns | each within 1 ps of 1.1's |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | met (63.77 fF against 64 fF nearest) |
+| static IR drop at the virus power | 1.6% per rail | 1.023% VDD, 0.965% VSS | 0.974% VDD, 0.910% VSS |
+| IR drop at 1.25 times the virus power | 24 mV | 15.35 mV VDD, 14.47 mV VSS | 14.60 mV VDD, 13.65 mV VSS |
+| cells added, removed, resized, moved; nets rerouted | 0; 2 (goals) | | 0, 0, 0, 0; 2 (VDD, VSS) |
+| kept from release 1.1 (sign-off `frozen`) | logic, netlist, pins, pin order, outline, placement, clock tree, cells, Metal1 to TopVia1 | | all kept, nothing excepted |
+| TopMetal1 density | 25% to 70% (kit) | 39.6% | 45.1% |
+| LVS, DRC (main deck), antenna, routing | clean | clean | clean |
+| RTL against the final netlist | proved | proved | `equiv` and `rtl` pass; `rtl` rests 61 of 55,345 compare points on 20,000 random cycles, as its note says |
+
+To build release 1.0 alone, run `make signoff`; releases 1.0 and 1.1,
+`make release`; all three, `make release-1.2` (or, with releases 1.0 and
+1.1 built, `make eco2-signoff`). Each release's views are in its own
+folder (`build/ofe`, `build/ofe_eco`, `build/ofe_eco2`) under the same
+file names.
 
 ## RTL freeze
 
@@ -205,13 +245,13 @@ rail has six 20 um block pins on TopMetal1, centred at these points (um):
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ofe.sv` is the top level (release 1.0) |
-| `eco/` | release 1.1's change of the RTL and bench, as a patch on release 1.0's; release 1.2's kept clock-buffer moves (`clock_spread_moves.tsv`, generated by `flow/spread_keep.py`) |
+| `eco/` | release 1.1's change of the RTL and bench, as a patch on release 1.0's; the clock-buffer moves that release 1.2's trial kept, none (`clock_spread_moves.tsv`, generated by `flow/spread_keep.py`) |
 | `doc/` | specification, interface, integration notes, review table (reStructuredText) |
 | `model/` | Python reference model and the generator of the bench's cases |
 | `tests/` | top-level bench (`tests/tb`), unit benches, model tests, generated cases, floorplan check |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) |
 | `flow/` | Yosys synthesis and OpenROAD stages (Tcl, Python on OpenDB) |
-| `signoff/` | sign-off configurations, `ofe.toml` for release 1.0 and `ofe_eco.toml` for release 1.1; `ofe.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configurations, `ofe.toml` for release 1.0, `ofe_eco.toml` for release 1.1 and `ofe_eco2.toml` for release 1.2; `ofe.limits.toml` holds the specification's limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -229,7 +269,9 @@ lock,design` for release 1.0, whose RTL and bench are frozen (the lock is
 not applicable where the locked limits are not beside the checkout, and a
 run that judges nothing fails), `signoff run
 signoff/ofe_eco.toml --only lock,design,bench,mutants,coverage` on release
-1.1's copy of the RTL and bench, the two whole tracked frames of release
+1.1's copy of the RTL and bench, `signoff run signoff/ofe_eco2.toml --only
+lock,design` on release 1.2's configuration (the same copy; about 3 s),
+the two whole tracked frames of release
 1.1's bench whose box, summary and event records are compared with the
 model (`make bench-frames`, run M4), release 1.0's synthesis and the flow
 through placement with its checks (unconstrained endpoints, constraints that match
@@ -280,6 +322,13 @@ the kit's extra rules and density rules turned on, from a copy of
 `signoff/ofe.toml` that it writes into the build folder (over an hour; run
 D1). It is not part of `make signoff`.
 
+Release 1.2's stages (`make eco2-final`, into `build/ofe_eco2`) take
+release 1.1's final database: `flow/eco_straps.py` widens the TopMetal1
+straps (`8_0_straps.odb`), and the final stage, GDS and views follow with
+release 1.0's scripts. Its measurement targets (`hot-spots`,
+`spread-trial`, `spread-expected`, `eco2-hot-spots`) read release 1.1's
+sign-off folder and are not part of `make release-1.2`.
+
 `make reset-order` (release 1.0) and `make eco-reset-order` (release 1.1)
 time the order in which `presetn` reaches the bank's copy enable at each
 view corner, for design review R22 (`tests/flow/reset_order.tcl`, run E6).
@@ -315,16 +364,15 @@ database in E5 and F11. These items remain, each with its run:
   committed figures unchanged, and F11 records its own sums. Run I2
   rebuilt both releases' flows and views on a new machine with F11's sums
   for every stage file but `4_cts.odb` (F10 saw the same), in 3 h 18 min.
-- Release 1.2 (clock-buffer spreading at the virus hot spots) is not
-  built: run I2 measured release 1.1's hot spots and kept 15 moves of
-  clock buffers by a quick IR analysis, and ran the ECO's first stage and
-  its route on scratch copies, where the moves that carry the gains missed
-  hold by 0.081 to 0.176 ns before any repair. The repair passes, the goals from a trial of the
-  whole ECO, the sign-off configuration, the one make target that builds
-  release 1.2 from an empty folder and its sign-off are still to come
-  (design review R25, R26, R28, R29). The moves cannot lower the VDD
-  maximum (15.35 mV at 1.25 times the virus power), and straps or vias on
-  TopMetal1 at the hot spots were not analysed.
+- Release 1.2 spreads no clock buffer: every move that lowers a hot spot
+  by 0.3 mV gave hold away once routed (0.066 to 0.176 ns before any
+  repair, runs I2 and I3), so its change is the wider straps alone. The
+  collector part of each spot's drop (up to 8.5 mV) is set by the frozen
+  taps and outline and stays. `make release-1.2` has not run as one
+  command from an empty build folder: run I3 went on from run I2's rebuild
+  of releases 1.0 and 1.1, and did not sign releases 1.0 and 1.1 off again
+  (F11's sign-offs stand for them). The spreading trial's own
+  reproduction by `make spread-trial` is recorded in run I3.
 
 - The stages repeat exactly at the thread counts that the Makefile pins
   (F8 and F9 up to the second repair round, F9 and F10 throughout); a run with one thread count for every stage has not been
