@@ -371,8 +371,11 @@ database in E5 and F11. These items remain, each with its run:
   taps and outline and stays. `make release-1.2` has not run as one
   command from an empty build folder: run I3 went on from run I2's rebuild
   of releases 1.0 and 1.1, and did not sign releases 1.0 and 1.1 off again
-  (F11's sign-offs stand for them). The spreading trial's own
-  reproduction by `make spread-trial` is recorded in run I3.
+  (F11's sign-offs stand for them). After the last change of the
+  trial's table, the trial's steps were run again by hand with 3 jobs,
+  not through `make spread-trial`, and wrote the committed table again
+  (run I3). Straps of 24 um were not tried, and the kit's density deck
+  was not run on release 1.2's GDS.
 
 - The stages repeat exactly at the thread counts that the Makefile pins
   (F8 and F9 up to the second repair round, F9 and F10 throughout); a run with one thread count for every stage has not been
