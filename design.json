@@ -96,7 +96,8 @@
       "+test=slot_error",
       "+test=resets",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/specification.rst",

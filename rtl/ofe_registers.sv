@@ -377,18 +377,9 @@ module ofe_registers
     end
   end
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      bank_pixel_shift <= '0;
-      bank_previous_valid <= 1'b0;
-      bank_eigen_threshold <= EIGEN_THRESHOLD_RESET;
-      bank_slot_base <= '0;
-      bank_iter_max <= ITER_MAX_RESET;
-      bank_epsilon <= EPSILON_RESET;
-      bank_outlier_threshold <= OUTLIER_THRESHOLD_RESET;
-      bank_w_minimum <= W_MINIMUM_RESET;
-      bank_homography <= HOMOGRAPHY_RESET;
-    end else if (bank_copy) begin
+  // the bank has no reset, so that presetn cannot change it under a capture in flight
+  always_ff @(posedge pclk) begin
+    if (bank_copy) begin
       bank_pixel_shift <= shadow_pixel_shift;
       bank_previous_valid <= shadow_previous_valid;
       bank_eigen_threshold <= shadow_eigen_threshold;

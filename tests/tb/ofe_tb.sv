@@ -2514,6 +2514,586 @@ module ofe_tb;
     $display("FIGURE axi_read_busy_pct %0d", (memory.read_handshakes * 100 + cycle / 2) / cycle);
   endtask
 
+  // reset during a commit (interface, Reset during a commit). A and B are the configurations of the
+  // commit_reset case, each with its own slot bases and homography, and C is B with another slot 0 base and
+  // pixel shift. The sweep gives each configuration its own PIXEL_SHIFT and no PREVIOUS_VALID, so that the
+  // first pyramid write of a frame, level 0 row 0 at offset 0 of slot 0, shows SLOT_BASE0 of the stream copy
+  // in its address and PIXEL_SHIFT in its data.
+  localparam int CONFIG_A = 0;
+  localparam int CONFIG_B = 1;
+  localparam int CONFIG_C = 2;
+  localparam int CONFIG_RESET = 3;
+  localparam int CONFIG_NONE = 4;
+
+  localparam int RESET_NONE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+
+  localparam real PCLK_NS = 20.0;
+  localparam real PRESETN_LOW_NS = 27.3;
+  localparam real BOTH_LOW_NS = 47.3;
+  localparam real LEAD_LOW_NS = 4.3;
+  localparam real LEAD_HIGH_NS = 4.7;
+  localparam logic [31:0] BASE_C = 32'h0038_0000;
+  localparam int COMMIT_ROWS = 96;
+  localparam int COMMIT_RECORDS = 160;
+
+  logic [43:0] config_file [0:1][0:31];
+  logic [31:0] config_base [0:3];
+  logic [31:0] config_slot [0:1][0:2];
+  int          config_shift [0:3];
+
+  real         clk_rise = 0.0;
+  logic [31:0] burst_addresses [$];
+  logic [7:0]  burst_lengths [$];
+  real         commit_time = 0.0;
+  real         c1_time = 0.0;
+  real         c3_time = 0.0;
+  real         reset_time = 0.0;
+  real         release_time = 0.0;
+
+  // write bursts in the order of their address handshakes, and the time of the last clk edge
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+    if (rst_n && axi_wr_awvalid && axi_wr_awready) begin
+      burst_addresses.push_back(axi_wr_awaddr);
+      burst_lengths.push_back(axi_wr_awlen);
+    end
+  end
+
+  function automatic string config_name(int index);
+    case (index)
+      CONFIG_A: return "A";
+      CONFIG_B: return "B";
+      CONFIG_C: return "C";
+      CONFIG_RESET: return "the reset bank";
+      default: return "none";
+    endcase
+  endfunction
+
+  // the register files of A and B: the boundary case's first configuration, and its second written over
+  // the first, each with the slot bases of the commit_reset case (tests/tb/commit_reset_case.py)
+  localparam logic [31:0] SLOT_BASES [0:1][0:2] = '{'{32'h0008_0000, 32'h0010_0000, 32'h0018_0000},
+                                                    '{32'h0020_0000, 32'h0028_0000, 32'h0030_0000}};
+
+  task automatic load_configs(input logic sweep);
+    logic [43:0] lines [0:31];
+    logic [43:0] second [0:31];
+    logic [31:0] bases [0:7];
+    int          count;
+    require_file("tests/cases/boundary/registers.hex");
+    require_file("tests/cases/boundary/registers2.hex");
+    for (int k = 0; k < 2; k++) begin
+      for (int n = 0; n < 32; n++) begin
+        lines[n] = {12'hFFF, 32'h0};
+        second[n] = {12'hFFF, 32'h0};
+      end
+      $readmemh("tests/cases/boundary/registers.hex", lines);
+      if (k == CONFIG_B) begin
+        $readmemh("tests/cases/boundary/registers2.hex", second);
+        for (int n = 0; n < 32 && second[n][43:32] != 12'hFFF; n++) begin
+          count = 0;
+          for (int m = 0; m < 32 && lines[m][43:32] != 12'hFFF; m++) begin
+            if (lines[m][43:32] == second[n][43:32]) begin
+              lines[m][31:0] = second[n][31:0];
+              count++;
+            end
+          end
+          check(count == 1, $sformatf("register %03h of the second boundary configuration is not written once by the first", second[n][43:32]));
+        end
+      end
+      for (int n = 0; n < 32; n++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (lines[n][43:32] == REG_SLOT_BASE0 + 12'(4 * slot)) begin
+            lines[n][31:0] = SLOT_BASES[k][slot];
+          end
+        end
+      end
+      config_slot[k] = '{32'h0, 32'h0, 32'h0};
+      config_shift[k] = 0;
+      for (int n = 0; n < 32; n++) begin
+        config_file[k][n] = lines[n];
+        for (int slot = 0; slot < 3; slot++) begin
+          if (lines[n][43:32] == REG_SLOT_BASE0 + 12'(4 * slot)) begin
+            config_slot[k][slot] = lines[n][31:0];
+          end
+        end
+        if (lines[n][43:32] == REG_STREAM_CONFIG) begin
+          config_shift[k] = int'(lines[n][3:0]);
+        end
+      end
+    end
+    config_base[CONFIG_A] = config_slot[CONFIG_A][0];
+    config_base[CONFIG_B] = config_slot[CONFIG_B][0];
+    config_base[CONFIG_C] = BASE_C;
+    config_shift[CONFIG_C] = 4;
+    config_base[CONFIG_RESET] = '0;
+    config_shift[CONFIG_RESET] = 0;
+    if (sweep) begin
+      config_shift[CONFIG_A] = 2;
+      config_shift[CONFIG_B] = 3;
+    end
+    // the slots of A and B, slot 0 of C and of the reset bank lie apart inside the bench memory
+    bases = '{config_slot[0][0], config_slot[0][1], config_slot[0][2], config_slot[1][0], config_slot[1][1],
+              config_slot[1][2], BASE_C, 32'h0};
+    for (int k = 0; k < 8; k++) begin
+      check(bases[k][11:0] == 12'h0 && bases[k] + SLOT_BYTES <= 32'h0040_0000,
+            $sformatf("a slot base of the commit runs is %08h", bases[k]));
+      for (int other = k + 1; other < 8; other++) begin
+        check(bases[k] >= bases[other] + SLOT_BYTES || bases[other] >= bases[k] + SLOT_BYTES,
+              $sformatf("slots at %08h and %08h overlap", bases[k], bases[other]));
+      end
+    end
+    // every pair of pixel shifts of the sweep gives a different first row
+    if (sweep) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int other = k + 1; other < 4; other++) begin
+          check(rows_differ(config_shift[k], config_shift[other]),
+                $sformatf("%s and %s reduce the first row alike", config_name(k), config_name(other)));
+        end
+      end
+    end
+  endtask
+
+  task automatic write_config(input int index, input logic sweep);
+    for (int n = 0; n < 32 && config_file[index][n][43:32] != 12'hFFF; n++) begin
+      write_register(config_file[index][n][43:32], config_file[index][n][31:0]);
+    end
+    if (sweep) begin
+      write_register(REG_STREAM_CONFIG, 32'(config_shift[index]));
+    end
+  endtask
+
+  // C over a completed B: its slot 0 base and pixel shift
+  task automatic write_config_c();
+    write_register(REG_SLOT_BASE0, config_base[CONFIG_C]);
+    write_register(REG_STREAM_CONFIG, 32'(config_shift[CONFIG_C]));
+  endtask
+
+  // both resets, then A committed
+  task automatic known_state(input logic sweep);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    hold_from = -1;
+    abort_stream();
+    restart_records();
+    release_resets();
+    write_config(CONFIG_A, sweep);
+    commit();
+  endtask
+
+  function automatic real next_clk_rise(real after);
+    return clk_rise + period_ns * ($floor((after - clk_rise) / period_ns) + 1.0);
+  endfunction
+
+  // waits for a pclk negedge from which a COMMIT write raises its request (two pclk edges after its access
+  // edge, which comes 1.5 pclk periods after the negedge) 4.3 to 4.7 ns before a clk edge, so that every
+  // step meets C1 at the same distance from the write and no whole-ns step lands on it
+  task automatic wait_phase();
+    real lead;
+    do begin
+      @(negedge pclk);
+      lead = next_clk_rise($realtime + 3.5 * PCLK_NS) - ($realtime + 3.5 * PCLK_NS);
+    end while (lead < LEAD_LOW_NS || lead >= LEAD_HIGH_NS);
+  endtask
+
+  // writes COMMIT and asserts presetn, with rst_n for RESET_BOTH, delay ns after the access edge of the
+  // write, or after C1 if from_c1. C1 is the first clk edge after the request rises two pclk edges after the
+  // access edge, and C3 two clk edges later (interface, Reset during a commit). Both are predicted from the
+  // clock edges before the write and then taken from the clk port.
+  task automatic reset_commit(input int mode, input real delay, input logic from_c1, input logic aligned);
+    real  start;
+    real  predicted_c1;
+    logic ready;
+    logic error;
+    if (aligned) begin
+      wait_phase();
+    end else if ($realtime != apb_drive_time) begin
+      @(negedge pclk);
+    end
+    start = $realtime;
+    predicted_c1 = next_clk_rise(start + 3.5 * PCLK_NS);
+    reset_time = (from_c1 ? predicted_c1 : start + 1.5 * PCLK_NS) + delay;
+    ready = 1'b0;
+    error = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_COMMIT;
+    apb_pwdata = 32'h1;
+    fork
+      begin
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        @(posedge pclk);
+        commit_time = $realtime;
+        ready = apb_pready;
+        error = apb_pslverr;
+        @(negedge pclk);
+        apb_drive_time = $realtime;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        @(posedge clk);
+        c1_time = $realtime;
+        repeat (2) @(posedge clk);
+        c3_time = $realtime;
+      end
+      begin
+        if (mode != RESET_NONE) begin
+          #(reset_time - start);
+          presetn = 1'b0;
+          if (mode == RESET_BOTH) begin
+            rst_n = 1'b0;
+          end
+          #(mode == RESET_BOTH ? BOTH_LOW_NS : PRESETN_LOW_NS);
+          presetn = 1'b1;
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end
+      end
+    join
+    check(commit_time - start - 1.5 * PCLK_NS < 0.001 && start + 1.5 * PCLK_NS - commit_time < 0.001
+          && c1_time - predicted_c1 < 0.001 && predicted_c1 - c1_time < 0.001,
+          $sformatf("the COMMIT access edge at %.3f ns and C1 at %.3f ns, predicted at %.3f ns and %.3f ns", commit_time,
+                    c1_time, start + 1.5 * PCLK_NS, predicted_c1));
+    check(c1_time - commit_time - 2.0 * PCLK_NS > 0.05, $sformatf("C1 at %.3f ns meets the rise of the request", c1_time));
+    if (mode == RESET_NONE || reset_time > commit_time) begin
+      check(ready && !error, "the COMMIT write did not complete without pslverr");
+    end
+  endtask
+
+  // COMMIT, read with its setup edge at least five pclk edges after presetn rises: the release takes two,
+  // and CONFIGURED, which crosses from the core, is cleared by presetn and crosses again through a two-flop
+  // synchronizer (interface, Reset during a commit)
+  task automatic read_commit(output logic [31:0] value);
+    if ($realtime < release_time + 3.0 * PCLK_NS) begin
+      #(release_time + 3.0 * PCLK_NS - $realtime);
+    end
+    @(posedge pclk);
+    read_register(REG_COMMIT, value);
+  endtask
+
+  function automatic logic rows_differ(int shift, int other);
+    for (int x = 0; x < 640; x++) begin
+      if (reduce(sample(TEXTURE_NOISE, x, 0), shift) != reduce(sample(TEXTURE_NOISE, x, 0), other)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic first_row_holds(logic [31:0] base, int shift);
+    for (int x = 0; x < 640; x++) begin
+      if (dram_byte(base + 32'(x)) != reduce(sample(TEXTURE_NOISE, x, 0), shift)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // streams two lines of a new frame and names the configuration whose slot 0 base the first pyramid write
+  // addresses. Its row must carry the pixel shift of the same configuration; a burst anywhere else, or a row
+  // reduced by another configuration's shift, is a mix and fails.
+  task automatic first_write(output int seen);
+    longint      beats;
+    logic [31:0] address;
+    int          shift;
+    burst_addresses.delete();
+    burst_lengths.delete();
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < 40; w++) begin
+        memory.mem[config_base[k][21:4] + 18'(w)] = '0;
+      end
+    end
+    beats = memory.write_handshakes;
+    queue_frame(TEXTURE_NOISE, 2);
+    set_deadline(4000, "no pyramid write of 40 beats within 4000 cycles of the frame");
+    while (burst_addresses.size() == 0 || memory.write_handshakes < beats + 40) begin
+      @(posedge clk);
+    end
+    deadline = -1;
+    address = burst_addresses[0];
+    seen = CONFIG_NONE;
+    for (int k = 0; k < 4; k++) begin
+      seen = address == config_base[k] ? k : seen;
+    end
+    shift = -1;
+    for (int k = 8; k >= 0; k--) begin
+      shift = first_row_holds(address, k) ? k : shift;
+    end
+    check(seen != CONFIG_NONE && burst_lengths[0] == 8'd39,
+          $sformatf("the first pyramid write is %0d beats at %08h, no slot 0 base", burst_lengths[0] + 1, address));
+    check(shift == config_shift[seen], $sformatf("the first row, at the slot 0 base of %s, is reduced by %0d, not by %0d",
+                                                 config_name(seen), shift, config_shift[seen]));
+  endtask
+
+  // beats of a frame are taken and dropped while the core holds no configuration
+  task automatic expect_dropped(input string why);
+    longint beats;
+    burst_addresses.delete();
+    beats = beats_accepted;
+    queue_frame(TEXTURE_NOISE, 2);
+    wait_stream(3000);
+    clocks(300);
+    check(beats_accepted == beats + 1280 && burst_addresses.size() == 0,
+          $sformatf("%0d beats taken and %0d bursts written %s", beats_accepted - beats, burst_addresses.size(), why));
+  endtask
+
+  function automatic void sweep_regions();
+    for (int k = 0; k < 4; k++) begin
+      memory.region_low[k] = config_base[k];
+      memory.region_high[k] = config_base[k] + SLOT_BYTES;
+    end
+    memory.region_count = 4;
+  endfunction
+
+  // the configuration that the table names for the phase of the reset just taken
+  function automatic int named_outcome(int mode, int held, int committed);
+    if (mode == RESET_BOTH) begin
+      return CONFIG_NONE;
+    end
+    return (mode == RESET_NONE || reset_time >= c1_time) ? committed : held;
+  endfunction
+
+  function automatic string phase_text();
+    if (reset_time < commit_time) begin
+      return $sformatf("%.2f ns before the COMMIT access edge", commit_time - reset_time);
+    end else if (reset_time < c1_time) begin
+      return $sformatf("%.2f ns before C1", c1_time - reset_time);
+    end else if (reset_time < c3_time) begin
+      return $sformatf("%.2f ns after C1, before C3", reset_time - c1_time);
+    end
+    return $sformatf("%.2f ns after C3", reset_time - c3_time);
+  endfunction
+
+  // B committed over A with no reset. COMMIT is read back to back from skip pclk cycles after the write,
+  // and the access edge of the first read without COMMIT_PENDING bounds the span.
+  task automatic measure_span(input int skip, output real span);
+    logic [31:0] value;
+    int          seen;
+    known_state(1'b1);
+    write_config(CONFIG_B, 1'b1);
+    reset_commit(RESET_NONE, 0.0, 1'b0, 1'b1);
+    repeat (skip) @(negedge pclk);
+    set_deadline(3000, "COMMIT_PENDING never fell");
+    do begin
+      read_register(REG_COMMIT, value);
+      span = $realtime - 0.5 * PCLK_NS - commit_time;
+    end while (value[0]);
+    deadline = -1;
+    check(value == 32'h2, $sformatf("COMMIT reads %08h once the commit has completed", value));
+    first_write(seen);
+    check(seen == CONFIG_B, $sformatf("the frame after a commit of B with no reset is written for %s", config_name(seen)));
+  endtask
+
+  // one step over A: B written, COMMIT with the reset at the given delay, COMMIT read and the frame's
+  // first write. Returns the outcome and whether it and COMMIT are as the table names them.
+  task automatic commit_step(input int mode, input real delay, input logic from_c1, input string name,
+                             output int seen, output logic good);
+    logic [31:0] value;
+    int          named;
+    logic [31:0] expected;
+    known_state(1'b1);
+    write_config(CONFIG_B, 1'b1);
+    reset_commit(mode, delay, from_c1, 1'b1);
+    named = named_outcome(mode, CONFIG_A, CONFIG_B);
+    read_commit(value);
+    expected = named == CONFIG_NONE ? 32'h0 : 32'h2;
+    if (mode == RESET_BOTH) begin
+      expect_dropped("after rst_n and presetn together");
+      seen = CONFIG_NONE;
+    end else begin
+      first_write(seen);
+    end
+    good = seen == named && value == expected;
+    $display("%s: reset %s, COMMIT %08h, frame written for %s%s", name, phase_text(), value, config_name(seen),
+             good ? "" : $sformatf(" -- expected COMMIT %08h and %s", expected, config_name(named)));
+    checks++;
+  endtask
+
+  task automatic run_commit_reset();
+    real         span;
+    real         other;
+    int          seen;
+    int          last;
+    int          steps;
+    int          count_a;
+    int          count_b;
+    int          between;
+    int          changes;
+    int          change_step;
+    int          first_c1_step;
+    int          wrong;
+    logic        good;
+    logic [31:0] value;
+    watchdog_limit = 1000000;
+    load_configs(1'b1);
+    sweep_regions();
+
+    set_phase("span");
+    measure_span(0, span);
+    measure_span(1, other);
+    span = other < span ? other : span;
+    $display("span %0.0f ns from the COMMIT access edge to the first COMMIT read without COMMIT_PENDING", span);
+    $display("C1 %.2f ns and C3 %.2f ns after the access edge", c1_time - commit_time, c3_time - commit_time);
+    check(span > c3_time - commit_time, $sformatf("COMMIT_PENDING fell %0.0f ns after the write, before C3", span));
+
+    set_phase("sweep");
+    steps = 0;
+    count_a = 0;
+    count_b = 0;
+    between = 0;
+    changes = 0;
+    change_step = -1;
+    first_c1_step = -1;
+    wrong = 0;
+    last = CONFIG_NONE;
+    for (int d = 0; d <= int'($floor(span)); d++) begin
+      commit_step(RESET_APB, real'(d), 1'b0, $sformatf("d %0d ns", d), seen, good);
+      wrong += int'(!good);
+      count_a += int'(seen == CONFIG_A);
+      count_b += int'(seen == CONFIG_B);
+      between += int'(reset_time >= c1_time && reset_time < c3_time);
+      if (first_c1_step < 0 && reset_time >= c1_time) begin
+        first_c1_step = d;
+      end
+      if (d > 0 && seen != last) begin
+        changes++;
+        change_step = change_step < 0 ? d : change_step;
+      end
+      last = seen;
+      steps++;
+    end
+    $display("steps %0d: %0d between C1 and C3, %0d gave A, %0d gave B, %0d other", steps, between, count_a, count_b,
+             steps - count_a - count_b);
+    $display("outcome changes %0d times, first at d %0d ns; C1 first passed at d %0d ns", changes, change_step,
+             first_c1_step);
+    check(wrong == 0, $sformatf("%0d of %0d steps differ from the table", wrong, steps));
+    check(changes == 1 && change_step == first_c1_step,
+          $sformatf("the outcome changes %0d times, first at d %0d ns, and C1 is first passed at d %0d ns", changes,
+                    change_step, first_c1_step));
+    check(between >= 3 && count_a > 0 && count_b > 0, $sformatf("%0d steps between C1 and C3", between));
+
+    // the row of the table before the COMMIT write completes, in its access phase
+    set_phase("reset in the access phase");
+    commit_step(RESET_APB, -5.0, 1'b0, "access phase", seen, good);
+    check(good, "a reset in the access phase of COMMIT");
+
+    set_phase("rst_n with presetn");
+    commit_step(RESET_BOTH, -3.0, 1'b1, "both before C1", seen, good);
+    check(good, "rst_n with presetn before C1");
+    commit_step(RESET_BOTH, 8.0, 1'b1, "both between C1 and C3", seen, good);
+    check(good, "rst_n with presetn between C1 and C3");
+    expect_dropped("after rst_n and presetn, before the next COMMIT");
+    write_config(CONFIG_B, 1'b1);
+    commit();
+    first_write(seen);
+    check(seen == CONFIG_B, $sformatf("the frame after the next COMMIT is written for %s", config_name(seen)));
+    commit_step(RESET_BOTH, 60.0, 1'b1, "both after C3", seen, good);
+    check(good, "rst_n with presetn after C3");
+
+    // presetn between C1 and C3 leaves B in the core, but no COMMIT has completed since its release, so
+    // nothing is sent again after rst_n
+    set_phase("rst_n after an interrupted commit");
+    commit_step(RESET_APB, 8.0, 1'b1, "presetn between C1 and C3", seen, good);
+    check(good, "presetn between C1 and C3");
+    abort_stream();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    clocks(6);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    repeat (20) @(posedge pclk);
+    expect_register(REG_COMMIT, 32'h0);
+    expect_dropped("after rst_n that followed an interrupted commit");
+
+    // a second COMMIT right after the first has completed, of the same bank or of C
+    set_phase("back to back");
+    for (int k = 0; k < 4; k++) begin
+      known_state(1'b1);
+      write_config(CONFIG_B, 1'b1);
+      commit();
+      if (k > 0) begin
+        write_config_c();
+      end
+      reset_commit(RESET_APB, k == 1 ? -3.0 : (k == 3 ? 60.0 : 8.0), 1'b1, 1'b0);
+      read_commit(value);
+      first_write(seen);
+      $display("back to back %s: reset %s, COMMIT %08h, frame written for %s", k == 0 ? "B" : "C", phase_text(), value,
+               config_name(seen));
+      check(value == 32'h2 && seen == named_outcome(RESET_APB, CONFIG_B, k == 0 ? CONFIG_B : CONFIG_C),
+            $sformatf("back to back: COMMIT %08h, frame written for %s", value, config_name(seen)));
+    end
+  endtask
+
+  // three steps with a tracked frame each, whose first 160 records are compared with the model's records of
+  // A or B: presetn before C1, between C1 and C3, and after C3. The frame is the boundary case's, tracked
+  // against its previous pyramid in slot 2 of either configuration. This run is started by name only and is
+  // not among the listed runs, since its tracked frames take more time than the bench's budget leaves.
+  task automatic run_commit_reset_frames();
+    logic [31:0] value;
+    int          named;
+    int          own;
+    int          other;
+    string       path;
+    real         delays [0:2];
+    delays = '{-3.0, 8.0, 47.0};
+    watchdog_limit = 1000000;
+    load_configs(1'b0);
+    require_file("tests/cases/boundary/frame.hex");
+    require_file("tests/cases/boundary/previous.hex");
+    require_file("tests/cases/commit_reset/expected_a.hex");
+    require_file("tests/cases/commit_reset/expected_b.hex");
+    $readmemh("tests/cases/boundary/frame.hex", frame_words);
+    pixel_shift = config_shift[CONFIG_A];
+    for (int k = 0; k < 2; k++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        memory.region_low[3 * k + slot] = config_slot[k][slot];
+        memory.region_high[3 * k + slot] = config_slot[k][slot] + SLOT_BYTES;
+      end
+      memory.load_previous("tests/cases/boundary/previous.hex", config_slot[k][2]);
+    end
+    memory.region_count = 6;
+
+    for (int step = 0; step < 3; step++) begin
+      set_phase($sformatf("tracked frame %0d", step));
+      known_state(1'b0);
+      write_config(CONFIG_B, 1'b0);
+      reset_commit(RESET_APB, delays[step], 1'b1, 1'b1);
+      named = named_outcome(RESET_APB, CONFIG_A, CONFIG_B);
+      read_commit(value);
+      check(value == 32'h2, $sformatf("COMMIT reads %08h after presetn", value));
+      model_records.delete();
+      model_position = 0;
+      path = named == CONFIG_A ? "tests/cases/commit_reset/expected_a.hex" : "tests/cases/commit_reset/expected_b.hex";
+      check(load_records(path, COMMIT_RECORDS) == COMMIT_RECORDS, {"too few records in ", path});
+      for (int k = 0; k < 6; k++) begin
+        memory.region_write_bursts[k] = 0;
+        memory.region_read_bursts[k] = 0;
+      end
+      hold_from = COMMIT_RECORDS;
+      queue_frame(TEXTURE_CASE, COMMIT_ROWS);
+      wait_records(COMMIT_RECORDS, 300000, "the compared records");
+      model_check = 1'b0;
+      check(model_position == COMMIT_RECORDS, $sformatf("%0d of %0d records compared", model_position, COMMIT_RECORDS));
+      own = 3 * named;
+      other = 3 * (1 - named);
+      check(memory.region_write_bursts[own] > 0 && memory.region_read_bursts[own + 2] > 0,
+            $sformatf("the frame was not written to slot 0 and tracked from slot 2 of %s", config_name(named)));
+      for (int k = 0; k < 3; k++) begin
+        check(memory.region_write_bursts[other + k] == 0 && memory.region_read_bursts[other + k] == 0,
+              $sformatf("slot %0d of %s was reached: %0d writes, %0d reads", k, config_name(1 - named),
+                        memory.region_write_bursts[other + k], memory.region_read_bursts[other + k]));
+      end
+      $display("tracked frame %0d: reset %s, %0d records match the model's records of %s", step, phase_text(),
+               model_position, config_name(named));
+    end
+  endtask
+
   initial begin
     for (int k = 0; k < 8; k++) begin
       error_policy[k] = ERRORS_NONE;
@@ -2540,6 +3120,8 @@ module ofe_tb;
       "bist": run_bist();
       "clusters": run_clusters();
       "slot_moves": run_slot_moves();
+      "commit_reset": run_commit_reset();
+      "commit_reset_frames": run_commit_reset_frames();
       default: fail({"unknown test ", test_name});
     endcase
     pass();

@@ -3,8 +3,8 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist"}
-build=build/tb
+tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist commit_reset"}
+build=${BUILD:-build/tb}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
