@@ -89,7 +89,7 @@ CI.
    * - R14
      - A failed pyramid write left a stale row in the slot, and the next frame, tracked against that slot, reported valid records.
      - high
-     - Each slot keeps an error bit, cleared when a frame starts in it. Records carry the error bit when their current or previous slot has it set.
+     - Each slot keeps an error bit for its pyramid rows and one for its descriptor rows, cleared when a frame starts in it. Records carry the error bit when either bit of their own slot or the pyramid bit of their previous slot is set.
      - ``errors`` (write error in the frame's own slot), ``slot_error`` (write error, then the next frame's records)
    * - R15
      - The workload stopped iterating early, so it passed an engine that would exceed 420 cycles at five iterations.

@@ -404,6 +404,42 @@ the budgets moved by the mean arrival, the slow view gave slacks 0.23 to
 0.32 ns above the sign-off's on five inputs, the derate that the setup arcs
 lack, and 0.04 to 0.07 ns above on six outputs (H1).
 
+Read latency
+------------
+
+The engine's 420 cycles a feature (specification, Throughput and the loop)
+hold while the first beat of each read burst arrives within 40 ``clk``
+cycles of its address handshake, which is the read-latency budget of the
+interconnect. Beyond it each feature waits for its reads. The pixel port
+goes on meanwhile, and a frame whose slot tracking still reads is discarded
+(``OVERRUN``). The figures below were measured with every feature valid at
+five iterations on every level, the latency counted from the address
+handshake to that of the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read latency (``clk`` cycles)
+     - 1 to 45
+     - 50
+     - 55
+     - 60
+     - 90
+     - 110
+     - 115
+     - 120
+   * - cycles a feature
+     - 417.1
+     - 418.8
+     - 428.9
+     - 448.8
+     - 643.5
+     - 767.7
+     - 800.9
+     - 833.1
+
+At 120 cycles the 4,800 features of a frame take 34.0 ms.
+
 Test access
 -----------
 

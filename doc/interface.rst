@@ -247,9 +247,9 @@ transfer while the logic behind it is in reset:
   a commit in flight has been captured or lost (see Reset during a commit).
 * While only ``rst_n`` is asserted, APB accesses complete normally. ``COMMIT``
   and ``STATUS`` read their reset values, because the ``STATUS`` bits are
-  held cleared while the core is in reset. A commit request written then is
-  held pending until the core leaves reset, and the shadow registers keep
-  what software wrote.
+  held cleared while the core is in reset. Writes of the shadowed registers
+  and of ``COMMIT`` complete without error, the bank is copied at each
+  ``COMMIT`` write, and the last copy crosses when the core leaves reset.
 
 After ``rst_n`` is released the core has no configuration. It holds
 ``pix_tready`` high and drops every beat until a configuration has crossed
@@ -479,7 +479,7 @@ with that frame, and used when tracking of that frame begins.
      - RO
      - 0
      - none
-     - bits 14:0 done, bits 29:15 pass, one bit each per macro
+     - bits 14:0 done, bits 29:15 pass, one bit each per macro, cleared when a run starts
 
 ``LOOP_CYCLES_MAX``, ``FRAME_COUNT`` and ``BIST_STATUS`` cross from the core
 by a request and acknowledge handshake and can be up to about ten ``pclk``
@@ -638,7 +638,7 @@ order, then one summary record with ``res_tlast``. The stream waits for
    * - 57
      - no prediction (the denominator was below ``W_MINIMUM``)
    * - 58
-     - error: a read error on this feature's data, or a write error in its current or previous slot
+     - error: a read error on this feature's data, a write error in its own slot, or a write error in a pyramid row of its previous slot
    * - 61:59
      - zero
 

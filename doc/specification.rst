@@ -49,9 +49,16 @@ its 640th beat as far as the builder is concerned, and later beats up to
 ``pix_tlast`` count as a long line. A ``pix_tuser`` before 480 lines ends the
 frame: the beat that carries it is accepted at once and ``SHORT_FRAME`` is
 set, the missing rows repeat the last complete row, and the new frame starts
-after the padding. Lines beyond 480 are dropped up to
-the next ``pix_tuser`` (``LONG_FRAME``). Padding holds ``pix_tready`` low
-while the padded pixels are formed.
+after the padding. A ``pix_tuser`` inside a line, line 0 included, ends that
+line as a short line, and the missing rows repeat it. Lines beyond 480 are
+dropped up to the next ``pix_tuser`` (``LONG_FRAME``).
+
+The port buffers two beats, so up to two beats after a short line are taken
+before padding holds ``pix_tready`` low. After the 480th line the builder
+forms the last rows of levels 1 and 2. Once the two beats are buffered, the
+port takes no beat for 2,090 ``clk`` cycles with a write slave that accepts
+every address and data beat and returns every response without wait states,
+and for longer while the slave holds the write master back.
 
 Slots, overrun and the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -60,17 +67,27 @@ At each frame start the builder takes the stream copy and chooses the next
 slot, (previous slot + 1) mod 3, starting at slot 0 after ``rst_n``. If
 tracking still reads that slot, as the current or previous slot of a frame
 being tracked or queued, the frame is accepted and discarded, ``OVERRUN`` is
-set, and the next frame is built without tracking. Otherwise the slot's base
-address is stored with the slot from ``SLOT_BASE``, and every later read or
-write of the slot uses the stored address, so software can move the buffers
-at any commit.
+set, and the next frame is built without tracking. The beats of a discarded
+frame are dropped up to the next ``pix_tuser`` and set no framing bit.
+Otherwise the slot's base address is stored with the slot from
+``SLOT_BASE``, and every later read or write of the slot uses the stored
+address, so software can move the buffers at any commit.
 
 A frame is tracked when the frame before it in the stream was built, or,
 for the first frame built after ``rst_n``, when ``PREVIOUS_VALID`` is set in
 its stream copy. In that case slot 2 is taken as holding a complete pyramid
-at the address in ``SLOT_BASE2``. Each slot keeps an error bit, which is
-cleared when a frame starts in it and set by a write response other than
-OKAY for that slot.
+at the address in ``SLOT_BASE2``.
+
+A frame being tracked or queued holds its slot and its previous slot until
+its record of feature (79, 59) passes from the engine to the clustering
+unit. At most two earlier records then wait in the result port, so the
+record leaves the port after at most two others, and two ``clk`` cycles
+later while ``res_tready`` is high. The frame's box and summary records
+follow it.
+
+Each slot keeps an error bit for its pyramid rows and one for its descriptor
+rows. Both are cleared when a frame starts in the slot, and each is set by a
+write response other than OKAY for a row of its kind.
 
 Pyramid
 ~~~~~~~
@@ -187,9 +204,12 @@ After level 0 the residual is \|dx - d0x\| + \|dy - d0y\|. A feature is
 outlying when it is valid, has a prediction, and either its clamp bit is set
 or its residual exceeds ``OUTLIER_THRESHOLD``. The record carries the flow
 -d (saturated), the iteration counts, the flags and the error bit. The error
-bit is set when a read response for the feature's data was not OKAY, or when
-the error bit of the frame's current or previous slot is set at the time the
-record is formed. A record with the error bit set is not valid.
+bit is set when a read response for the feature's data was not OKAY, when
+either error bit of the frame's own slot is set, or when the pyramid bit of
+its previous slot is set, at the time the record is formed. Tracking reads
+no descriptor of the previous slot, so a failed descriptor write there marks
+no record and is reported by ``WRITE_ERROR`` alone. A record with the error
+bit set is not valid.
 
 Clustering
 ~~~~~~~~~~
@@ -216,12 +236,13 @@ Throughput and the loop
 -----------------------
 
 A feature takes at most 15 (64/LANES + 10) + 30 cycles with five iterations
-on every level, 420 cycles at four lanes. An iteration takes 64/LANES + 10
-cycles: the seven-cycle loop below brings the first patch row to the lanes,
-one beat of LANES pixels enters the lanes each cycle, and the last beat
-needs three more stages (the lerps and the residual, the products, their
-final add) before its products enter the accumulators, which is loop cycle 0
-of the next iteration.
+on every level, 420 cycles at four lanes, while the first beat of each read
+burst arrives within 40 ``clk`` cycles of its address handshake. An
+iteration takes 64/LANES + 10 cycles: the seven-cycle loop below brings the
+first patch row to the lanes, one beat of LANES pixels enters the lanes each
+cycle, and the last beat needs three more stages (the lerps and the
+residual, the products, their final add) before its products enter the
+accumulators, which is loop cycle 0 of the next iteration.
 
 .. list-table::
    :header-rows: 1

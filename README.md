@@ -42,7 +42,7 @@ recorded in [runs/](runs/); the sign-off's figures of F9 are in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, cycles a feature at four lanes | at most 420 | 418 (sign-off `goals`) | F9, bench of a50142c |
+| throughput, cycles a feature at four lanes | at most 420 | 418 (sign-off `goals`), with a memory that answers reads in one cycle | F9, bench of a50142c |
 | Gauss-Newton loop | at most 10 cycles | 7 (sign-off `goals`) | F9, bench of a50142c |
 | virus AXI read / write port busy | functional maximum | 58% / 11% | F9, V2 (`+test=virus`) |
 | bench runs on the RTL | all pass, under 40 s together | 10 of 10 in 32.2 s (65.5 s before the adder tree change, same load) | bench of a50142c |
