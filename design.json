@@ -97,7 +97,8 @@
       "+test=resets",
       "+test=registers",
       "+test=bist",
-      "+test=commit_reset"
+      "+test=commit_reset",
+      "+test=commit_order"
     ]
   },
   "spec": "doc/specification.rst",

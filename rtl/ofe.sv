@@ -114,6 +114,8 @@ module ofe
   logic [2:0]        pyramid_slot_error;
   logic [2:0][2:0][5:0] descriptor_committed;
   logic [2:0]        descriptor_slot_error;
+  logic [2:0][1:0]   descriptor_read_frame;
+  logic [2:0][5:0]   descriptor_read_row;
 
   // gradient columns, one set per level
   logic [2:0]        column_valid;
@@ -266,6 +268,8 @@ module ofe
     .committed_level1      (committed_level1),
     .committed_level2      (committed_level2),
     .slot_error            (pyramid_slot_error),
+    .descriptor_read_frame (descriptor_read_frame),
+    .descriptor_read_row   (descriptor_read_row),
     .column_valid          (column_valid),
     .column_x              (column_x),
     .column_y              (column_y),
@@ -328,6 +332,8 @@ module ofe
     .write_done_error      (write_done_error),
     .descriptor_committed  (descriptor_committed),
     .slot_error            (descriptor_slot_error),
+    .read_frame            (descriptor_read_frame),
+    .read_row              (descriptor_read_row),
     .bist_enable           (bist_line_enable),
     .bist_write            (bist_write),
     .bist_read             (bist_read),

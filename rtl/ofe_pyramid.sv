@@ -25,6 +25,8 @@ module ofe_pyramid (
   output logic [2:0][7:0]      committed_level1,
   output logic [2:0][6:0]      committed_level2,
   output logic [2:0]           slot_error,
+  input  logic [2:0][1:0]      descriptor_read_frame,
+  input  logic [2:0][5:0]      descriptor_read_row,
 
   output logic [2:0]           column_valid,
   output logic [2:0][9:0]      column_x,
@@ -142,6 +144,8 @@ module ofe_pyramid (
     .rows_read0         (rows_read0),
     .rows_read1         (rows_read1),
     .rows_read2         (rows_read2),
+    .descriptor_frame   (descriptor_read_frame),
+    .descriptor_row     (descriptor_read_row),
     .writer_idle        (writer_idle),
     .level0_busy        (level0_busy),
     .level1_busy        (level1_busy),

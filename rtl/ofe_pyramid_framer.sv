@@ -17,6 +17,8 @@ module ofe_pyramid_framer (
   input  logic [8:0]       rows_read0,
   input  logic [7:0]       rows_read1,
   input  logic [6:0]       rows_read2,
+  input  logic [2:0][1:0]  descriptor_frame,
+  input  logic [2:0][5:0]  descriptor_row,
   input  logic             writer_idle,
   input  logic             level0_busy,
   input  logic             level1_busy,
@@ -109,6 +111,9 @@ module ofe_pyramid_framer (
   logic [8:0]  need0;
   logic [7:0]  need1;
   logic [6:0]  need2;
+  logic [1:0]  frame_number;
+  logic signed [7:0] descriptor_need [3];
+  logic [2:0]  descriptors_clear;
   logic        row_ok;
 
   function automatic logic [7:0] reduce(input logic [15:0] sample, input logic [3:0] amount);
@@ -133,7 +138,32 @@ module ofe_pyramid_framer (
   assign need0 = (row >= 9'd3) ? row - 9'd3 : 9'd0;
   assign need1 = (row[8:1] >= 8'd4) ? row[8:1] - 8'd4 : 8'd0;
   assign need2 = (row >= 9'd10) ? 7'((row - 9'd10) >> 2) : 7'd0;
-  assign row_ok = (rows_read0 >= need0) && (rows_read1 >= need1) && (rows_read2 >= need2);
+
+  // A row also waits until the descriptor writer has read out the window rows whose slots it starts to
+  // overwrite, so that a write port held back stalls the pixels instead of losing descriptors. Row r
+  // first writes level-0 window row (r - 2) / 8 over row (r - 18) / 8, and level-2 window row (r - 2) / 8
+  // over row (r - 34) / 8. On level 1, row r completes descriptor row (r - 16) / 8, whose fetch waits for
+  // the previous row to leave its one-row buffer, and rows 4 and 10 of a frame overwrite the quarters of
+  // the previous frame's last row. A negative count is a row of the previous frame.
+  assign descriptor_need[0] = 8'(($signed({1'b0, row}) - 10'sd10) >>> 3);
+  assign descriptor_need[1] = (row < 9'd4) ? -8'sd2 : ((row < 9'd24) ? 8'sd0 : 8'((row - 9'd16) >> 3));
+  assign descriptor_need[2] = 8'(($signed({1'b0, row}) - 10'sd26) >>> 3);
+
+  always_comb begin
+    for (int level = 0; level < 3; level++) begin
+      if (descriptor_frame[level] == frame_number + 2'd1) begin
+        descriptors_clear[level] = 1'b1;
+      end else if (descriptor_frame[level] == frame_number) begin
+        descriptors_clear[level] = ($signed({2'b0, descriptor_row[level]}) >= descriptor_need[level]);
+      end else if (descriptor_frame[level] == frame_number - 2'd1) begin
+        descriptors_clear[level] = ($signed({2'b0, descriptor_row[level]}) >= descriptor_need[level] + 8'sd60);
+      end else begin
+        descriptors_clear[level] = 1'b0;
+      end
+    end
+  end
+
+  assign row_ok = (rows_read0 >= need0) && (rows_read1 >= need1) && (rows_read2 >= need2) && (&descriptors_clear);
 
   always_comb begin
     state_next = state;
@@ -427,6 +457,7 @@ module ofe_pyramid_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start <= 1'b0;
+      frame_number <= '0;
       frame_slot <= '0;
       frame_prev_slot <= '0;
       frame_track <= 1'b0;
@@ -439,6 +470,9 @@ module ofe_pyramid_framer (
       frames_built <= '0;
     end else begin
       frame_start <= start;
+      if (start) begin
+        frame_number <= frame_number + 2'd1;
+      end
       previous_complete <= start && !first_done && cfg_previous_valid;
       if (discard) begin
         previous_built <= 1'b0;

@@ -111,6 +111,7 @@ module ofe_registers
   logic                   bank_release;
   logic                   bank_idle;
   logic                   bank_copy;
+  logic                   bank_load;
   logic                   bank_start;
   logic                   bank_complete;
   logic                   bank_acknowledge_seen;
@@ -377,9 +378,19 @@ module ofe_registers
     end
   end
 
-  // the bank has no reset, so that presetn cannot change it under a capture in flight
+  // The bank loads from a registered enable that presetn clears, so that no order in which presetn reaches
+  // the commit and request flops can load it while the shadow registers are being reset. The bank itself has
+  // no reset, so that presetn cannot change it under a capture in flight.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      bank_load <= 1'b0;
+    end else begin
+      bank_load <= bank_copy;
+    end
+  end
+
   always_ff @(posedge pclk) begin
-    if (bank_copy) begin
+    if (bank_load) begin
       bank_pixel_shift <= shadow_pixel_shift;
       bank_previous_valid <= shadow_previous_valid;
       bank_eigen_threshold <= shadow_eigen_threshold;

@@ -29,6 +29,8 @@ module ofe_tensor (
 
   output logic [2:0][2:0][5:0] descriptor_committed,
   output logic [2:0]           slot_error,
+  output logic [2:0][1:0]      read_frame,
+  output logic [2:0][5:0]      read_row,
 
   input  logic                 bist_enable,
   input  logic                 bist_write,
@@ -325,6 +327,8 @@ module ofe_tensor (
     .write_done_valid      (write_done_valid),
     .write_done_tag        (write_done_tag),
     .write_done_error      (write_done_error),
+    .read_frame            (read_frame),
+    .read_row              (read_row),
     .quarter_read_frame    (quarter_read_frame),
     .quarter_read_row      (quarter_read_row),
     .descriptor_committed  (descriptor_committed),

@@ -30,6 +30,8 @@ module ofe_tensor_writer
   input  logic [7:0]           write_done_tag,
   input  logic                 write_done_error,
 
+  output logic [2:0][1:0]      read_frame,
+  output logic [2:0][5:0]      read_row,
   output logic [1:0]           quarter_read_frame,
   output logic [5:0]           quarter_read_row,
 
@@ -170,19 +172,25 @@ module ofe_tensor_writer
     end
   end
 
+  // next row to be read out, per level
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quarter_read_frame <= 2'd1;
-      quarter_read_row <= '0;
-    end else if (last_read && (level == 2'd1)) begin
+      for (int n = 0; n < 3; n++) begin
+        read_frame[n] <= 2'd1;
+      end
+      read_row <= '0;
+    end else if (last_read) begin
       if (row == 6'd59) begin
-        quarter_read_row <= '0;
-        quarter_read_frame <= quarter_read_frame + 2'd1;
+        read_row[level] <= '0;
+        read_frame[level] <= read_frame[level] + 2'd1;
       end else begin
-        quarter_read_row <= row + 6'd1;
+        read_row[level] <= row + 6'd1;
       end
     end
   end
+
+  assign quarter_read_frame = read_frame[1];
+  assign quarter_read_row = read_row[1];
 
   ofe_clock_gate u_beat_gate (
     .clk         (clk),

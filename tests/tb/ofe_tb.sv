@@ -57,6 +57,7 @@ module ofe_tb;
   localparam int TEXTURE_FLAT = 3;
   localparam int TEXTURE_MARK = 4;
   localparam int TEXTURE_SCENE = 5;
+  localparam int TEXTURE_RANDOM = 7;
 
   // clocks
   real    period_ns = 8.51;
@@ -277,6 +278,100 @@ module ofe_tb;
     end
   end
 
+  // window-sum slots of the tensor unit. On levels 0 and 2 a new window row may start over a slot only once
+  // the descriptor writer has read the descriptor of the row it holds, and on level 1 a new quarter only once
+  // both descriptor rows that add the old one have fetched it. A sum is written three cycles after its issue,
+  // so the window row is taken from the issue's row delayed by three cycles.
+  logic [3:0]      sums_first;
+  logic [3:0][8:0] sums_row;
+
+  for (genvar m = 0; m < 4; m++) begin : sums_tap
+    assign sums_first[m] = dut.u_tensor.memory_path[m].u_accumulate.write_valid
+                           && dut.u_tensor.memory_path[m].u_accumulate.stage[3].first;
+    assign sums_row[m] = dut.u_tensor.memory_path[m].u_accumulate.row;
+  end
+
+  logic [1:0] window_unread [0:3][0:159];
+  int         window_owner [0:3][0:159];
+  int         quarter_due [0:159][0:1];
+  int         quarter_owner [0:159];
+  int         issue_row [0:3][1:3];
+  int         windows_replaced = 0;
+  int         quarters_replaced = 0;
+
+  always @(posedge clk) begin
+    logic [8:0] address;
+    int         entry;
+    int         word;
+    int         level;
+    int         row;
+    if (!rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int k = 0; k < 160; k++) begin
+          window_unread[m][k] = 2'b00;
+          window_owner[m][k] = -1;
+        end
+        issue_row[m] = '{0, 0, 0};
+      end
+      for (int k = 0; k < 160; k++) begin
+        quarter_due[k] = '{0, 0};
+        quarter_owner[k] = -1;
+      end
+    end else begin
+      // read-outs and fetches of the cycle go first
+      address = dut.u_tensor.writer_address;
+      for (int m = 0; m < 4; m++) begin
+        if (m != 1 && dut.u_tensor.writer_request[m] && dut.u_tensor.writer_grant[m] && address < 9'd480
+            && address % 3 != 2) begin
+          window_unread[m][address / 3][address % 3] = 1'b0;
+        end
+      end
+      address = dut.u_tensor.fetch_address;
+      if (dut.u_tensor.fetch_request[1] && dut.u_tensor.fetch_grant[1] && address < 9'd320
+          && quarter_due[address / 2][address % 2] > 0) begin
+        quarter_due[address / 2][address % 2]--;
+      end
+
+      for (int m = 0; m < 4; m++) begin
+        address = dut.u_tensor.sums_write_address[m];
+        if (sums_first[m] && m == 1 && address < 9'd320) begin
+          entry = address / 2;
+          word = address % 2;
+          row = (issue_row[m][3] + 1) / 4;
+          if (quarter_due[entry][word] > 0) begin
+            fail($sformatf("level 1 quarter %0d starts over quarter %0d in column %0d with %0d of its descriptor fetches outstanding",
+                           row, quarter_owner[entry], entry % 80, quarter_due[entry][word]));
+          end
+          quarter_due[entry][word] = (row == 0 || row == 60) ? 1 : 2;
+          quarter_owner[entry] = word == 1 ? row : quarter_owner[entry];
+          quarters_replaced += int'(word == 0);
+        end else if (sums_first[m] && m != 1 && address < 9'd480 && address % 3 != 2) begin
+          entry = address / 3;
+          word = address % 3;
+          level = m == 0 ? 0 : 2;
+          if (level == 0) begin
+            row = (issue_row[m][3] - 1) / 8;
+          end else begin
+            row = issue_row[m][3] == 0 ? entry / 80 : issue_row[m][3] / 2 + 1;
+          end
+          if (window_unread[m][entry][word]) begin
+            fail($sformatf("level %0d window row %0d starts over window row %0d in column %0d before the descriptor writer read its descriptor",
+                           level, row, window_owner[m][entry], entry % 80));
+          end
+          window_unread[m][entry][word] = 1'b1;
+          window_owner[m][entry] = word == 1 ? row : window_owner[m][entry];
+          windows_replaced += int'(word == 0);
+        end
+      end
+
+      for (int m = 0; m < 4; m++) begin
+        issue_row[m][3] = issue_row[m][2];
+        issue_row[m][2] = issue_row[m][1];
+        issue_row[m][1] = int'(sums_row[m]);
+      end
+    end
+  end
+
   // one timed wait instead of a wake-up every cycle
   task automatic clocks(int count);
     #((real'(count) - 0.5) * period_ns);
@@ -426,7 +521,8 @@ module ofe_tb;
 
   // noise textures add coarse 8 x 8 blocks to fine noise in ten-bit samples, and the band is flat from x = 160.
   // The scene keeps the noise up to x = 63 and is a ramp along (3, 1) beyond, whose nearly parallel gradients
-  // give descriptors with small exponents.
+  // give descriptors with small exponents. Random bytes are drawn as any sample that a PIXEL_SHIFT of 1
+  // rounds to the byte, up to 0xFFFF for 255.
   function automatic logic [15:0] sample(int texture, int x, int y);
     logic [31:0] fine;
     logic [31:0] coarse;
@@ -440,6 +536,17 @@ module ofe_tb;
       end
       TEXTURE_MARK: begin
         return 16'h03FC;
+      end
+      TEXTURE_RANDOM: begin
+        fine = hash(texture, x, y);
+        coarse = hash(texture + 100, x, y);
+        if (fine[7:0] == 8'd0) begin
+          return 16'd0;
+        end
+        if (fine[7:0] == 8'd255) begin
+          return 16'd509 + 16'(coarse[15:0] % 16'd65027);
+        end
+        return {7'd0, fine[7:0], 1'b0} - 16'(coarse[0]);
       end
       default: begin
         if (texture == TEXTURE_BAND && x >= 160) begin
@@ -471,7 +578,30 @@ module ofe_tb;
   int    stream_beat = 0;
   int    stream_wait = 0;
 
+  // cycles with a beat offered and pix_tready low, inside a line or before its first beat
+  logic  ready_watch = 1'b0;
+  int    ready_low_run = 0;
+  int    ready_low_longest = 0;
+  int    ready_low_inside = 0;
+  int    ready_low_between = 0;
+
+  function automatic void ready_watch_start();
+    ready_low_run = 0;
+    ready_low_longest = 0;
+    ready_low_inside = 0;
+    ready_low_between = 0;
+    ready_watch = 1'b1;
+  endfunction
+
   always @(posedge clk) begin
+    if (ready_watch && pix_tvalid && !pix_tready) begin
+      ready_low_run++;
+      ready_low_inside += int'(stream_beat != 0);
+      ready_low_between += int'(stream_beat == 0);
+      ready_low_longest = ready_low_run > ready_low_longest ? ready_low_run : ready_low_longest;
+    end else begin
+      ready_low_run = 0;
+    end
     if (pix_tvalid && pix_tready) begin
       beats_accepted++;
       frames_started += int'(pix_tuser);
@@ -2268,6 +2398,175 @@ module ofe_tb;
     check_slot(32'h0010_0000, 24, "slot 0 after bist");
   endtask
 
+  // waits until the write port has been idle for 3000 cycles, with no burst, beat, response or hold left
+  task automatic wait_writes_idle(input longint limit);
+    longint beats;
+    int     quiet;
+    set_deadline(limit, "the write port never went idle");
+    quiet = 0;
+    while (quiet < 3000) begin
+      beats = memory.write_handshakes;
+      clocks(100);
+      quiet = (memory.write_handshakes == beats && memory.writes_idle()) ? quiet + 100 : 0;
+    end
+    deadline = -1;
+  endtask
+
+  // every pyramid row and descriptor of a whole frame against the reference, counted per level
+  function automatic void check_frame(logic [31:0] base, string name);
+    int           wrong_rows [0:2];
+    int           wrong_descriptors [0:2];
+    int           high_bits;
+    int           shown;
+    string        first;
+    logic [31:0]  address;
+    logic [127:0] stored;
+    logic [63:0]  value;
+    logic         row_wrong;
+    first = "";
+    high_bits = 0;
+    shown = 0;
+    for (int level = 0; level < 3; level++) begin
+      wrong_rows[level] = 0;
+      wrong_descriptors[level] = 0;
+      for (int y = 0; y < (480 >> level); y++) begin
+        row_wrong = 1'b0;
+        for (int x = 0; x < (640 >> level); x += 16) begin
+          address = level_address(base, level, x, y);
+          stored = memory.mem[address[21:4]];
+          if (stored != level_word(level, x, y) && !row_wrong) begin
+            row_wrong = 1'b1;
+            if (first.len() == 0) begin
+              first = $sformatf("%s level %0d row %0d differs from column %0d: %032h in DRAM, expected %032h", name, level, y,
+                                x, stored, level_word(level, x, y));
+            end
+          end
+        end
+        wrong_rows[level] += int'(row_wrong);
+      end
+      for (int j = 0; j < 60; j++) begin
+        for (int i = 0; i < 80; i++) begin
+          address = base + DESCRIPTOR_OFFSET + 32'(DESCRIPTOR_PITCH * level + 8 * (80 * j + i));
+          stored = memory.mem[address[21:4]];
+          value = stored[64 * address[3] +: 64];
+          high_bits += int'(value[63:61] != 3'b000);
+          if (value != descriptor[level][j][i]) begin
+            wrong_descriptors[level]++;
+            if (shown < 4) begin
+              $display("%s level %0d descriptor (%0d, %0d) is %016h in DRAM, expected %016h", name, level, i, j, value,
+                       descriptor[level][j][i]);
+              shown++;
+            end
+            if (first.len() == 0) begin
+              first = $sformatf("%s level %0d descriptor (%0d, %0d) is %016h in DRAM, expected %016h", name, level, i, j,
+                                value, descriptor[level][j][i]);
+            end
+          end
+        end
+      end
+    end
+    $display("%s: wrong pyramid rows %0d / %0d / %0d, wrong descriptors %0d / %0d / %0d, %0d with bits 63:61 set", name,
+             wrong_rows[0], wrong_rows[1], wrong_rows[2], wrong_descriptors[0], wrong_descriptors[1], wrong_descriptors[2],
+             high_bits);
+    check(first.len() == 0, first);
+    check(high_bits == 0, $sformatf("%s: %0d descriptors with bits 63:61 set", name, high_bits));
+  endfunction
+
+  // a frame of random bytes against a write slave that responds 1 to 6 cycles after WLAST and holds a channel
+  // once a random 0 to 39 beats of a level-2 descriptor row have passed: WREADY for 2,000 cycles at rows 2, 5,
+  // 8 and so on, AWREADY for 2,000 cycles at rows 3, 15, 27, 39 and 51, and BVALID for 6,000 cycles at rows 9,
+  // 21, 33, 45 and 57, by which time the master has stopped issuing. The same frame then goes to slot 1
+  // without holds and must take a beat every cycle of its lines. Frame 1 is tracked against frame 0, the same
+  // pixels, so its records are those of a still scene.
+  localparam int DATA_HOLD_CYCLES = 2000;
+  localparam int ADDRESS_HOLD_CYCLES = 2000;
+  localparam int RESPONSE_HOLD_CYCLES = 6000;
+
+  task automatic run_write_stall();
+    localparam logic [31:0] BASES [0:2] = '{32'h0010_0000, 32'h0020_0000, 32'h0030_0000};
+    localparam logic [31:0] LEVEL2_DESCRIPTORS = 32'h0007_5300;
+    int     holds;
+    int     quiet_least;
+    int     stalled_longest;
+    longint first_cycle;
+    longint beats;
+    watchdog_limit = 1600000;
+    release_resets();
+
+    set_phase("configuration");
+    pixel_shift = 1;
+    eigen_threshold = 32'h1000;
+    fill_level0(TEXTURE_RANDOM, pixel_shift);
+    build_pyramid();
+    set_regions(BASES[0], BASES[1], BASES[2]);
+    write_register(REG_STREAM_CONFIG, 32'h1);
+    write_register(REG_SLOT_BASE0, BASES[0]);
+    write_register(REG_SLOT_BASE1, BASES[1]);
+    write_register(REG_SLOT_BASE2, BASES[2]);
+    commit();
+    record_check = CHECK_STATIC;
+    memory.response_delay_max = 6;
+    for (int row = 2; row < 60; row++) begin
+      if (row % 3 == 2) begin
+        memory.plan_stall(BASES[0] + LEVEL2_DESCRIPTORS + 32'(640 * row), memory.HOLD_DATA, $urandom_range(39),
+                          DATA_HOLD_CYCLES);
+      end else if (row % 12 == 3) begin
+        memory.plan_stall(BASES[0] + LEVEL2_DESCRIPTORS + 32'(640 * row), memory.HOLD_ADDRESS, $urandom_range(39),
+                          ADDRESS_HOLD_CYCLES);
+      end else if (row % 12 == 9) begin
+        memory.plan_stall(BASES[0] + LEVEL2_DESCRIPTORS + 32'(640 * row), memory.HOLD_RESPONSE, $urandom_range(39),
+                          RESPONSE_HOLD_CYCLES);
+      end
+    end
+
+    set_phase("held write port");
+    ready_watch_start();
+    first_cycle = cycle;
+    queue_frame(TEXTURE_RANDOM, 480);
+    wait_stream(1200000);
+    ready_watch = 1'b0;
+    stalled_longest = ready_low_longest;
+    $display("held frame streamed in %0d cycles, pix_tready low for %0d, at most %0d in a row", cycle - first_cycle,
+             ready_low_inside + ready_low_between, stalled_longest);
+    wait_writes_idle(200000);
+    holds = 0;
+    quiet_least = 1 << 30;
+    for (int k = 0; k < memory.stall_count; k++) begin
+      check(memory.stall_start[k] >= 0, $sformatf("the hold after the burst at %08h never started", memory.stall_address[k]));
+      holds += int'(memory.stall_start[k] >= 0);
+      if (memory.stall_channel[k] == memory.HOLD_RESPONSE) begin
+        quiet_least = memory.stall_quiet[k] < quiet_least ? int'(memory.stall_quiet[k]) : quiet_least;
+      end
+    end
+    $display("%0d holds, at most %0d bursts outstanding, at least %0d cycles without a burst at the end of a response hold",
+             holds, memory.outstanding_max, quiet_least);
+    // level-0 rows alone give a burst every 640 cycles, so a master that issued none for 1,000 had stopped
+    check(quiet_least >= 1000, $sformatf("the master issued a burst %0d cycles before the end of a response hold", quiet_least));
+    check_frame(BASES[0], "held frame");
+
+    set_phase("responsive write port");
+    ready_watch_start();
+    first_cycle = cycle;
+    beats = beats_accepted;
+    queue_frame(TEXTURE_RANDOM, 480);
+    wait_stream(400000);
+    ready_watch = 1'b0;
+    $display("responsive frame streamed in %0d cycles, pix_tready low for %0d inside lines and %0d at line starts",
+             cycle - first_cycle, ready_low_inside, ready_low_between);
+    check(beats_accepted - beats == 640 * 480, $sformatf("%0d beats of the responsive frame taken", beats_accepted - beats));
+    check(ready_low_inside == 0, $sformatf("pix_tready low for %0d cycles inside the lines of the responsive frame, at most %0d in a row",
+                                           ready_low_inside, ready_low_longest));
+    wait_writes_idle(200000);
+    check_frame(BASES[1], "responsive frame");
+    compare_slots(BASES[1], BASES[0], "responsive and held frames");
+    check(windows_replaced > 0 && quarters_replaced > 0,
+          $sformatf("the window-sum monitor saw %0d window rows and %0d quarters started", windows_replaced, quarters_replaced));
+    $display("window-sum monitor: %0d window slots and %0d quarter slots started over, %0d records compared", windows_replaced,
+             quarters_replaced, records_total);
+    $display("FIGURE ready_low_longest_held %0d", stalled_longest);
+    $display("FIGURE ready_low_longest_responsive %0d", ready_low_longest);
+  endtask
+
   // model records, every record of a frame in stream order
   logic [63:0] model_records [$];
   int          model_position = 0;
@@ -3094,6 +3393,226 @@ module ofe_tb;
     end
   endtask
 
+  // the core's configuration fields, and those that a register file of A or B, or the reset, gives
+  typedef struct packed {
+    logic [3:0]       pixel_shift;
+    logic             previous_valid;
+    logic [25:0]      eigen_threshold;
+    logic [2:0][19:0] slot_base;
+    logic [2:0]       iter_max;
+    logic [7:0]       epsilon;
+    logic [15:0]      outlier_threshold;
+    logic [31:0]      w_minimum;
+    logic [8:0][31:0] homography;
+  } core_config_t;
+
+  function automatic core_config_t core_config();
+    return '{pixel_shift: dut.u_registers.cfg_pixel_shift, previous_valid: dut.u_registers.cfg_previous_valid,
+             eigen_threshold: dut.u_registers.cfg_eigen_threshold, slot_base: dut.u_registers.cfg_slot_base,
+             iter_max: dut.u_registers.cfg_iter_max, epsilon: dut.u_registers.cfg_epsilon,
+             outlier_threshold: dut.u_registers.cfg_outlier_threshold, w_minimum: dut.u_registers.cfg_w_minimum,
+             homography: dut.u_registers.cfg_homography};
+  endfunction
+
+  function automatic core_config_t config_fields(int index);
+    logic [31:0]  values [0:31];
+    logic [11:0]  address;
+    core_config_t fields;
+    for (int k = 0; k < 32; k++) begin
+      values[k] = '0;
+    end
+    values[REG_EIGEN_THRESHOLD[6:2]] = 32'h1000;
+    values[REG_TRACK_CONFIG[6:2]] = 32'h0405;
+    values[REG_OUTLIER_THRESHOLD[6:2]] = 32'h0080;
+    values[REG_W_MINIMUM[6:2]] = 32'h8000;
+    values[REG_H0[6:2]] = 32'h0001_0000;
+    values[REG_H0[6:2] + 4] = 32'h0001_0000;
+    values[REG_H0[6:2] + 8] = 32'h0001_0000;
+    if (index == CONFIG_A || index == CONFIG_B) begin
+      for (int n = 0; n < 32 && config_file[index][n][43:32] != 12'hFFF; n++) begin
+        address = config_file[index][n][43:32];
+        values[address[6:2]] = config_file[index][n][31:0];
+      end
+      values[REG_STREAM_CONFIG[6:2]] = 32'(config_shift[index]);
+    end
+    fields.pixel_shift = values[REG_STREAM_CONFIG[6:2]][3:0];
+    fields.previous_valid = values[REG_STREAM_CONFIG[6:2]][8];
+    fields.eigen_threshold = values[REG_EIGEN_THRESHOLD[6:2]][25:0];
+    for (int slot = 0; slot < 3; slot++) begin
+      fields.slot_base[slot] = values[REG_SLOT_BASE0[6:2] + slot][31:12];
+    end
+    fields.iter_max = values[REG_TRACK_CONFIG[6:2]][2:0] == 3'd0 ? 3'd1
+                      : (values[REG_TRACK_CONFIG[6:2]][2:0] > 3'd5 ? 3'd5 : values[REG_TRACK_CONFIG[6:2]][2:0]);
+    fields.epsilon = values[REG_TRACK_CONFIG[6:2]][15:8];
+    fields.outlier_threshold = values[REG_OUTLIER_THRESHOLD[6:2]][15:0];
+    fields.w_minimum = values[REG_W_MINIMUM[6:2]];
+    for (int k = 0; k < 9; k++) begin
+      fields.homography[k] = values[REG_H0[6:2] + k];
+    end
+    return fields;
+  endfunction
+
+  function automatic int held_config();
+    core_config_t held;
+    held = core_config();
+    for (int k = CONFIG_A; k <= CONFIG_RESET; k++) begin
+      if (k != CONFIG_C && held == config_fields(k)) begin
+        return k;
+      end
+    end
+    return CONFIG_NONE;
+  endfunction
+
+  real pclk_rise = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+  end
+
+  function automatic real next_pclk_rise(real after);
+    return pclk_rise + PCLK_NS * ($floor((after - pclk_rise) / PCLK_NS) + 1.0);
+  endfunction
+
+  // a COMMIT written at the pclk edge that raises the request of the send after rst_n alone waits with its
+  // copy pending. presetn then comes lead ns before the next pclk edge P1, and its arrival at commit_copy is
+  // delayed by 0.3 pclk periods, so that P1 finds the request cleared and the copy still pending. The core
+  // captures at C3 of the send, after P1. Where the bank loads from the registered bank_load, that flop's
+  // reset is delayed as well, and until then it takes its input at P1 as a flop would.
+  localparam real LATE_RESET_NS = 0.3 * PCLK_NS;
+
+  logic late_copy = 1'b0;
+  logic late_load = 1'b0;
+
+  task automatic late_presetn(input real lead, output int held, output int seen);
+    real         release_at;
+    real         core_release;
+    real         first_edge;
+    real         request_edge;
+    real         access_edge;
+    real         c1;
+    real         edge_time;
+    logic        request_early;
+    logic        request_late;
+    logic        copy_late;
+    logic        request_at_reset;
+    logic        copy_at_reset;
+    logic        enable_at_edge;
+    logic        ready;
+    logic        error;
+    logic [31:0] value;
+    known_state(1'b1);
+    write_config(CONFIG_B, 1'b1);
+
+    // rst_n released where the request rises 4.5 to 7.5 ns before a clk edge, so that C3 falls after P1
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    clocks(6);
+    do begin
+      @(negedge pclk);
+      release_at = $realtime + 1.0;
+      core_release = next_clk_rise(release_at) + period_ns;
+      first_edge = next_pclk_rise(core_release);
+      request_edge = first_edge + 2.0 * PCLK_NS;
+      c1 = next_clk_rise(request_edge);
+    end while (c1 - request_edge < 4.5 || c1 - request_edge > 7.5 || first_edge - core_release < 1.0);
+    #(release_at - $realtime);
+    rst_n = 1'b1;
+
+    #(first_edge + 0.5 * PCLK_NS + 0.1 - $realtime);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_COMMIT;
+    apb_pwdata = 32'h1;
+    fork
+      begin
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        @(posedge pclk);
+        access_edge = $realtime;
+        ready = apb_pready;
+        error = apb_pslverr;
+        @(negedge pclk);
+        apb_drive_time = $realtime;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      begin
+        #(request_edge - 1.0 - $realtime);
+        request_early = dut.u_registers.bank_request;
+        #2.0;
+        request_late = dut.u_registers.bank_request;
+        copy_late = dut.u_registers.commit_copy;
+      end
+      begin
+        edge_time = request_edge + PCLK_NS;
+        #(edge_time - lead - $realtime);
+        request_at_reset = dut.u_registers.bank_request;
+        copy_at_reset = dut.u_registers.commit_copy;
+        presetn = 1'b0;
+        late_copy = copy_at_reset;
+        force dut.u_registers.commit_copy = late_copy;
+`ifndef OFE_NO_BANK_LOAD
+        late_load = dut.u_registers.bank_load;
+        force dut.u_registers.bank_load = late_load;
+`endif
+        #(lead - 0.5);
+        enable_at_edge = dut.u_registers.bank_copy;
+        #0.6;
+`ifndef OFE_NO_BANK_LOAD
+        late_load = enable_at_edge;
+`endif
+        #(LATE_RESET_NS - lead - 0.1);
+        late_copy = 1'b0;
+        release dut.u_registers.commit_copy;
+`ifndef OFE_NO_BANK_LOAD
+        late_load = 1'b0;
+        release dut.u_registers.bank_load;
+`endif
+        #(PRESETN_LOW_NS - LATE_RESET_NS);
+        presetn = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    // the order of events that the fault needs
+    check(ready && !error && access_edge - request_edge < 0.001 && request_edge - access_edge < 0.001,
+          $sformatf("the COMMIT access edge at %.3f ns, the request predicted at %.3f ns", access_edge, request_edge));
+    check(!request_early && request_late && copy_late, "the request of the send did not rise at the COMMIT access edge");
+    check(request_at_reset && copy_at_reset, "the request was down or no copy was pending when presetn was asserted");
+    check(enable_at_edge, "the copy enable was low before the pclk edge within the delayed reset");
+    check(!dut.u_registers.commit_copy, "commit_copy is not cleared once the delayed reset has arrived");
+    check(c1 + 2.0 * period_ns > edge_time + 0.5 && c1 + 2.0 * period_ns < edge_time - lead + 2.0 * period_ns,
+          $sformatf("C3 at %.2f ns, P1 at %.2f ns", c1 + 2.0 * period_ns, edge_time));
+
+    held = held_config();
+    read_commit(value);
+    first_write(seen);
+    $display("presetn %.1f ns before P1, C1 %.2f ns after the request, C3 %.2f ns after P1: core holds %s, COMMIT %08h, frame written for %s",
+             lead, c1 - request_edge, c1 + 2.0 * period_ns - edge_time, held == CONFIG_NONE ? "a mix" : config_name(held),
+             value, config_name(seen));
+    check(value == 32'h2, $sformatf("COMMIT reads %08h after presetn during the send", value));
+  endtask
+
+  task automatic run_commit_order();
+    real leads [0:2];
+    int  held;
+    int  seen;
+    leads = '{1.0, 3.0, 5.0};
+    watchdog_limit = 200000;
+    load_configs(1'b1);
+    sweep_regions();
+    for (int step = 0; step < 3; step++) begin
+      set_phase($sformatf("presetn %.0f ns before P1", leads[step]));
+      late_presetn(leads[step], held, seen);
+      check(held == CONFIG_A || held == CONFIG_B,
+            $sformatf("the core holds %s after presetn %.1f ns before P1", held == CONFIG_NONE ? "a mix of fields" : config_name(held),
+                      leads[step]));
+      check(seen == held, $sformatf("the frame after presetn is written for %s, the core holds %s", config_name(seen),
+                                    config_name(held)));
+    end
+  endtask
+
   initial begin
     for (int k = 0; k < 8; k++) begin
       error_policy[k] = ERRORS_NONE;
@@ -3118,10 +3637,12 @@ module ofe_tb;
       "resets": run_resets();
       "registers": run_registers();
       "bist": run_bist();
+      "write_stall": run_write_stall();
       "clusters": run_clusters();
       "slot_moves": run_slot_moves();
       "commit_reset": run_commit_reset();
       "commit_reset_frames": run_commit_reset_frames();
+      "commit_order": run_commit_order();
       default: fail({"unknown test ", test_name});
     endcase
     pass();

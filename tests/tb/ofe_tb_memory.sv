@@ -34,6 +34,11 @@ module ofe_tb_memory (
 
   localparam int WORDS = 262144;
   localparam int REGIONS = 6;
+  localparam int STALLS = 64;
+
+  localparam int HOLD_DATA = 0;
+  localparam int HOLD_ADDRESS = 1;
+  localparam int HOLD_RESPONSE = 2;
 
   typedef struct packed {
     logic [31:0] address;
@@ -62,6 +67,15 @@ module ofe_tb_memory (
   logic [1:0]  read_error_response [0:1];
   int          write_error_bursts = 0;
   logic        write_response_hold = 1'b0;
+  int          response_delay_max = 0;
+
+  // planned holds of one write channel: once the burst at stall_address has been taken and stall_after of its
+  // data beats have passed, the channel is held for stall_cycles
+  int          stall_count = 0;
+  logic [31:0] stall_address [0:STALLS-1];
+  int          stall_channel [0:STALLS-1];
+  int          stall_after [0:STALLS-1];
+  int          stall_cycles [0:STALLS-1];
 
   logic [31:0] watch_address = 32'hFFFF_FFFF;
 
@@ -76,10 +90,21 @@ module ofe_tb_memory (
   longint      write_error_cycle [0:1];
   real         write_error_time [0:1];
   longint      read_error_cycle [0:1];
+  longint      stall_start [0:STALLS-1];
+  longint      stall_quiet [0:STALLS-1];
+  int          outstanding_max = 0;
 
   burst_t      write_bursts [$];
   beat_t       write_beats [$];
   logic [1:0]  write_responses [$];
+  longint      response_due [$];
+  longint      last_due = 0;
+  longint      stall_beat [0:STALLS-1];
+  int          hold_left [0:2];
+  int          hold_owner [0:2];
+  longint      burst_beats = 0;
+  longint      last_address_cycle = 0;
+  int          outstanding = 0;
   int          write_beat = 0;
   burst_t      read_bursts [$];
   int          read_beat = 0;
@@ -109,7 +134,29 @@ module ofe_tb_memory (
       read_error_response[k] = 2'b00;
       read_error_cycle[k] = -1;
     end
+    for (int k = 0; k < STALLS; k++) begin
+      stall_beat[k] = -1;
+      stall_start[k] = -1;
+      stall_quiet[k] = -1;
+    end
+    for (int k = 0; k < 3; k++) begin
+      hold_left[k] = 0;
+      hold_owner[k] = -1;
+    end
   end
+
+  function automatic void plan_stall(logic [31:0] address, int channel, int after, int cycles);
+    stall_address[stall_count] = address;
+    stall_channel[stall_count] = channel;
+    stall_after[stall_count] = after;
+    stall_cycles[stall_count] = cycles;
+    stall_count++;
+  endfunction
+
+  function automatic logic writes_idle();
+    return write_bursts.size() == 0 && write_beats.size() == 0 && write_responses.size() == 0 && !axi_wr_bvalid
+           && hold_left[HOLD_DATA] == 0 && hold_left[HOLD_ADDRESS] == 0 && hold_left[HOLD_RESPONSE] == 0;
+  endfunction
 
   task automatic load_previous(input string path, input logic [31:0] base);
     $readmemh(path, mem, base[21:4]);
@@ -185,7 +232,12 @@ module ofe_tb_memory (
       write_bursts.delete();
       write_beats.delete();
       write_responses.delete();
+      response_due.delete();
       read_bursts.delete();
+      outstanding = 0;
+      for (int k = 0; k < 3; k++) begin
+        hold_left[k] = 0;
+      end
       write_beat = 0;
       read_beat = 0;
       aw_waiting = 1'b0;
@@ -223,6 +275,8 @@ module ofe_tb_memory (
       // write response handshake
       if (axi_wr_bvalid && axi_wr_bready) begin
         void'(write_responses.pop_front());
+        void'(response_due.pop_front());
+        outstanding--;
       end
 
       // write address
@@ -238,6 +292,15 @@ module ofe_tb_memory (
           region_write_bursts[region]++;
         end
         write_bursts.push_back('{address: axi_wr_awaddr, length: axi_wr_awlen});
+        for (int k = 0; k < stall_count; k++) begin
+          if (stall_beat[k] < 0 && axi_wr_awaddr == stall_address[k]) begin
+            stall_beat[k] = burst_beats + longint'(stall_after[k]);
+          end
+        end
+        burst_beats += longint'(axi_wr_awlen) + 1;
+        last_address_cycle = cycle;
+        outstanding++;
+        outstanding_max = outstanding > outstanding_max ? outstanding : outstanding_max;
       end
 
       // write data, applied once its burst is known
@@ -260,6 +323,10 @@ module ofe_tb_memory (
           watch_writes++;
         end
         if (write_beat == int'(burst.length)) begin
+          last_due = response_delay_max > 0 ? cycle + longint'($urandom_range(response_delay_max, 1)) - 1 : cycle;
+          last_due = response_due.size() > 0 && response_due[response_due.size() - 1] > last_due
+                     ? response_due[response_due.size() - 1] : last_due;
+          response_due.push_back(last_due);
           write_responses.push_back(write_response(burst));
           void'(write_bursts.pop_front());
           write_beat = 0;
@@ -268,8 +335,19 @@ module ofe_tb_memory (
         end
       end
 
+      // planned holds start once their beat has been taken
+      for (int k = 0; k < stall_count; k++) begin
+        if (stall_beat[k] >= 0 && stall_start[k] < 0 && write_handshakes >= stall_beat[k]) begin
+          stall_start[k] = cycle;
+          hold_left[stall_channel[k]] = stall_cycles[k] > hold_left[stall_channel[k]] ? stall_cycles[k]
+                                                                                     : hold_left[stall_channel[k]];
+          hold_owner[stall_channel[k]] = k;
+        end
+      end
+
       if (!axi_wr_bvalid || axi_wr_bready) begin
-        if (write_responses.size() > 0 && !write_response_hold && !stall(write_stall_percent)) begin
+        if (write_responses.size() > 0 && cycle >= response_due[0] && hold_left[HOLD_RESPONSE] == 0
+            && !write_response_hold && !stall(write_stall_percent)) begin
           axi_wr_bvalid <= 1'b1;
           axi_wr_bresp <= write_responses[0];
         end else begin
@@ -277,8 +355,18 @@ module ofe_tb_memory (
           axi_wr_bresp <= 2'b00;
         end
       end
-      axi_wr_awready <= !stall(write_stall_percent);
-      axi_wr_wready <= !stall(write_stall_percent);
+      axi_wr_awready <= hold_left[HOLD_ADDRESS] == 0 && !stall(write_stall_percent);
+      axi_wr_wready <= hold_left[HOLD_DATA] == 0 && !stall(write_stall_percent);
+
+      // a response hold records how long the master had issued no burst when it ended
+      for (int k = 0; k < 3; k++) begin
+        if (hold_left[k] > 0) begin
+          hold_left[k]--;
+          if (hold_left[k] == 0 && k == HOLD_RESPONSE) begin
+            stall_quiet[hold_owner[k]] = cycle - last_address_cycle;
+          end
+        end
+      end
 
       // read data handshake
       if (axi_rd_rvalid && axi_rd_rready) begin

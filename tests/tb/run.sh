@@ -3,14 +3,17 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist commit_reset"}
+tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist commit_reset commit_order"}
 build=${BUILD:-build/tb}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
+# DEFINES=-DOFE_NO_BANK_LOAD builds the bench for an RTL without the bank's registered load enable
+defines=${DEFINES:-}
+
 verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -Wno-SPECIFYIGN \
-  -DFUNCTIONAL --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  -DFUNCTIONAL $defines --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
   --top-module ofe_tb -Mdir $build/obj -o ofe_tb \
   $models/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $models/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
