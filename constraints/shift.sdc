@@ -1,4 +1,4 @@
-# clocks, both from the tester at 25 MHz
+# clocks, both from one tester source at 25 MHz, their edges aligned at the pins
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.26 [get_clocks {clk pclk}]

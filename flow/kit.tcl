@@ -36,9 +36,13 @@ proc read_constraints {mode} {
   }
 }
 
+# In shift both clocks come from one tester source, so the paths between them (chain 3's lockup latches)
+# are timed with their insertion delays and keep no crossing exception.
 proc constraint_files {mode} {
-  set at_speed [expr {$mode eq "shift" ? "interface_shift" : "interface_at_speed"}]
-  return [list constraints/$mode.sdc constraints/electrical.sdc constraints/$at_speed.sdc constraints/crossings.sdc]
+  if {$mode eq "shift"} {
+    return [list constraints/shift.sdc constraints/electrical.sdc constraints/interface_shift.sdc]
+  }
+  return [list constraints/$mode.sdc constraints/electrical.sdc constraints/interface_at_speed.sdc constraints/crossings.sdc]
 }
 
 proc load_stage {db} {

@@ -20,7 +20,8 @@ sdc = ["constraints/func.sdc", "constraints/electrical.sdc", "constraints/interf
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/electrical.sdc", "constraints/interface_shift.sdc", "constraints/crossings.sdc"]
+# both clocks from one tester source, so the lockup latches between them are timed and keep no crossing exception
+sdc = ["constraints/shift.sdc", "constraints/electrical.sdc", "constraints/interface_shift.sdc"]
 
 [[mode]]
 name = "capture"
