@@ -342,17 +342,17 @@ two-flop synchronizer two edges of its own clock after the port rises.
 the ``pclk`` side sees the core reset. In release 1.1 ``presetn`` may be
 asserted during a commit. The core then holds the configuration it held
 before the commit, the whole committed bank or none, and software writes
-its registers and ``COMMIT`` again after every ``presetn``. One case is
-still open: after ``rst_n`` alone, software waits for ``CONFIGURED`` before
-it writes ``COMMIT``, if a ``COMMIT`` had completed before the ``rst_n``
-(interface, Reset during a commit). In release 1.0 ``presetn`` must not be
+its registers and ``COMMIT`` again after every ``presetn``. In release 1.0 ``presetn`` must not be
 asserted while ``COMMIT_PENDING`` is set. In test mode the reset
 synchronizers are bypassed and the reset ports drive the flops directly.
 
 Timing at the boundary
 ----------------------
 
-Every north port is registered next to its pin. The block was signed off
+Every north output is driven by a register next to its pin. The handshake
+inputs ``pix_tvalid``, ``axi_wr_awready``, ``axi_wr_wready``,
+``axi_rd_arready`` and ``res_tready`` drive logic ahead of their first
+register (interface, Ports). The block was signed off
 with these budgets for the outside, counted from the mean clock arrival at
 the block's registers (table above), with minimum delays of 0 ns:
 

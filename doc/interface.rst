@@ -10,8 +10,14 @@ specification (:doc:`specification`).
 Ports
 -----
 
-All north ports are registered next to their pins. Minimum input and output
-delays are 0 ns.
+Every north output is driven by a register next to its pin, and every north
+data input goes into a register next to its pin through at most its load
+multiplexers. The handshake inputs ``pix_tvalid``, ``axi_wr_awready``,
+``axi_wr_wready``, ``axi_rd_arready`` and ``res_tready`` also drive logic
+ahead of their first register, up to seven gates deep: the load enables of
+their register slices and the state that a handshake advances
+(``res_tready``, for example, drives the result slice's load enables and the
+tracked-frame count). Minimum input and output delays are 0 ns.
 
 .. list-table:: Clock, reset and pixel stream (north)
    :header-rows: 1
@@ -277,8 +283,8 @@ Reset during a commit
 
 A ``presetn`` that arrives while a commit crosses leaves the core with one
 of three configurations: the one it held before the ``COMMIT``, the whole
-committed bank, or none, never a bank with reset or mixed fields (one case
-that remains open is described below). The outcome follows from the phase of the handshake at which ``presetn``
+committed bank, or none, never a bank with reset or mixed fields. The
+outcome follows from the phase of the handshake at which ``presetn``
 reaches the core's synchronizers. The commit raises its request at the
 second ``pclk`` edge after the edge that ends the access phase of the
 ``COMMIT`` write, and the core's request synchronizer takes it at the next
@@ -326,24 +332,22 @@ the release has completed.
 The committed bank is never cleared. It is loaded only at a ``pclk`` edge
 at which neither the request nor the release is up, and after ``presetn``
 only by a ``COMMIT`` written after the release. That ``COMMIT`` loads it no
-earlier than the fifth ``pclk`` edge after ``presetn`` rises (two for the
-release, the setup and access edges, then the copy), so more than 80 ns
-after ``presetn`` is asserted however short the pulse, and 40 ns in test
-mode, where the synchronizers are bypassed. The core captures for the last
+earlier than the sixth ``pclk`` edge after ``presetn`` rises (two for the
+release, the setup and access edges, then the enable and the load), so more
+than 100 ns after ``presetn`` is asserted however short the pulse, and 60 ns
+in test mode, where the synchronizers are bypassed. The core captures for the last
 time at most three ``clk`` edges (25.5 ns) after ``presetn`` reaches its
 synchronizers, which the 8.51 ns bound on the reset wires puts within 34 ns
 of the pin, so no capture can meet a change of the bank.
 
-One case remains open. A ``COMMIT`` written while the ``pclk`` side sends
-its bank again after ``rst_n`` alone (``COMMIT_PENDING`` reads 0 during
-that send) waits with its copy pending while the request is up. If
-``presetn`` then arrives just before a ``pclk`` edge and clears the request
-before the pending copy, the bank can load the shadow registers as they are
-being reset, and the core takes them at C3 of that send. Whether it can
-happen depends on the order in which the reset reaches three flops, which
-nothing constrains, so software that writes ``COMMIT`` after ``rst_n``
-alone first waits for ``CONFIGURED`` to read 1, if a ``COMMIT`` had
-completed before the ``rst_n``.
+The bank loads from a registered enable that ``presetn`` clears, set at the
+``pclk`` edge after the ``COMMIT`` write's access edge and loading the bank
+at the next one, which is also the edge at which the request rises. A
+``COMMIT`` written while the ``pclk`` side sends its bank again after
+``rst_n`` alone waits with its copy pending until that send has completed,
+and a ``presetn`` in between clears the pending copy and the enable
+together, so the bank is not loaded, whatever the order in which the reset
+reaches the flops.
 
 Software cannot tell which configuration the core holds after ``presetn``,
 so the slot bases in use can differ from one reset to the next. After every
@@ -708,6 +712,8 @@ Where requests meet
      - the frame takes the copy that the core holds at its first beat. A commit that completes later applies to the next frame
    * - result back-pressure
      - tracking stops after two records are held, the pixel port goes on, and a frame whose slot is still read is discarded
+   * - write master held back by the interconnect (``axi_wr_awready`` or ``axi_wr_wready`` low, ``axi_wr_bvalid`` late), for any time
+     - the pixel port stalls (``pix_tready`` low) before a row that would overwrite a pyramid row or window row not yet written out, and goes on once it is written. No pyramid row or descriptor is lost or changed, and with a write slave that answers at once the port takes a beat every cycle within a frame's lines
    * - ``rst_n`` alone during traffic
      - see Resets: the frame in progress is lost, records stop without a summary, AXI transactions are abandoned
    * - ``presetn`` alone during traffic

@@ -60,6 +60,18 @@ port takes no beat for 2,090 ``clk`` cycles with a write slave that accepts
 every address and data beat and returns every response without wait states,
 and for longer while the slave holds the write master back.
 
+A row starts only once the rows that its data will overwrite have been
+written out: the level-0 row history and the level-1 and level-2 rows by the
+pyramid writer, and the window rows by the descriptor writer. Before level-0
+row r, these are level-0 window row (r - 18) / 8 and level-2 window row
+(r - 34) / 8, and on level 1 window row (r - 24) / 8, whose leaving the
+one-row descriptor buffer lets the next row's window sums be fetched. Rows
+4 and 10 of a frame wait for the previous frame's last level-1 row. While
+the write master is held back, ``pix_tready`` therefore stays low at the
+start of a row for as long as needed, and no row or descriptor is lost.
+With a write slave that answers at once the port takes a beat every cycle
+within a frame's lines.
+
 Slots, overrun and the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -492,7 +504,8 @@ engine lies east of the line buffers and south of the tile cache, the
 tensor unit along the south edge, the pyramid builder and the clustering
 unit in the middle, and the register file by the west edge.
 
-Every north port is registered next to its pin. The north pin order, from
+Every north port has its register next to its pin, and the handshake inputs
+also drive logic ahead of it (interface, Ports). The north pin order, from
 west to east, is: pixel stream, write master, ``clk`` and ``rst_n``, read
 master, results. APB, ``irq`` and the test ports are on the west edge.
 Signals use Metal1 to Metal5.

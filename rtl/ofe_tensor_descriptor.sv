@@ -283,9 +283,9 @@ module ofe_tensor_descriptor (
     ready[1] = ready[1] && (quarter_read_frame == next_frame[1]) && (quarter_read_row == next_row[1]);
   end
 
-  // Level 2 goes first because its window rows are reused two level-1 rows after their finals appear,
-  // by which time they must also be written out. Level 1 only has to have read its quarters by then,
-  // and level 0 has nine rows.
+  // Level 2 goes first because its window rows are reused two level-1 rows after their finals appear.
+  // The framer holds the pixels until the writer has read out the row that a slot held, so a write port
+  // held back stalls the input. Level 1 only has to have read its quarters by then, and level 0 has nine rows.
   assign fetch_start = !fetching && !fetch_full && (ready != 3'd0);
   assign fetch_level = ready[2] ? 2'd2 : (ready[1] ? 2'd1 : 2'd0);
   assign fetch_arrival = fetching && fetch_data_valid[fetch_bank];
