@@ -22,15 +22,6 @@ SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -no_init -python
 
-# release 1.1: the change in eco/, a copy of the RTL and bench that it is applied to, and the ECO's build
-# folder; the ECO's stages run at 8 threads
-ECO_PATCH := eco/bank_reset.patch
-ECO_SRC := build/eco
-ECO_BUILD := build/ofe_eco
-ECO_CONFIG := signoff/ofe_eco.toml
-ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
-ECO_THREADS ?= 8
-
 .PHONY: all synth floorplan place cts global_route route eco final signoff own-checks image checks $(MODES:%=check-%) early check-floorplan ci-flow ci-tests bench-frames ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -74,8 +65,14 @@ $(BUILD)/2_2_macros.odb: $(BUILD)/macros.sum
 $(BUILD)/pdn.sum: FORCE | $(BUILD)/2_2_macros.odb
 	$(call stamp,$(BUILD)/2_2_macros.odb flow/kit.tcl flow/pdn.tcl)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/pdn.sum
+$(BUILD)/2_3_pdn.odb: $(BUILD)/pdn.sum
 	$(call run,$(OPENROAD) flow/pdn.tcl,$(BUILD)/2_3_pdn.log)
+
+$(BUILD)/straps.sum: FORCE | $(BUILD)/2_3_pdn.odb
+	$(call stamp,$(BUILD)/2_3_pdn.odb flow/straps.py)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/straps.sum
+	$(call run,$(OPENROAD_PYTHON) flow/straps.py $(BUILD)/2_3_pdn.odb $@,$(BUILD)/2_4_straps.log)
 
 $(BUILD)/global.sum: FORCE | $(BUILD)/2_floorplan.odb
 	$(call stamp,$(BUILD)/2_floorplan.odb flow/kit.tcl flow/place.tcl flow/pin_drivers.tcl $(SDC))
@@ -223,22 +220,19 @@ ci-flow:
 	$(MAKE) BUILD=build/ci EFFORT=quick build/ci/3_place.odb
 	$(MAKE) -j3 BUILD=build/ci EFFORT=quick checks early check-floorplan
 
-# whole tracked frames on release 1.1's bench, beyond the sign-off's time budget for bench runs, and the records of
-# tracked frames after a presetn during a commit
-bench-frames: $(ECO_SRC)/design.json
-	JOBS=$(THREADS) RUNS=2 $(ECO_SRC)/tests/tb/run.sh clusters slot_moves commit_reset_frames
+# whole frames beyond the sign-off's time budget for bench runs: tracked frames, the records of tracked frames
+# after a presetn during a commit, and a frame written through a held write port
+bench-frames:
+	JOBS=$(THREADS) RUNS=2 tests/tb/run.sh clusters slot_moves commit_reset_frames write_stall
 
-# the model's tests with release 1.1's bench, its mutants and coverage, the whole frames, and release
-# 1.0's flow through placement, side by side; release 1.0's RTL and bench are frozen, so its own
-# configuration is held to the locked limits alone
+# the model's tests, the bench with its mutants and coverage, the whole frames, and the flow through
+# placement, side by side
 ci:
 	$(MAKE) -j3 --output-sync=target THREADS=5 ci-tests bench-frames ci-flow
 
-ci-tests: $(ECO_SRC)/design.json
+ci-tests:
 	python3 -m pytest tests/model -q
-	signoff run signoff/ofe.toml --only lock,design --out build/signoff/ci -j 1
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco -j 8
-	signoff run $(ECO2_CONFIG) --only lock,design --out build/signoff/ci_eco2 -j 1
+	signoff run signoff/ofe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
 
 # hand-off views of the final database, each stamped like a stage
 .PHONY: views
@@ -279,22 +273,11 @@ $(BUILD)/ofe_%.sdc: $(BUILD)/views_sdc.sum
 	$(call run,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl,$(BUILD)/views_sdc_$*.log)
 
 # the abstract and the slow view read back as a macro in a small top, against the sign-off's timing of the same ports
-.PHONY: views-load reset-order eco-reset-order
+.PHONY: views-load
 SIGNOFF_TIMING ?= build/signoff/ofe/timing/func/slow_1p08V_125C
 views-load: $(BUILD)/ofe.lef $(BUILD)/ofe_slow.lib
 	$(call run,SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(OPENROAD) tests/flow/views_load.tcl,$(BUILD)/views_load.log)
 	@sed -n '/^signal pins/,$$p' $(BUILD)/views_load.log
-
-# design review R22: the order in which presetn reaches the bank's copy enable, timed at each view corner
-# on the final database and its extraction (tests/flow/reset_order.tcl); not one of the own checks
-reset-order: $(VIEW_CORNERS:%=$(BUILD)/ofe_%.spef)
-	status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/ofe_$$corner.spef CORNER=$$corner $(OPENROAD) tests/flow/reset_order.tcl \
-	    > $(BUILD)/reset_order_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(slow|typ|fast), |^FAIL|^Error' $(BUILD)/reset_order_$$corner.log; \
-	done; \
-	exit $$status
 
 # the whole layout from a clean checkout, its hand-off views, the sign-off command on it, then the project's own checks
 signoff: views
@@ -312,262 +295,6 @@ drc-full: $(BUILD)/6_final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/ofe.toml > $(BUILD)/ofe_drc_full.toml
 	grep -qx 'density = true' $(BUILD)/ofe_drc_full.toml
 	signoff run $(BUILD)/ofe_drc_full.toml --only drc --out build/signoff/drc_full -j 6
-
-# release 1.1: the change in eco/ applied to a copy of release 1.0's RTL and bench, and a scripted ECO on
-# release 1.0's final database, which the stages above still build unchanged
-.PHONY: eco-copy eco-synth eco-final eco-views eco-signoff eco-own-checks release
-
-eco-copy: $(ECO_SRC)/design.json
-eco-synth: $(ECO_BUILD)/1_synth.v
-eco-final: $(ECO_BUILD)/6_final.gds
-
-$(ECO_SRC)/copy.sum: FORCE
-	$(call stamp,$(ECO_PATCH) design.json $(RTL) $(wildcard tests/tb/* model/*.py) $(shell find tests/cases -type f | sort))
-
-# the copy's design.json names the copy's RTL and bench; the sign-off runs the bench from the project's
-# root, where the cases that the listed runs read are the same, and tests/tb/run.sh runs it in the copy
-$(ECO_SRC)/design.json: $(ECO_SRC)/copy.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tests $(ECO_SRC)/model $@
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl model $(ECO_SRC)
-	cp -r tests/tb tests/cases $(ECO_SRC)/tests
-	cp design.json $(ECO_SRC)/design.json
-	patch -d $(ECO_SRC) -p1 --batch --forward < $(ECO_PATCH)
-	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' -e 's#"tests/tb/#"$(ECO_SRC)/tests/tb/#g' $(ECO_SRC)/design.json > $(ECO_SRC)/design.json.new
-	! grep -E '"(rtl|tests/tb)/' $(ECO_SRC)/design.json.new
-	mv $(ECO_SRC)/design.json.new $@
-
-$(ECO_RTL): $(ECO_SRC)/design.json
-
-# the ECO's own rules, left out where make runs release 1.0's rules in the ECO's folder (its views and checks)
-ifneq ($(BUILD),$(ECO_BUILD))
-
-# the changed RTL synthesized alone with release 1.0's script, for the equivalence check of the ECO
-$(ECO_BUILD)/synth.sum: FORCE | $(ECO_SRC)/design.json
-	$(call stamp,$(ECO_SRC)/design.json $(ECO_RTL) flow/synth.tcl)
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.sum
-	$(call run,OUT_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl,$(ECO_BUILD)/1_synth.log)
-
-# the ECO: the edit, the changed nets routed, the fillers and the GDS
-$(ECO_BUILD)/edit.sum: FORCE | $(BUILD)/6_final.odb
-	$(call stamp,$(BUILD)/6_final.odb flow/kit.tcl flow/parasitics.tcl flow/eco_bank_reset.tcl $(SDC))
-
-$(ECO_BUILD)/7_1_repair.odb: $(ECO_BUILD)/edit.sum
-	$(call run,OUT_DIR=$(ECO_BUILD) START_DB=$(BUILD)/6_final.odb ECO_IN=7 ECO_TAG=7 $(OPENROAD) flow/eco_bank_reset.tcl,$(ECO_BUILD)/7_1_edit.log)
-
-$(ECO_BUILD)/eco_route.sum: FORCE | $(ECO_BUILD)/7_1_repair.odb
-	$(call stamp,$(ECO_BUILD)/7_1_repair.odb flow/kit.tcl flow/parasitics.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC))
-
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/eco_route.sum
-	$(call run,OUT_DIR=$(ECO_BUILD) ECO_IN=7_1_repair ECO_TAG=7 $(OPENROAD) flow/eco_route.tcl,$(ECO_BUILD)/7_2_route.log)
-
-# the paths through the changed nets, met at every corner
-$(ECO_BUILD)/7_check.log: $(ECO_BUILD)/7_eco.odb flow/eco_bank_check.tcl
-	$(call run,OUT_DIR=$(ECO_BUILD) ECO_IN=7 ECO_TAG=7 $(OPENROAD) flow/eco_bank_check.tcl,$@)
-	@grep '^region' $@
-
-$(ECO_BUILD)/final.sum: FORCE | $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_check.log
-	$(call stamp,$(ECO_BUILD)/7_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
-
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.sum
-	$(call run,OUT_DIR=$(ECO_BUILD) FINAL_IN=7_eco $(OPENROAD) flow/final.tcl,$(ECO_BUILD)/6_1_final.log)
-
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
-	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(ECO_BUILD)/6_2_gds.log)
-
-$(ECO_BUILD)/7_1_repair.odb $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_check.log $(ECO_BUILD)/6_final.odb: THREADS = $(ECO_THREADS)
-
-endif
-
-# release 1.1's hand-off views, by the same rules in the ECO's build folder
-eco-views: $(ECO_BUILD)/6_final.gds
-	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds views
-
-# the ECO's sign-off records its figures; make release applies the release bars instead, whose record
-# check then compares the figures with the rows in runs/signoff.csv
-ECO_SIGNOFF_FLAGS ?= --record
-eco-signoff: eco-views $(ECO_BUILD)/1_synth.v
-	status=0; \
-	signoff run $(ECO_CONFIG) -j 12 $(ECO_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	exit $$status
-
-eco-own-checks:
-	$(MAKE) -k BUILD=$(ECO_BUILD) SIGNOFF_OUT=build/signoff/ofe_eco SIGNOFF_CONFIG=$(ECO_CONFIG) \
-	  SIGNOFF_TIMING=build/signoff/ofe_eco/timing/func/slow_1p08V_125C FOUR_STATE_NETLIST=$(ECO_BUILD)/6_final.v \
-	  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds own-checks
-
-eco-reset-order:
-	$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds reset-order
-
-# both releases from a clean checkout, each signed off with its own configuration and checks: the ECO is
-# built while release 1.0 is signed off (with --record), and signed off after it with the release bars
-release:
-	status=0; \
-	$(MAKE) -k -j2 signoff eco-views eco-synth || status=1; \
-	$(MAKE) ECO_SIGNOFF_FLAGS=--release eco-signoff || status=1; \
-	exit $$status
-
-# release 1.2, its first two steps (specification, Release 1.2): the hot spots of release 1.1 at 1.25 times
-# the virus power, from the sign-off's power and IR checks alone on its final database, and the candidate
-# moves of the clock buffers at each spot, judged by the quick IR analysis on scratch copies
-SPREAD_SIGNOFF := build/signoff/ofe_eco_ir
-SPREAD_DIR := $(ECO_BUILD)/spread
-.PHONY: hot-spots spread-trial
-
-$(SPREAD_SIGNOFF)/ir/VSS.voltage.csv: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v
-	signoff run $(ECO_CONFIG) --only power,ir --out $(SPREAD_SIGNOFF) -j 4
-
-hot-spots: $(SPREAD_SIGNOFF)/ir/VSS.voltage.csv
-	mkdir -p $(SPREAD_DIR)
-	openroad -no_init -python flow/ir_spots.py $(ECO_BUILD)/6_final.odb $(SPREAD_SIGNOFF)/ir $(SPREAD_SIGNOFF)/power/instances.tsv \
-	  $(SPREAD_DIR)/spots > $(SPREAD_DIR)/spots.log 2>&1 || (tail -20 $(SPREAD_DIR)/spots.log; exit 1)
-	python3 tests/power/ir_map.py $(SPREAD_SIGNOFF)/ir $(SPREAD_DIR)/map
-	cat $(SPREAD_DIR)/spots.txt
-
-# the trial's query counts clusters from 0.15 mW within 40 um; the moves that it keeps are committed in
-# eco/clock_spread_moves.tsv, since release 1.2's build reads no sign-off folder of release 1.1
-spread-trial: hot-spots eco-views
-	rm -rf $(SPREAD_DIR)/trial
-	CLUSTER_MW=0.15 WIRE_UM=15 NET_UM=800 flow/spread_trial.sh $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/ofe_typ.spef $(SPREAD_SIGNOFF)/power/instances.tsv \
-	  $(SPREAD_DIR)/spots.tsv $(SPREAD_DIR)/trial 10
-	python3 flow/spread_keep.py $(SPREAD_DIR)/trial $(SPREAD_DIR)/moves.tsv
-	diff eco/clock_spread_moves.tsv $(SPREAD_DIR)/moves.tsv
-
-# release 1.2 (specification, Release 1.2): release 1.1's TopMetal1 straps widened from 20 to 23 um on its
-# final database (flow/eco_straps.py), a change on TopMetal1 alone, which carries no signal wire, so no cell
-# moves and no net is rerouted; then the fillers' check, GDS and views. The clock-buffer moves of eco/clock_spread_moves.tsv
-# would come before the final stage (flow/eco_clock_spread.tcl, then a route and repair passes), but the trial of
-# run I3 kept none, so the table holds no move and the build checks that it holds none.
-ECO2_BUILD := build/ofe_eco2
-ECO2_CONFIG := signoff/ofe_eco2.toml
-ECO2_MOVES := eco/clock_spread_moves.tsv
-.PHONY: eco2-final eco2-views eco2-signoff eco2-own-checks eco2-except eco2-density eco2-timing eco2-arrivals release-1.2
-
-eco2-final: $(ECO2_BUILD)/6_final.gds
-
-ifneq ($(BUILD),$(ECO2_BUILD))
-ifneq ($(BUILD),$(ECO_BUILD))
-
-$(ECO2_BUILD)/straps.sum: FORCE | $(ECO_BUILD)/6_final.odb
-	$(call stamp,$(ECO_BUILD)/6_final.odb flow/eco_straps.py $(ECO2_MOVES))
-
-$(ECO2_BUILD)/8_0_straps.odb: $(ECO2_BUILD)/straps.sum
-	@if grep -v '^#' $(ECO2_MOVES) | tail -n +2 | grep -q .; then \
-	  echo "$(ECO2_MOVES) holds moves: release 1.2's stages make none (specification, Release 1.2)"; exit 1; fi
-	$(call run,$(OPENROAD_PYTHON) flow/eco_straps.py $(ECO_BUILD)/6_final.odb $@,$(ECO2_BUILD)/8_0_straps.log)
-	@grep '^eco_straps' $(ECO2_BUILD)/8_0_straps.log
-
-$(ECO2_BUILD)/final.sum: FORCE | $(ECO2_BUILD)/8_0_straps.odb
-	$(call stamp,$(ECO2_BUILD)/8_0_straps.odb flow/kit.tcl flow/final.tcl flow/gds.py)
-
-$(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/final.sum
-	$(call run,OUT_DIR=$(ECO2_BUILD) FINAL_IN=8_0_straps $(OPENROAD) flow/final.tcl,$(ECO2_BUILD)/6_1_final.log)
-
-$(ECO2_BUILD)/6_final.gds: $(ECO2_BUILD)/6_final.odb
-	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(ECO2_BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(ECO2_BUILD)/6_2_gds.log)
-
-$(ECO2_BUILD)/6_final.odb: THREADS = $(ECO_THREADS)
-
-endif
-endif
-
-# a picture of release 1.2's final layout (flow/image.py, as release 1.0's routed pictures)
-.PHONY: eco2-image
-eco2-image: $(ECO2_BUILD)/6_final.odb
-	$(call run,klayout -zz -r flow/image.py -rd def_file=$(ECO2_BUILD)/6_final.def -rd png=$(ECO2_BUILD)/6_final.png,$(ECO2_BUILD)/6_final_image.log)
-
-# TopMetal1's share of the die against the kit's global density bounds (TM1.c, TM1.d), which the sign-off's
-# DRC leaves out with the density deck
-eco2-density: $(ECO2_BUILD)/6_final.odb
-	$(OPENROAD_PYTHON) flow/tm1_density.py $(ECO_BUILD)/6_final.odb 2>&1 | grep -E 'TopMetal1|FAIL'
-	$(OPENROAD_PYTHON) flow/tm1_density.py $(ECO2_BUILD)/6_final.odb 2>&1 | grep -E 'TopMetal1|FAIL'
-
-# release 1.2's timing from its views' extraction, read as the repair passes read it, against release 1.1's read
-# the same way (worst slacks to 0.01 ps and each SRAM's clock lead), and the clock arrivals at every register
-# against release 1.1's, at the slow and fast corners (flow/eco2_arrivals.tcl)
-eco2-timing: $(ECO2_BUILD)/ofe_slow.spef $(ECO_BUILD)/ofe_slow.spef
-	mkdir -p $(ECO2_BUILD)/timing
-	for release in 11:$(ECO_BUILD) 12:$(ECO2_BUILD); do \
-	  TIMING_DB=$${release#*:}/6_final.odb TIMING_SPEF=$${release#*:}/ofe OUT_DIR=$(ECO2_BUILD)/timing ECO_IN=final \
-	    ECO_TAG=r$${release%%:*} THREADS=4 $(OPENROAD) flow/eco_timing.tcl > $(ECO2_BUILD)/timing/r$${release%%:*}.log 2>&1 \
-	    || { tail -20 $(ECO2_BUILD)/timing/r$${release%%:*}.log; exit 1; }; \
-	  echo "r$${release%%:*} (release 1.1 is r11, release 1.2 r12):"; grep -E '^worst slack (max|min) [-0-9.]{7,}$$' $(ECO2_BUILD)/timing/r$${release%%:*}.log; \
-	done
-	grep '^sram .*/A_CLK ' $(ECO2_BUILD)/timing/r11.log | awk '{print $$2, $$11}' > $(ECO2_BUILD)/timing/leads11.txt
-	grep '^sram .*/A_CLK ' $(ECO2_BUILD)/timing/r12.log | awk '{print $$11}' > $(ECO2_BUILD)/timing/leads12.txt
-	paste -d ' ' $(ECO2_BUILD)/timing/leads11.txt $(ECO2_BUILD)/timing/leads12.txt | sed 's/,//g' | \
-	  awk '{d1 = $$2 - 0.6; d2 = $$3 - 0.6; if (d1 < 0) d1 = -d1; if (d2 < 0) d2 = -d2; \
-	    printf "%s lead 1.1 %.3f ns, 1.2 %.3f ns%s\n", $$1, $$2, $$3, (d2 > d1 + 0.0005 ? ", further from 0.6 ns" : ""); n++} \
-	    END {if (n != 15) {print "FAIL " n " SRAM leads read, not 15"; exit 1}}'
-
-eco2-arrivals: $(ECO2_BUILD)/ofe_slow.spef $(ECO_BUILD)/ofe_slow.spef
-	mkdir -p $(ECO2_BUILD)/arrivals
-	for corner in slow fast; do \
-	  for release in 11:$(ECO_BUILD) 12:$(ECO2_BUILD); do \
-	    DB=$${release#*:}/6_final.odb SPEF=$${release#*:}/ofe_$$corner.spef CORNER=$$corner MOVES=$(ECO2_MOVES) \
-	      OUT=$(ECO2_BUILD)/arrivals/r$${release%%:*}_$$corner $(OPENROAD) flow/eco2_arrivals.tcl \
-	      > $(ECO2_BUILD)/arrivals/r$${release%%:*}_$$corner.log 2>&1 || { tail -5 $(ECO2_BUILD)/arrivals/r$${release%%:*}_$$corner.log; exit 1; }; \
-	  done; \
-	  python3 flow/eco2_arrivals.py $(ECO2_BUILD)/arrivals/r11_$$corner.tsv $(ECO2_BUILD)/arrivals/r12_$$corner.tsv $$corner || exit 1; \
-	done
-
-# the frozen check's except list and the ECO's size, from release 1.1's and 1.2's final databases
-# (flow/eco2_except.py); the list in signoff/ofe_eco2.toml must equal the one that this build gives
-eco2-except: $(ECO2_BUILD)/6_final.odb
-	$(OPENROAD_PYTHON) flow/eco2_except.py $(ECO_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.odb $(ECO2_MOVES) \
-	  $(ECO2_BUILD)/except.toml > $(ECO2_BUILD)/except.log 2>&1 || (tail -20 $(ECO2_BUILD)/except.log; exit 1)
-	cat $(ECO2_BUILD)/except.log
-	python3 flow/eco2_except.py --compare $(ECO2_BUILD)/except.toml $(ECO2_CONFIG)
-
-eco2-views: $(ECO2_BUILD)/6_final.gds
-	$(MAKE) BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.odb -o $(ECO2_BUILD)/6_final.gds views
-
-ECO2_SIGNOFF_FLAGS ?= --release
-eco2-signoff: eco2-views eco2-except $(ECO_BUILD)/1_synth.v
-	status=0; \
-	signoff run $(ECO2_CONFIG) -j 12 $(ECO2_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco2-own-checks || status=1; \
-	exit $$status
-
-eco2-own-checks:
-	$(MAKE) -k BUILD=$(ECO2_BUILD) SIGNOFF_OUT=build/signoff/ofe_eco2 SIGNOFF_CONFIG=$(ECO2_CONFIG) \
-	  SIGNOFF_TIMING=build/signoff/ofe_eco2/timing/func/slow_1p08V_125C FOUR_STATE_NETLIST=$(ECO2_BUILD)/6_final.v \
-	  -o $(ECO2_BUILD)/6_final.odb -o $(ECO2_BUILD)/6_final.gds own-checks
-
-# release 1.2 from an empty build folder: release 1.0's flow, release 1.1's ECO and views, release 1.2's ECO,
-# views and sign-off with the release bars and its own checks; then the sign-offs of releases 1.0 and 1.1, each
-# into its own folder. About 8.5 hours at run F11's pace: make's content stamps let a second invocation resume.
-release-1.2:
-	status=0; \
-	$(MAKE) -k eco-synth eco2-signoff || status=1; \
-	$(MAKE) -k signoff || status=1; \
-	$(MAKE) -k ECO_SIGNOFF_FLAGS=--release eco-signoff || status=1; \
-	exit $$status
-
-# the expected figure at every hot spot for the whole change: the quick analysis of the database with the
-# straps widened, with release 1.1's instance powers
-.PHONY: spread-expected
-spread-expected: hot-spots $(ECO2_BUILD)/8_0_straps.odb
-	mkdir -p $(SPREAD_DIR)/expected
-	QUICK_DB=$(ECO2_BUILD)/8_0_straps.odb QUICK_POWER=$(SPREAD_SIGNOFF)/power/instances.tsv QUICK_OUT=$(SPREAD_DIR)/expected/ir \
-	  $(OPENROAD) flow/ir_quick.tcl > $(SPREAD_DIR)/expected/quick.log 2>&1 || (tail -20 $(SPREAD_DIR)/expected/quick.log; exit 1)
-	$(OPENROAD_PYTHON) flow/ir_spots.py $(ECO2_BUILD)/8_0_straps.odb $(SPREAD_DIR)/expected/ir $(SPREAD_SIGNOFF)/power/instances.tsv \
-	  $(SPREAD_DIR)/expected/spots $(SPREAD_DIR)/spots.tsv > $(SPREAD_DIR)/expected/spots.log 2>&1 || (tail -20 $(SPREAD_DIR)/expected/spots.log; exit 1)
-	rm -f $(SPREAD_DIR)/expected/ir/*.csv
-	grep -E '^(VDD|VSS):' $(SPREAD_DIR)/expected/spots.txt
-
-# release 1.2's figure at every hot spot of release 1.1 (the spots of make hot-spots), from release 1.2's
-# sign-off, and its IR maps
-.PHONY: eco2-hot-spots
-eco2-hot-spots: hot-spots
-	test -f build/signoff/ofe_eco2/ir/VSS.voltage.csv
-	mkdir -p $(ECO2_BUILD)/spots
-	$(OPENROAD_PYTHON) flow/ir_spots.py $(ECO2_BUILD)/6_final.odb build/signoff/ofe_eco2/ir build/signoff/ofe_eco2/power/instances.tsv \
-	  $(ECO2_BUILD)/spots/spots $(SPREAD_DIR)/spots.tsv > $(ECO2_BUILD)/spots/spots.log 2>&1 || (tail -20 $(ECO2_BUILD)/spots/spots.log; exit 1)
-	python3 tests/power/ir_map.py build/signoff/ofe_eco2/ir $(ECO2_BUILD)/spots/map
-	grep -E '^(VDD|VSS):' $(ECO2_BUILD)/spots/spots.txt
 
 -include tests/gates.mk tests/power.mk
 

@@ -277,4 +277,4 @@ puts [format "straps: %d VDD and %d VSS, %.1f um wide at %.2f um pitch, channel 
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $out/2_floorplan.odb
+write_db $out/2_3_pdn.odb

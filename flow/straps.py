@@ -1,13 +1,11 @@
-# Release 1.2's grid change (specification, Release 1.2): the TopMetal1 straps of both rails are widened
-# on a routed database. TopMetal1 carries no signal wire, so no net is rerouted and no cell moves.
+# The TopMetal1 straps of both rails are widened from the 20 um that pdngen draws (flow/pdn.tcl) to
+# 23 um, to lower the static drop at the virus hot spots (specification, Power grid).
 #
-#   openroad -no_init -python flow/eco_straps.py IN_DB OUT_DB [WIDTH_UM SPACE_UM]
+#   openroad -no_init -python flow/straps.py IN_DB OUT_DB [WIDTH_UM SPACE_UM]
 #
-# WIDTH_UM is 23 and SPACE_UM 3 unless given (the release's figures, so that make's stamp on this file
-# covers them). A wider strap lowers the drop at the hot spots but covers more of the signal wires below,
-# whose capacitance to it slows the paths that they carry. In run I3, at the views' extraction, 23 um
-# gave the worst setup path +0.00535 ns against release 1.1's +0.006, within the 1 ps of the
-# specification, where 25 um gave +0.00427 and 30 um +0.0029 ns (0.002931 at sign-off).
+# WIDTH_UM is 23 and SPACE_UM 3 unless given, so that make's stamp on this file covers them. A wider
+# strap lowers the drop but covers more of the signal wires below, whose capacitance to it slows the
+# paths that they carry (specification, Power grid, gives the trials of other widths).
 #
 # A strap is a TopMetal1 box of VDD or VSS, 20 um wide and taller than 500 um (the straps that run across
 # the core, and the two west collectors). Each grows about its centre to WIDTH_UM, less where a TopMetal1
@@ -121,7 +119,7 @@ def main():
         print(f"{net.getName()} strap x {x0 / dbu:.2f}..{x1 / dbu:.2f} -> {left / dbu:.2f}..{right / dbu:.2f} "
               f"({(right - left) / dbu:.2f} um), y {y0 / dbu:.2f}..{y1 / dbu:.2f}")
     core_area = core.dx() * core.dy() / dbu / dbu
-    print(f"eco_straps: {len(planned)} straps grown to at most {width_um:g} um, {added:.0f} um2 of TopMetal1 added "
+    print(f"straps: {len(planned)} straps grown to at most {width_um:g} um, {added:.0f} um2 of TopMetal1 added "
           f"({100 * added / core_area:.1f}% of the core)")
     odb.write_db(db, sys.argv[2])
 
