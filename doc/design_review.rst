@@ -195,3 +195,13 @@ netlist with the reset arcs enabled.
      - high
      - Each width is timed from the views' extraction before it is chosen; 23 um is the widest of those tried within 1 ps (specification, Release 1.2, The straps).
      - run I3 (widths 20, 23, 25 and 30 um timed; the sign-off of a 30 um trial read +0.002931 ns)
+   * - R32
+     - With frames back to back and a write slave that answers at once, each frame after the first waits at its row 4 for the previous frame's last level-1 descriptor row to be read out, 920 ``clk`` cycles when the next frame follows the end-of-frame stall within about 2,000 cycles, 156 at 2,900 and none from 3,100. The descriptor unit serves the previous frame's level-2 rows 57 to 59 first, so the fetch of level-1 row 59 starts only during the next frame's row 3.
+     - medium
+     - Open. A fix fetches level-1 row 59 ahead of level 2, whose last rows are reused only from row 10 of the next frame. It changes the RTL and needs a new layout. The stall is given in the specification (Framing).
+     - review probe on the bench (run J1); not a bench run yet
+   * - R33
+     - Since the bank loads at the ``pclk`` edge at which the request rises, a ``presetn`` that reaches the shadow registers before that edge and ``bank_load`` and the request flops after it lets the bank load reset values while a request rises, which the core can take at C1. It was shown with the late resets 1.0 ns after the edge and the early ones 0.2 ns before it, and it depends on the order in which ``presetn`` reaches those flops, as R22 did.
+     - low
+     - Open. A fix raises the request one ``pclk`` edge after the load (``bank_start`` waits for ``bank_load`` to fall), so that a bank loaded under reset is never requested. It changes the RTL and needs a new layout. The case is given in the interface (Reset during a commit).
+     - review probe on the bench (run J1); not a bench run yet

@@ -70,7 +70,10 @@ one-row descriptor buffer lets the next row's window sums be fetched. Rows
 the write master is held back, ``pix_tready`` therefore stays low at the
 start of a row for as long as needed, and no row or descriptor is lost.
 With a write slave that answers at once the port takes a beat every cycle
-within a frame's lines.
+within a frame's lines, except at row 4 of a frame whose first beat follows
+the previous frame's end-of-frame stall within about 3,000 cycles. That row
+waits for the previous frame's last level-1 descriptor row, 920 cycles with
+frames back to back (design review R32).
 
 Slots, overrun and the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

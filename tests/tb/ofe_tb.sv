@@ -278,100 +278,6 @@ module ofe_tb;
     end
   end
 
-  // window-sum slots of the tensor unit. On levels 0 and 2 a new window row may start over a slot only once
-  // the descriptor writer has read the descriptor of the row it holds, and on level 1 a new quarter only once
-  // both descriptor rows that add the old one have fetched it. A sum is written three cycles after its issue,
-  // so the window row is taken from the issue's row delayed by three cycles.
-  logic [3:0]      sums_first;
-  logic [3:0][8:0] sums_row;
-
-  for (genvar m = 0; m < 4; m++) begin : sums_tap
-    assign sums_first[m] = dut.u_tensor.memory_path[m].u_accumulate.write_valid
-                           && dut.u_tensor.memory_path[m].u_accumulate.stage[3].first;
-    assign sums_row[m] = dut.u_tensor.memory_path[m].u_accumulate.row;
-  end
-
-  logic [1:0] window_unread [0:3][0:159];
-  int         window_owner [0:3][0:159];
-  int         quarter_due [0:159][0:1];
-  int         quarter_owner [0:159];
-  int         issue_row [0:3][1:3];
-  int         windows_replaced = 0;
-  int         quarters_replaced = 0;
-
-  always @(posedge clk) begin
-    logic [8:0] address;
-    int         entry;
-    int         word;
-    int         level;
-    int         row;
-    if (!rst_n) begin
-      for (int m = 0; m < 4; m++) begin
-        for (int k = 0; k < 160; k++) begin
-          window_unread[m][k] = 2'b00;
-          window_owner[m][k] = -1;
-        end
-        issue_row[m] = '{0, 0, 0};
-      end
-      for (int k = 0; k < 160; k++) begin
-        quarter_due[k] = '{0, 0};
-        quarter_owner[k] = -1;
-      end
-    end else begin
-      // read-outs and fetches of the cycle go first
-      address = dut.u_tensor.writer_address;
-      for (int m = 0; m < 4; m++) begin
-        if (m != 1 && dut.u_tensor.writer_request[m] && dut.u_tensor.writer_grant[m] && address < 9'd480
-            && address % 3 != 2) begin
-          window_unread[m][address / 3][address % 3] = 1'b0;
-        end
-      end
-      address = dut.u_tensor.fetch_address;
-      if (dut.u_tensor.fetch_request[1] && dut.u_tensor.fetch_grant[1] && address < 9'd320
-          && quarter_due[address / 2][address % 2] > 0) begin
-        quarter_due[address / 2][address % 2]--;
-      end
-
-      for (int m = 0; m < 4; m++) begin
-        address = dut.u_tensor.sums_write_address[m];
-        if (sums_first[m] && m == 1 && address < 9'd320) begin
-          entry = address / 2;
-          word = address % 2;
-          row = (issue_row[m][3] + 1) / 4;
-          if (quarter_due[entry][word] > 0) begin
-            fail($sformatf("level 1 quarter %0d starts over quarter %0d in column %0d with %0d of its descriptor fetches outstanding",
-                           row, quarter_owner[entry], entry % 80, quarter_due[entry][word]));
-          end
-          quarter_due[entry][word] = (row == 0 || row == 60) ? 1 : 2;
-          quarter_owner[entry] = word == 1 ? row : quarter_owner[entry];
-          quarters_replaced += int'(word == 0);
-        end else if (sums_first[m] && m != 1 && address < 9'd480 && address % 3 != 2) begin
-          entry = address / 3;
-          word = address % 3;
-          level = m == 0 ? 0 : 2;
-          if (level == 0) begin
-            row = (issue_row[m][3] - 1) / 8;
-          end else begin
-            row = issue_row[m][3] == 0 ? entry / 80 : issue_row[m][3] / 2 + 1;
-          end
-          if (window_unread[m][entry][word]) begin
-            fail($sformatf("level %0d window row %0d starts over window row %0d in column %0d before the descriptor writer read its descriptor",
-                           level, row, window_owner[m][entry], entry % 80));
-          end
-          window_unread[m][entry][word] = 1'b1;
-          window_owner[m][entry] = word == 1 ? row : window_owner[m][entry];
-          windows_replaced += int'(word == 0);
-        end
-      end
-
-      for (int m = 0; m < 4; m++) begin
-        issue_row[m][3] = issue_row[m][2];
-        issue_row[m][2] = issue_row[m][1];
-        issue_row[m][1] = int'(sums_row[m]);
-      end
-    end
-  end
-
   // one timed wait instead of a wake-up every cycle
   task automatic clocks(int count);
     #((real'(count) - 0.5) * period_ns);
@@ -2559,10 +2465,13 @@ module ofe_tb;
     wait_writes_idle(200000);
     check_frame(BASES[1], "responsive frame");
     compare_slots(BASES[1], BASES[0], "responsive and held frames");
-    check(windows_replaced > 0 && quarters_replaced > 0,
-          $sformatf("the window-sum monitor saw %0d window rows and %0d quarters started", windows_replaced, quarters_replaced));
-    $display("window-sum monitor: %0d window slots and %0d quarter slots started over, %0d records compared", windows_replaced,
-             quarters_replaced, records_total);
+`ifdef OFE_INSIDE
+    check(internals.windows_replaced > 0 && internals.quarters_replaced > 0,
+          $sformatf("the window-sum monitor saw %0d window rows and %0d quarters started", internals.windows_replaced,
+                    internals.quarters_replaced));
+    $display("window-sum monitor: %0d window slots and %0d quarter slots started over, %0d records compared",
+             internals.windows_replaced, internals.quarters_replaced, records_total);
+`endif
     $display("FIGURE ready_low_longest_held %0d", stalled_longest);
     $display("FIGURE ready_low_longest_responsive %0d", ready_low_longest);
   endtask
@@ -3393,6 +3302,7 @@ module ofe_tb;
     end
   endtask
 
+`ifdef OFE_INSIDE
   // the core's configuration fields, and those that a register file of A or B, or the reset, gives
   typedef struct packed {
     logic [3:0]       pixel_shift;
@@ -3406,13 +3316,11 @@ module ofe_tb;
     logic [8:0][31:0] homography;
   } core_config_t;
 
-  function automatic core_config_t core_config();
-    return '{pixel_shift: dut.u_registers.cfg_pixel_shift, previous_valid: dut.u_registers.cfg_previous_valid,
-             eigen_threshold: dut.u_registers.cfg_eigen_threshold, slot_base: dut.u_registers.cfg_slot_base,
-             iter_max: dut.u_registers.cfg_iter_max, epsilon: dut.u_registers.cfg_epsilon,
-             outlier_threshold: dut.u_registers.cfg_outlier_threshold, w_minimum: dut.u_registers.cfg_w_minimum,
-             homography: dut.u_registers.cfg_homography};
-  endfunction
+  // nets inside the design: the window-sum monitor, the core's configuration and the delayed presetn
+  ofe_tb_inside #(.config_t(core_config_t), .PCLK_NS(PCLK_NS)) internals (
+    .clk   (clk),
+    .rst_n (rst_n)
+  );
 
   function automatic core_config_t config_fields(int index);
     logic [31:0]  values [0:31];
@@ -3454,7 +3362,7 @@ module ofe_tb;
 
   function automatic int held_config();
     core_config_t held;
-    held = core_config();
+    held = internals.core_config();
     for (int k = CONFIG_A; k <= CONFIG_RESET; k++) begin
       if (k != CONFIG_C && held == config_fields(k)) begin
         return k;
@@ -3462,6 +3370,7 @@ module ofe_tb;
     end
     return CONFIG_NONE;
   endfunction
+`endif
 
   real pclk_rise = 0.0;
 
@@ -3474,16 +3383,11 @@ module ofe_tb;
   endfunction
 
   // a COMMIT written at the pclk edge that raises the request of the send after rst_n alone waits with its
-  // copy pending. presetn then comes lead ns before the next pclk edge P1, and its arrival at commit_copy is
-  // delayed by 0.3 pclk periods, so that P1 finds the request cleared and the copy still pending. The core
-  // captures at C3 of the send, after P1. Where the bank loads from the registered bank_load, that flop's
-  // reset is delayed as well, and until then it takes its input at P1 as a flop would.
-  localparam real LATE_RESET_NS = 0.3 * PCLK_NS;
-
-  logic late_copy = 1'b0;
-  logic late_load = 1'b0;
-
-  task automatic late_presetn(input real lead, output int held, output int seen);
+  // copy pending. presetn then comes lead ns before the next pclk edge P1, and the core captures at C3 of the
+  // send, after P1. Where the checks on internal nets are built in, presetn reaches commit_copy, and bank_load
+  // where the RTL has it, 0.3 pclk periods late, so that P1 finds the request cleared and the copy still
+  // pending. Without them the same sequence is judged by COMMIT and by the frame that follows.
+  task automatic late_presetn(input real lead, output int seen);
     real         release_at;
     real         core_release;
     real         first_edge;
@@ -3491,15 +3395,12 @@ module ofe_tb;
     real         access_edge;
     real         c1;
     real         edge_time;
-    logic        request_early;
-    logic        request_late;
-    logic        copy_late;
-    logic        request_at_reset;
-    logic        copy_at_reset;
-    logic        enable_at_edge;
     logic        ready;
     logic        error;
     logic [31:0] value;
+`ifdef OFE_INSIDE
+    int          held;
+`endif
     known_state(1'b1);
     write_config(CONFIG_B, 1'b1);
 
@@ -3515,6 +3416,7 @@ module ofe_tb;
       request_edge = first_edge + 2.0 * PCLK_NS;
       c1 = next_clk_rise(request_edge);
     end while (c1 - request_edge < 4.5 || c1 - request_edge > 7.5 || first_edge - core_release < 1.0);
+    edge_time = request_edge + PCLK_NS;
     #(release_at - $realtime);
     rst_n = 1'b1;
 
@@ -3538,65 +3440,48 @@ module ofe_tb;
         apb_penable = 1'b0;
       end
       begin
-        #(request_edge - 1.0 - $realtime);
-        request_early = dut.u_registers.bank_request;
-        #2.0;
-        request_late = dut.u_registers.bank_request;
-        copy_late = dut.u_registers.commit_copy;
-      end
-      begin
-        edge_time = request_edge + PCLK_NS;
         #(edge_time - lead - $realtime);
-        request_at_reset = dut.u_registers.bank_request;
-        copy_at_reset = dut.u_registers.commit_copy;
+`ifdef OFE_INSIDE
+        internals.hold_copy();
+`endif
         presetn = 1'b0;
-        late_copy = copy_at_reset;
-        force dut.u_registers.commit_copy = late_copy;
-`ifndef OFE_NO_BANK_LOAD
-        late_load = dut.u_registers.bank_load;
-        force dut.u_registers.bank_load = late_load;
-`endif
-        #(lead - 0.5);
-        enable_at_edge = dut.u_registers.bank_copy;
-        #0.6;
-`ifndef OFE_NO_BANK_LOAD
-        late_load = enable_at_edge;
-`endif
-        #(LATE_RESET_NS - lead - 0.1);
-        late_copy = 1'b0;
-        release dut.u_registers.commit_copy;
-`ifndef OFE_NO_BANK_LOAD
-        late_load = 1'b0;
-        release dut.u_registers.bank_load;
-`endif
-        #(PRESETN_LOW_NS - LATE_RESET_NS);
+        #(PRESETN_LOW_NS);
         presetn = 1'b1;
         release_time = $realtime;
       end
+`ifdef OFE_INSIDE
+      internals.late_reset(request_edge, edge_time, lead);
+`endif
     join
 
     // the order of events that the fault needs
     check(ready && !error && access_edge - request_edge < 0.001 && request_edge - access_edge < 0.001,
           $sformatf("the COMMIT access edge at %.3f ns, the request predicted at %.3f ns", access_edge, request_edge));
-    check(!request_early && request_late && copy_late, "the request of the send did not rise at the COMMIT access edge");
-    check(request_at_reset && copy_at_reset, "the request was down or no copy was pending when presetn was asserted");
-    check(enable_at_edge, "the copy enable was low before the pclk edge within the delayed reset");
-    check(!dut.u_registers.commit_copy, "commit_copy is not cleared once the delayed reset has arrived");
     check(c1 + 2.0 * period_ns > edge_time + 0.5 && c1 + 2.0 * period_ns < edge_time - lead + 2.0 * period_ns,
           $sformatf("C3 at %.2f ns, P1 at %.2f ns", c1 + 2.0 * period_ns, edge_time));
 
+`ifdef OFE_INSIDE
     held = held_config();
+`endif
     read_commit(value);
     first_write(seen);
-    $display("presetn %.1f ns before P1, C1 %.2f ns after the request, C3 %.2f ns after P1: core holds %s, COMMIT %08h, frame written for %s",
-             lead, c1 - request_edge, c1 + 2.0 * period_ns - edge_time, held == CONFIG_NONE ? "a mix" : config_name(held),
-             value, config_name(seen));
+    $display("presetn %.1f ns before P1, C1 %.2f ns after the request, C3 %.2f ns after P1: COMMIT %08h, frame written for %s",
+             lead, c1 - request_edge, c1 + 2.0 * period_ns - edge_time, value, config_name(seen));
+`ifdef OFE_INSIDE
+    $display("the core holds %s", held == CONFIG_NONE ? "a mix of fields" : config_name(held));
+    check(held == CONFIG_A || held == CONFIG_B,
+          $sformatf("the core holds %s after presetn %.1f ns before P1", held == CONFIG_NONE ? "a mix of fields" : config_name(held),
+                    lead));
+    check(seen == held, $sformatf("the frame after presetn is written for %s, the core holds %s", config_name(seen),
+                                  config_name(held)));
+`endif
     check(value == 32'h2, $sformatf("COMMIT reads %08h after presetn during the send", value));
+    check(seen == CONFIG_A || seen == CONFIG_B,
+          $sformatf("the frame after presetn %.1f ns before P1 is written for %s", lead, config_name(seen)));
   endtask
 
   task automatic run_commit_order();
     real leads [0:2];
-    int  held;
     int  seen;
     leads = '{1.0, 3.0, 5.0};
     watchdog_limit = 200000;
@@ -3604,12 +3489,7 @@ module ofe_tb;
     sweep_regions();
     for (int step = 0; step < 3; step++) begin
       set_phase($sformatf("presetn %.0f ns before P1", leads[step]));
-      late_presetn(leads[step], held, seen);
-      check(held == CONFIG_A || held == CONFIG_B,
-            $sformatf("the core holds %s after presetn %.1f ns before P1", held == CONFIG_NONE ? "a mix of fields" : config_name(held),
-                      leads[step]));
-      check(seen == held, $sformatf("the frame after presetn is written for %s, the core holds %s", config_name(seen),
-                                    config_name(held)));
+      late_presetn(leads[step], seen);
     end
   endtask
 

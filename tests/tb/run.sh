@@ -11,6 +11,10 @@ mkdir -p $build
 # DEFINES=-DOFE_NO_BANK_LOAD builds the bench for an RTL without the bank's registered load enable
 defines=${DEFINES:-}
 
+# the checks on nets inside the design are built here only, since the sign-off builds the bench around
+# netlists and mutants that lack those nets
+inside="-DOFE_INSIDE tests/tb/ofe_tb_inside.sv"
+
 verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -Wno-SPECIFYIGN \
   -DFUNCTIONAL $defines --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
@@ -21,7 +25,7 @@ verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   $models/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $models/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   rtl/ofe_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/ofe_pkg.sv') \
-  tests/tb/ofe_tb_memory.sv tests/tb/ofe_tb.sv > $build/build.log 2>&1 \
+  tests/tb/ofe_tb_memory.sv $inside tests/tb/ofe_tb.sv > $build/build.log 2>&1 \
   || { grep '%Error' $build/build.log | head -20; exit 1; }
 
 # the initial processes are compiled without optimization, since gcc spends over 25 minutes on the
