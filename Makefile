@@ -41,7 +41,7 @@ image: $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_clocks.log
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_7_eco.odb
+eco: $(BUILD)/5_9_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
@@ -183,11 +183,32 @@ $(BUILD)/5_7_eco.odb: $(BUILD)/fix3.sum
 	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 SPEF_TAG=5_6_after SETUP_MARGIN=0.05 $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_7_1_repair.log)
 	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_7_2_route.log)
 
-$(BUILD)/final.sum: FORCE | $(BUILD)/5_7_eco.odb
-	$(call stamp,$(BUILD)/5_7_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+# a fourth pass on 5_7's result, from 5_7's extraction: run J2's 5_7 read -0.031 ns of setup and -0.011 ns
+# of hold at the fast corner after its reroute, where the sign-off read the same figures, and the sign-off
+# read 64.79 fF against 64 at an SRAM output that the stage's extraction put under the limit
+LOAD_PINS ?= u_pyramid.u_line0_high.u_macro/B_DOUT[22]
+$(BUILD)/fix4.sum: FORCE | $(BUILD)/5_7_eco.odb
+	$(call stamp,$(BUILD)/5_7_eco.odb $(FIX_FILES))
+
+$(BUILD)/5_8_eco.odb: $(BUILD)/fix4.sum
+	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 SPEF_TAG=5_7_after SETUP_MARGIN=0.05 LOAD_PINS="$(LOAD_PINS)" $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_8_1_repair.log)
+	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_8_2_route.log)
+
+# 5_8's reroute read the same -0.030 ns at the solver's carry_y[33], through a chain of six single-load
+# buffers that the repair rounds had left there: they are removed and the two nets joined
+UNBUFFER := rebuffer49864 rebuffer49865 rebuffer49866 rebuffer49867 rebuffer49868 rebuffer49869
+$(BUILD)/unbuffer.sum: FORCE | $(BUILD)/5_8_eco.odb
+	$(call stamp,$(BUILD)/5_8_eco.odb flow/kit.tcl flow/eco_unbuffer.tcl flow/eco_route.tcl flow/parasitics.tcl)
+
+$(BUILD)/5_9_eco.odb: $(BUILD)/unbuffer.sum
+	$(call run,ECO_IN=5_8_eco ECO_TAG=5_9 BUFFERS="$(UNBUFFER)" $(OPENROAD) flow/eco_unbuffer.tcl,$(BUILD)/5_9_1_unbuffer.log)
+	$(call run,ECO_IN=5_8_eco ECO_TAG=5_9 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_9_2_route.log)
+
+$(BUILD)/final.sum: FORCE | $(BUILD)/5_9_eco.odb
+	$(call stamp,$(BUILD)/5_9_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
-	$(call run,FINAL_IN=5_7_eco $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
+	$(call run,FINAL_IN=5_9_eco $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(BUILD)/6_2_gds.log)
@@ -198,6 +219,13 @@ $(BUILD)/image.sum: FORCE | $(BUILD)/3_place.odb
 $(BUILD)/3_place.png: $(BUILD)/image.sum
 	$(call run,$(OPENROAD) flow/image.tcl,$(BUILD)/3_place_def.log)
 	$(call run,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/3_place.def -rd png=$@,$(BUILD)/3_place_image.log)
+
+# a picture of the final layout
+.PHONY: final-image
+final-image: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image.py
+	$(call run,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/6_final.def -rd png=$@,$(BUILD)/6_final_image.log)
 
 # constraints read strictly in every mode, unconstrained endpoints, legal macros, connected supplies
 checks: $(MODES:%=check-%)

@@ -10,3 +10,17 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # the tester holds both resets released while it shifts and captures
 set_case_analysis 1 [get_ports {rst_n presetn}]
+
+# With scan_en at 1 every flop takes its scan input, so the functional paths between the two clocks, which
+# end at flop D pins, capture nothing in shift. They are false paths here; the scan paths between the clocks
+# (the lockup latches and the scan inputs they feed) keep their setup and hold checks.
+foreach {launch capture} {pclk clk clk pclk} {
+  set functional {}
+  foreach pin [all_registers -clock $capture -edge_triggered -data_pins] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend functional $pin
+    }
+  }
+  # functional data from the other clock, not captured while shifting
+  set_false_path -from [get_clocks $launch] -to $functional
+}

@@ -134,10 +134,35 @@ namespace eval electrical {
 
   # passes until no net is over a limit; each pass edits each violating net's driver once. The
   # timer sees a new net without wires, so the sign-off's figure comes from the next extraction.
+  # LOAD_PINS names driving pins that the sign-off's extraction finds over a limit where the stage's own
+  # does not; each is repaired in the first pass like a violating one
+  proc listed_drivers {} {
+    set drivers [dict create]
+    if {![info exists ::env(LOAD_PINS)]} {
+      return $drivers
+    }
+    foreach name $::env(LOAD_PINS) {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "electrical: listed pin $name is not a pin of the design"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        error "electrical: listed pin $name drives no net"
+      }
+      dict set drivers [[$iterm getNet] getName] $iterm
+    }
+    puts "electrical: [dict size $drivers] listed drivers"
+    return $drivers
+  }
+
   proc repair {block buffer passes} {
     set edited 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
       set drivers [violating_drivers $block]
+      if {$pass == 1} {
+        set drivers [dict merge [listed_drivers] $drivers]
+      }
       if {[dict size $drivers] == 0} {
         break
       }

@@ -27,7 +27,7 @@ SPACE_UM = 3.0
 
 def main():
     if len(sys.argv) not in (3, 5):
-        sys.exit("FAIL usage: eco_straps.py IN_DB OUT_DB [WIDTH_UM SPACE_UM]")
+        sys.exit("FAIL usage: straps.py IN_DB OUT_DB [WIDTH_UM SPACE_UM]")
     db = odb.dbDatabase.create()
     if odb.read_db(db, sys.argv[1]) is None:
         sys.exit(f"FAIL cannot read {sys.argv[1]}")

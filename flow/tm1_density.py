@@ -1,7 +1,7 @@
 # The share of the die that TopMetal1 covers (wires and pins of every net, overlaps counted once), the
 # figure of the kit's global density rules TM1.c (at least 25%) and TM1.d (at most 70%), which the
 # sign-off's DRC run leaves out with the density deck. Used to choose the width of release 1.2's straps
-# (flow/eco_straps.py); it prints the figure and fails outside the two bounds.
+# (flow/straps.py); it prints the figure and fails outside the two bounds.
 #
 #   openroad -no_init -python flow/tm1_density.py DB
 import sys
