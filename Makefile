@@ -314,7 +314,7 @@ signoff: views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift four-state ir-map unit-power check-final views-load
+own-checks: scan-shift shift-window four-state ir-map unit-power check-final views-load
 
 # the kit's extra DRC rules and its density rules on the final GDS, which the sign-off leaves out for a design of
 # this size: signoff's drc check alone, from a copy of the configuration with both turned on (over an hour)

@@ -1,4 +1,7 @@
+#include <algorithm>
+#include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <fstream>
 #include <memory>
 #include <string>
@@ -36,6 +39,15 @@ static void quiet_inputs(Vofe* top) {
   top->scan_in = 0;
 }
 
+static const long PERIOD_PS = 40000;
+static const long HALF_PS = PERIOD_PS / 2;
+
+// clk rises at the start of each cycle, pclk OFFSET_PS later (earlier when negative)
+static bool level(long time, long offset) {
+  long since = ((time - offset) % PERIOD_PS + PERIOD_PS) % PERIOD_PS;
+  return since < HALF_PS;
+}
+
 int main(int argc, char** argv) {
   auto context = std::make_unique<VerilatedContext>();
   context->commandArgs(argc, argv);
@@ -44,7 +56,7 @@ int main(int argc, char** argv) {
     if (argv[index][0] != '+')
       args.push_back(argv[index]);
   if (args.size() < 3) {
-    fprintf(stderr, "usage: %s PATTERN OUTPUT CLK_QUARTER,PCLK_QUARTER ...\n", argv[0]);
+    fprintf(stderr, "usage: %s PATTERN OUTPUT OFFSET_PS ...\n", argv[0]);
     return 2;
   }
 
@@ -67,41 +79,64 @@ int main(int argc, char** argv) {
   quiet_inputs(top.get());
 
   for (size_t phase = 2; phase < args.size(); phase++) {
-    int clk_quarter = 0;
-    int pclk_quarter = 0;
-    if (sscanf(args[phase].c_str(), "%d,%d", &clk_quarter, &pclk_quarter) != 2) {
+    char* end = nullptr;
+    long offset = strtol(args[phase].c_str(), &end, 10);
+    if (*end || offset <= -PERIOD_PS || offset >= PERIOD_PS) {
       fprintf(stderr, "bad phase %s\n", args[phase].c_str());
       return 2;
     }
-    fprintf(output, "phase %d %d\n", clk_quarter, pclk_quarter);
+    fprintf(output, "phase %ld\n", offset);
 
-    // a period is four quarters, and each clock rises in its own quarter and stays high for two
-    auto quarter = [&](int step) {
-      top->clk = ((step - clk_quarter) & 3) < 2;
-      top->pclk = ((step - pclk_quarter) & 3) < 2;
-      top->eval();
-      context->timeInc(1);
+    // the times in a cycle at which a clock changes, and the tester's point at half the period
+    std::vector<long> times = {0, HALF_PS, ((offset % PERIOD_PS) + PERIOD_PS) % PERIOD_PS,
+                               ((offset + HALF_PS) % PERIOD_PS + PERIOD_PS) % PERIOD_PS};
+    std::sort(times.begin(), times.end());
+    times.erase(std::unique(times.begin(), times.end()), times.end());
+
+    top->clk = level(-1, 0);
+    top->pclk = level(-1, offset);
+    top->eval();
+
+    // each cycle gives scan_out and the probes just after each clock's rising edge
+    auto cycle = [&](long start, bool tester, unsigned word) {
+      uint64_t clk_probe = 0;
+      uint64_t pclk_probe = 0;
+      unsigned sampled = 0;
+      long now = 0;
+      for (long time : times) {
+        context->timeInc(time - now);
+        now = time;
+        // scan_out is sampled and scan_in changes before any edge at the same time
+        if (tester && time == HALF_PS) {
+          sampled = top->scan_out;
+          top->rst_n = 1;
+          top->presetn = 1;
+          top->scan_in = word;
+        }
+        bool clk_rises = !top->clk && level(start + time, 0);
+        bool pclk_rises = !top->pclk && level(start + time, offset);
+        top->clk = level(start + time, 0);
+        top->pclk = level(start + time, offset);
+        top->eval();
+        if (clk_rises)
+          clk_probe = top->scan_probe;
+        if (pclk_rises)
+          pclk_probe = top->scan_probe;
+      }
+      context->timeInc(PERIOD_PS - now);
+      if (tester)
+        fprintf(output, "%02x %016llx %016llx\n", sampled, (unsigned long long)clk_probe, (unsigned long long)pclk_probe);
     };
 
     // both resets low with the clocks running
     top->rst_n = 0;
     top->presetn = 0;
-    for (int cycle = 0; cycle < RESET_CYCLES; cycle++)
-      for (int step = 0; step < 4; step++)
-        quarter(step);
+    long start = 0;
+    for (int count = 0; count < RESET_CYCLES; count++, start += PERIOD_PS)
+      cycle(start, false, 0);
 
-    // scan_out is sampled and scan_in changes in the third quarter, away from every rising edge
-    for (size_t cycle = 0; cycle < pattern.size(); cycle++) {
-      for (int step = 0; step < 4; step++) {
-        if (step == 2) {
-          fprintf(output, "%02x\n", top->scan_out);
-          top->rst_n = 1;
-          top->presetn = 1;
-          top->scan_in = pattern[cycle];
-        }
-        quarter(step);
-      }
-    }
+    for (size_t count = 0; count < pattern.size(); count++, start += PERIOD_PS)
+      cycle(start, true, pattern[count]);
   }
 
   fclose(output);

@@ -15,12 +15,24 @@ CHAINS = 8
 PATTERN = 256
 MARGIN = 64
 THREADS = 3
-# quarter of the period in which clk and pclk rise
-PHASES = [("in phase", 0, 0), ("pclk a quarter late", 0, 1), ("clk a quarter late", 1, 0)]
+PERIOD = 40.0
+PROBES = 64
+# pclk's edge after clk's at the pins in ns, and whether it lies inside the shift window. The simulation has
+# no delays, so its lockup latches pass the right bit while pclk's edge is within half a period (20 ns) of
+# clk's. STA moves each side by the insertion, latch and setup or hold delays of the paths through the
+# latches (make shift-window: lead 16.283 ns and lag 19.691 ns, both at the slow corner), so each inside
+# phase lies within both windows and each outside phase beyond both.
+PHASES = [(0.0, True), (19.5, True), (-16.0, True), (20.5, False), (-20.5, False)]
 HAND_MODELS = ["sg13g2_slgcp_1", "sg13g2_dllrq_1"]
 MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
 failures = []
+
+
+def phase_name(offset):
+    if offset == 0:
+        return "in phase"
+    return f"pclk {abs(offset):g} ns {'late' if offset > 0 else 'early'}"
 
 
 def fail(message):
@@ -225,12 +237,13 @@ def trace(netlist):
     chains = []
     on_chain = set()
     for index in range(CHAINS):
-        chain = {"flops": [], "latches": 0, "parity": [], "domains": [], "unreset": [], "complete": False}
+        chain = {"flops": [], "latches": 0, "parity": [], "domains": [], "unreset": [], "crossings": [], "complete": False}
         chains.append(chain)
         net = f"scan_in[{index}]"
         if netlist.ports.get(net) != "input":
             stop(f"no input port {net}")
         inverted = 0
+        latch = None
         while True:
             found = scan_successors(netlist, net, ends)
             if len(found) != 1:
@@ -249,6 +262,9 @@ def trace(netlist):
                 break
             if kind == "latch":
                 chain["latches"] += 1
+                if latch or not chain["flops"]:
+                    fail(f"chain {index}: lockup latch {name} follows no flop")
+                latch = name
                 net = netlist.net(name, "Q")
                 continue
             if name in on_chain:
@@ -259,6 +275,10 @@ def trace(netlist):
             chain["flops"].append(name)
             chain["unreset"].append(not_reset(netlist, name))
             domain = clock_root(netlist, netlist.net(name, "CLK"), clocks)
+            if latch and len(chain["flops"]) > 1:
+                chain["crossings"].append({"latch": latch, "launch": chain["flops"][-2], "receive": name,
+                                           "domains": (chain["domains"][-1][0], domain), "inverted": inverted})
+            latch = None
             if not chain["domains"] or chain["domains"][-1][0] != domain:
                 chain["domains"].append([domain, 0])
             chain["domains"][-1][1] += 1
@@ -309,6 +329,35 @@ def mutate(source, target, kind, chains, netlist, seed):
     open(target, "w").write(text)
 
 
+def add_probes(source, target, netlist, chains):
+    # a copy of the netlist with an output port scan_probe on the flops either side of each lockup latch, so that
+    # the cycle in which each latch passes its bit is seen
+    nets = []
+    for chain in chains:
+        for crossing in chain["crossings"]:
+            for flop, domain in zip((crossing["launch"], crossing["receive"]), crossing["domains"]):
+                if domain not in ("clk", "pclk"):
+                    stop(f"{flop} is clocked from {domain}, not clk or pclk")
+                crossing.setdefault("bits", []).append(len(nets))
+                nets.append(netlist.net(flop, "Q"))
+    if len(nets) > PROBES:
+        stop(f"{len(nets)} flops at lockup latches, more than the {PROBES} probes")
+    text = open(source).read()
+    header = re.search(r"\bmodule\s+ofe\s*\(.*?\);", text, re.S)
+    if not header:
+        stop(f"{source} has no module ofe")
+    body_end = text.index("endmodule", header.end())
+    escaped = [net + " " if net.startswith("\\") else net for net in nets]
+    assigns = "".join(f"  assign scan_probe[{bit}] = {net};\n" for bit, net in enumerate(escaped))
+    if len(nets) < PROBES:
+        assigns += f"  assign scan_probe[{PROBES - 1}:{len(nets)}] = 0;\n"
+    opening = re.sub(r"\(", "(scan_probe, ", header.group(0), count=1)
+    text = (text[:header.start()] + opening + f"\n  output [{PROBES - 1}:0] scan_probe;\n" + text[header.end():body_end]
+            + assigns + text[body_end:])
+    open(target, "w").write(text)
+    return len(nets)
+
+
 def write_models(build, kit):
     library = f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
     if not os.path.exists(library):
@@ -341,19 +390,47 @@ def read_samples(path, cycles):
     samples = {}
     current = None
     for line in open(path):
-        if line.startswith("phase"):
-            _, clk_quarter, pclk_quarter = line.split()
-            current = samples.setdefault((int(clk_quarter), int(pclk_quarter)), [])
+        fields = line.split()
+        if fields[0] == "phase" and len(fields) == 2:
+            current = samples.setdefault(int(fields[1]), [])
+        elif current is not None and len(fields) == 3:
+            current.append([int(field, 16) for field in fields])
         else:
-            current.append(int(line, 16))
+            stop(f"{path}: unexpected line {line.strip()}")
     for phase, values in samples.items():
         if len(values) != cycles:
-            stop(f"phase {phase}: {len(values)} samples for {cycles} cycles")
-    return {phase: np.array(values, dtype=np.uint8) for phase, values in samples.items()}
+            stop(f"phase {phase} ps: {len(values)} samples for {cycles} cycles")
+    return {phase: np.array(values, dtype=np.uint64) for phase, values in samples.items()}
 
 
 def describe(delay):
     return "never reappears" if delay is None else f"reappears after {delay} cycles"
+
+
+def check_crossing(index, crossing, words, offset, phase):
+    # clk's edge k opens cycle k and pclk's edge k comes offset later, so with pclk early the edge of cycle k is
+    # sampled in cycle k - 1. The receiving flop must hold after its edge k what the launching flop held after
+    # edge k - 1.
+    edges = []
+    for bit, domain in zip(crossing["bits"], crossing["domains"]):
+        column = 1 if domain == "clk" else 2
+        values = ((words[:, column] >> np.uint64(bit)) & np.uint64(1)).astype(np.uint8)
+        if domain == "pclk" and offset < 0:
+            values = np.concatenate(([values[0]], values[:-1]))
+        edges.append(values)
+    launched, received = edges
+    launched = launched ^ crossing["inverted"]
+    start = 4
+    if len(set(launched[start:].tolist())) < 2:
+        return None, f"chain {index}, {phase}: no bit change reaches {crossing['latch']}"
+    fits = [delay for delay in range(4) if (received[start:] == launched[start - delay:len(launched) - delay]).all()]
+    if len(fits) != 1:
+        return None, f"chain {index}, {phase}: {crossing['receive']} follows {crossing['launch']} at no single delay ({fits})"
+    delay = fits[0]
+    if delay != 1:
+        return delay, (f"chain {index}, {phase}: {crossing['latch']} from {crossing['domains'][0]} to {crossing['domains'][1]} "
+                       f"passes its bit after {delay} cycles, not 1")
+    return delay, None
 
 
 def check_chain(index, chain, bits_in, bits_out, phase):
@@ -366,23 +443,23 @@ def check_chain(index, chain, bits_in, bits_out, phase):
     fits = np.flatnonzero((windows == expected).all(axis=1))
     measured = int(fits[0]) if len(fits) else None
     if not chain["complete"]:
-        fail(f"chain {index}, {phase}: no traced length to compare, the pattern {describe(measured)}")
-        return measured
+        return measured, [f"chain {index}, {phase}: no traced length to compare, the pattern {describe(measured)}"]
 
     # the reset state comes out first, the last flop's first; a flop without a reset gives no known bit
     flushed = np.bitwise_xor.accumulate(parity[::-1])[:-1]
     known = ~np.array(chain["unreset"][::-1], dtype=bool)
+    problems = []
     mismatch = np.flatnonzero((bits_out[:length] != flushed) & known)
     if len(mismatch):
         cycle = int(mismatch[0])
-        fail(f"chain {index}, {phase}: reset state not shifted out, cycle {cycle} reads {bits_out[cycle]} for {flushed[cycle]}")
+        problems.append(f"chain {index}, {phase}: reset state not shifted out, cycle {cycle} reads {bits_out[cycle]} for {flushed[cycle]}")
     mismatch = np.flatnonzero(bits_out[length:length + PATTERN] != expected)
     if len(mismatch):
         bit = int(mismatch[0])
-        fail(f"chain {index}, {phase}: pattern bit {bit} reads {bits_out[length + bit]} for {expected[bit]} at cycle {length + bit}")
+        problems.append(f"chain {index}, {phase}: pattern bit {bit} reads {bits_out[length + bit]} for {expected[bit]} at cycle {length + bit}")
     if measured != length:
-        fail(f"chain {index}, {phase}: the netlist traces {length} flops, the pattern {describe(measured)}")
-    return measured
+        problems.append(f"chain {index}, {phase}: the netlist traces {length} flops, the pattern {describe(measured)}")
+    return measured, problems
 
 
 def main():
@@ -427,15 +504,22 @@ def main():
         netlist = Netlist(netlist_path, outputs)
         chains, flop_count = trace(netlist)
 
+    probed_path = os.path.join(args.build, "probed.v")
+    probes = add_probes(netlist_path, probed_path, netlist, chains)
+
     print(f"netlist {netlist_path}: {len(netlist.instances)} instances, {flop_count} flops")
     for index, chain in enumerate(chains):
         domains = ", ".join(f"{domain} {count}" for domain, count in chain["domains"])
         broken = "" if chain["complete"] else ", broken"
         print(f"chain {index}: {len(chain['flops'])} flops, {chain['latches']} lockup latches, "
               f"{sum(chain['parity'])} inversions, {sum(chain['unreset'])} without reset, domains {domains}{broken}")
-    print(f"trace: {sum(len(chain['flops']) for chain in chains)} flops in {CHAINS} chains, {time.time() - started:.0f} s")
+    for index, chain in enumerate(chains):
+        for crossing in chain["crossings"]:
+            print(f"chain {index}: {crossing['latch']} from {crossing['launch']} ({crossing['domains'][0]}) "
+                  f"to {crossing['receive']} ({crossing['domains'][1]})")
+    print(f"trace: {sum(len(chain['flops']) for chain in chains)} flops in {CHAINS} chains, {probes} probes, {time.time() - started:.0f} s")
 
-    executable = build_model(args.build, netlist_path, models, kit)
+    executable = build_model(args.build, probed_path, models, kit)
     print(f"verilator build: {time.time() - started:.0f} s")
 
     # random bits into all chains at once, then zeros until the longest chain has shifted them out
@@ -448,17 +532,50 @@ def main():
     weights = 1 << np.arange(CHAINS)
     with open(pattern_path, "w") as handle:
         handle.writelines(f"{int(word):02x}\n" for word in pattern @ weights)
-    phases = [f"{clk_quarter},{pclk_quarter}" for _, clk_quarter, pclk_quarter in PHASES]
-    run([executable, pattern_path, samples_path, *phases, f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
+    offsets = [round(offset * 1000) for offset, _ in PHASES]
+    if any(abs(offset) >= PERIOD * 1000 for offset in offsets):
+        stop("a phase of a period or more")
+    run([executable, pattern_path, samples_path, *map(str, offsets), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
         os.path.join(args.build, "simulation.log"))
     samples = read_samples(samples_path, cycles)
+    if sorted(samples) != sorted(offsets):
+        stop(f"the simulation wrote phases {sorted(samples)} ps for {sorted(offsets)} ps")
     print(f"simulation: {len(PHASES)} clock phases of {cycles} shift cycles, {time.time() - started:.0f} s")
 
-    for name, clk_quarter, pclk_quarter in PHASES:
-        words = samples[(clk_quarter, pclk_quarter)]
-        measured = [check_chain(index, chain, pattern[:, index], (words >> index) & 1, name) for index, chain in enumerate(chains)]
+    # Outside the window the latch into pclk and the latch out of it each pass their bit a cycle off, in
+    # opposite directions, so chain 3 keeps its length end to end and only the probes show the fault.
+    for (offset, inside), picoseconds in zip(PHASES, offsets):
+        name = phase_name(offset)
+        words = samples[picoseconds]
+        scan_out = (words[:, 0] & np.uint64(0xff)).astype(np.uint8)
+        problems = []
+        measured = []
+        for index, chain in enumerate(chains):
+            delay, seen = check_chain(index, chain, pattern[:, index], (scan_out >> index) & 1, name)
+            measured.append(delay)
+            problems += seen
+        crossing_faults = 0
+        delays = []
+        for index, chain in enumerate(chains):
+            for crossing in chain["crossings"]:
+                delay, seen = check_crossing(index, crossing, words, picoseconds, name)
+                delays.append("-" if delay is None else str(delay))
+                if seen:
+                    problems.append(seen)
+                    crossing_faults += delay is not None
         shown = " ".join("-" if delay is None else str(delay) for delay in measured)
-        print(f"{name}: the pattern reappears after {shown} cycles")
+        passed = f"the lockup latches pass their bits after {' '.join(delays)} cycles" if delays else "no lockup latch"
+        print(f"{name}: the pattern reappears after {shown} cycles, {passed}")
+        if inside:
+            for problem in problems:
+                fail(problem)
+            continue
+        for problem in problems:
+            print(f"outside the window: {problem}")
+        if not delays:
+            fail(f"{name} is outside the window, but there is no lockup latch to pass a bit in the wrong cycle")
+        elif not crossing_faults:
+            fail(f"{name} is outside the window, but every lockup latch passes its bit in the right cycle")
 
     print(f"{len(failures)} failures, {time.time() - started:.0f} s")
     print("FAIL" if failures else "PASS")
