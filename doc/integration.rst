@@ -261,10 +261,11 @@ Clocks and resets
 -----------------
 
 ``clk`` (117.5 MHz, 8.51 ns) and ``pclk`` (50 MHz, 20 ns) are asynchronous
-to each other, with any phase. Every crossing between them passes through
-two-flop synchronizers or a request and acknowledge handshake inside the
-block, so the chip needs no relation between them. In scan shift both run
-at 25 MHz. The clocks enter the block on ``clk`` at the north edge and
+to each other in functional operation, with any phase. Every crossing
+between them passes through two-flop synchronizers or a request and
+acknowledge handshake inside the block, so the chip needs no relation
+between them. In scan shift both run at 25 MHz from one tester source, with
+their edges aligned at the pins within the window given in Test access. The clocks enter the block on ``clk`` at the north edge and
 ``pclk`` at the west edge. A chip tree that balances the block's registers
 with its own delivers the clock to the block's pins earlier by these
 insertion delays, which the Liberty views also give as their clock tree
@@ -464,7 +465,13 @@ Test access
      - ``clk`` 8.51 ns, ``pclk`` 20 ns
 
 The tester holds ``rst_n`` and ``presetn`` released in ``shift`` and
-``capture``. ``scan_en`` also opens every clock gate. Every flop is a scan
+``capture``. In ``shift`` both clocks must come from one tester source at
+25 MHz, with the rising edge of ``pclk`` at its pin no more than 16.2 ns
+before and no more than 19.6 ns after the rising edge of ``clk`` at its
+pin. The window is the lockup latches' setup and hold slack at the slow and
+fast corners of release 2.0 (``make shift-window``, run J2). Outside it the
+latches of chain 3 pass their bits a cycle early or late, and the chain's
+``pclk`` flops load one position off. ``scan_en`` also opens every clock gate. Every flop is a scan
 flop, 16,679 in all, on eight chains from ``scan_in[n]`` to
 ``scan_out[n]``, and ``scan_out`` is held low while ``scan_en`` is low. A
 full load takes 2,085 shift cycles, 83.4 us at 25 MHz.

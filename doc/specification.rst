@@ -519,8 +519,9 @@ Power grid
 The block takes supply at six taps per rail, three on the south edge and
 three on the west edge, each a 20 um block pin on TopMetal1 at the points
 frozen with the outline. TopMetal1 collectors run along the south edge,
-below the core, and along the west edge. TopMetal1 straps, 20 um wide (23
-um in release 1.2, Release 1.2), run
+below the core, and along the west edge. TopMetal1 straps, drawn 20 um
+wide and widened to 23 um about their centres by the floorplan stage (20 um
+in releases 1.0 and 1.1), run
 north and south across the whole core at 109.3 um pitch for each rail, with
 VDD and VSS alternating every 54.65 um, and end on the south collector of
 their rail. Metal1 rails follow the rows and reach each strap of their rail
@@ -890,6 +891,32 @@ The virus must draw at least the workload's standard-cell power in every
 unit of the top level. The SRAM macros are listed beside that comparison and
 not judged. The engine, whose macros draw the most, makes the same macro
 accesses in both runs, so their figures differ only with their data.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout from the RTL, with the frozen outline, pins and
+taps. Its RTL is release 1.1's, whose committed bank has no reset, with two
+changes: the framer holds a row until the descriptor writer has read out the
+window rows that the row will overwrite (Framing), and the bank loads from
+``bank_load``, a registered enable that ``presetn`` clears (interface, Reset
+during a commit). The floorplan stage widens the TopMetal1 straps to 23 um as
+release 1.2 did (Power grid). In mode ``shift`` the two clocks are timed as
+clocks of one tester source, so the lockup latches of chain 3 are checked
+with their insertion delays.
+
+The last setup and hold misses were closed on the routed database by two
+scripted stages: a fourth pass of the last repair (5_8), which also buffers
+the SRAM output that the sign-off's extraction read above its 64 fF limit,
+and the removal of a chain of six single-load buffers that the repair rounds
+had left on the solver's ``carry_y[33]`` path (5_9).
+
+Run J2 signed the layout off with ``SIGNOFF FAIL``: hold at the input ports
+misses by up to 0.278 ns, the port registers of ``clk`` spread 1.0047 ns
+from their mean, and the shift mode's false paths leave the functional
+paths between the clocks without a bound. Setup reads +0.0106 ns, IR at the
+virus power 0.997%, and every other check passes. The release is not signed
+off until these are closed (README, Open).
 
 Release 1.1
 -----------

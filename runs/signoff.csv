@@ -5,19 +5,19 @@ ofe,bench_axi_write_busy_pct,11
 ofe,bench_cycles_per_feature,418
 ofe,bench_loop_cycles,7
 ofe,bench_track_start_ns,187301
-ofe,cell_area_um2,2.55311e+06
+ofe,cell_area_um2,2.54589e+06
 ofe,core_area_um2,7.23474e+06
 ofe,die_area_um2,7.47731e+06
-ofe,excepted_endpoints,3182
-ofe,exceptions,15
-ofe,hold_slack_ns,0.050044
+ofe,excepted_endpoints,2655
+ofe,exceptions,16
+ofe,hold_slack_ns,-0.278076
 ofe,max_delays_ns,8.51
 ofe,period_ns,8.51
-ofe,power_mw,161.996
-ofe,setup_slack_ns,0.005821
-ofe,synth_cells,127503
-ofe,timed_endpoints,122530
-ofe,wire_length_um,8.98422e+06
+ofe,power_mw,160.149
+ofe,setup_slack_ns,0.0106
+ofe,synth_cells,127913
+ofe,timed_endpoints,122207
+ofe,wire_length_um,8.65256e+06
 ofe_eco,bench_axi_read_busy_pct,58
 ofe_eco,bench_axi_read_toggle_pct,73
 ofe_eco,bench_axi_write_busy_pct,11
