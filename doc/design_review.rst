@@ -148,7 +148,7 @@ netlist with the reset arcs enabled.
    * - R22
      - A ``COMMIT`` written during the send after ``rst_n`` leaves a copy pending while the request is up. A ``presetn`` just before a ``pclk`` edge that clears the request before the pending copy lets the bank load the shadow registers as they are being reset, and the core takes them at that send's C3. Timed on both releases' final databases (run E6, ``make reset-order`` and ``make eco-reset-order``), ``commit_copy`` falls at the enable gate 63 ps (fast corner) to 192 ps (slow corner) before the idle term can rise through either flop, so it does not happen in these layouts, but nothing in the flow or the sign-off constrains that order.
      - low
-     - Fixed in release 2.0. The bank loads from ``bank_load``, a registered enable that ``presetn`` clears, in the scan chains like every flop.
+     - Fixed in release 2.0's RTL. The bank loads from ``bank_load``, a registered enable that ``presetn`` clears, in the scan chains like every flop.
      - bench run ``commit_order``: ``presetn`` 1, 3 and 5 ns before a ``pclk`` edge, with the reset reaching ``commit_copy`` and ``bank_load`` 0.3 ``pclk`` periods late
    * - R23
      - The integration notes and the interface's Resets section still gave release 1.0's rules (``presetn`` not during ``COMMIT_PENDING``, the bank lost).

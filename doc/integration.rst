@@ -13,7 +13,9 @@ signoff`` from an empty build folder at commit 2927193, which gave the
 same layout, views and sign-off figures. The figures below are F9's where F9
 is named, and otherwise those of run F2 (commit b6d7a31) or of the run
 named; the layouts after F2 changed the routing and repair but not the
-outline, pins, taps or grid. What remains open is listed at the end.
+outline, pins, taps or grid. The RTL is now release 2.0's, whose layout
+(run J2) keeps the outline, pins and taps, has release 1.2's straps, and is
+not signed off yet (README, Open). What remains open is listed at the end.
 
 Outline and pins
 ----------------
@@ -629,6 +631,17 @@ a pin moved off the edge and on the fast view read as the slow one.
 
 Open items
 ----------
+
+Release 2.0's layout (run J2) is not signed off: hold at the input ports
+misses by up to 0.278 ns (``axi_rd_rdata`` into the read master's data
+slice), the port registers of ``clk`` spread 1.0047 ns from their mean, and
+the shift mode's exception leaves the functional paths between the clocks
+without a bound. Its views are not for integration until these are closed.
+Its hand-off views are written by the same scripts as release 1.2's: the
+Liberty views' setup arcs carry no derate, so a view can read an input up
+to about 0.3 ns more slack than the sign-off (``res_tready``, run H1), and
+the SDC views source the sign-off installation's ``sdc.tcl``, which a chip
+STA cannot read. Both are to be mended with the next layout.
 
 Run F9 signed the block off: ``SIGNOFF PASS`` with nothing pending, and
 every own check passed (scan shift, four-state, IR map, per-unit power,
