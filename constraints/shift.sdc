@@ -12,8 +12,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # With scan_en at 1 every flop takes its scan input, so the functional paths between the two clocks, which
-# end at flop D pins, capture nothing in shift. They are false paths here; the scan paths between the clocks
-# (the lockup latches and the scan inputs they feed) keep their setup and hold checks.
+# end at flop D pins, capture nothing in shift. They keep the other modes' bound on their delay and no hold
+# check; the scan paths between the clocks (the lockup latches and the scan inputs they feed) keep both checks.
 foreach {launch capture} {pclk clk clk pclk} {
   set functional {}
   foreach pin [all_registers -clock $capture -edge_triggered -data_pins] {
@@ -21,6 +21,8 @@ foreach {launch capture} {pclk clk clk pclk} {
       lappend functional $pin
     }
   }
-  # functional data from the other clock, not captured while shifting
-  set_false_path -from [get_clocks $launch] -to $functional
+  # functional data from the other clock, bounded as in the other modes
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks $launch] -to $functional
+  # and not captured while shifting, so without a hold relation
+  set_false_path -hold -from [get_clocks $launch] -to $functional
 }

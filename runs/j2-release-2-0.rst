@@ -117,7 +117,7 @@ Setup read +0.0106 ns in ``func`` and ``capture``, the shift latches
 routing, antenna, DRC, LVS, equivalence, ``rtl``, bench (16 runs), gate
 simulation, mutants (26 of 30, 19 of 20 in control) and coverage (96.9% of
 lines, 94.3% of branches) passed. Its figures are J2's rows in
-``runs/signoff.csv``. The three failures stand in ``signoff/pending``.
+``runs/signoff.csv``. The hold and skew failures stand in ``signoff/pending``.
 
 The port skew and the hold at the input ports grew in the last passes: 5_7
 left 7 port registers over 0.45 ns by its own reading, while 5_8 read 193
@@ -125,8 +125,10 @@ from 5_7's extraction after the reroute and moved 37 leaf buffers up their
 chains. The route stage's after-report read hold -0.234 ns after 5_8 and
 5_9, which was taken for its known misreading of port paths and was in fact
 the sign-off's figure. The constrained check wants a bound on every path
-between the clocks, so the shift exception is to be the other modes'
-maximum delay with only hold set false.
+between the clocks, so the shift exception became the other modes' maximum
+delay (8.51 ns, without clock latency) with only hold set false. ``signoff
+run --early`` on J2's placed database then passed ``constrained`` (26 of 26),
+``exceptions`` and ``sdc``; the full sign-off has not run with it.
 
 Own checks on the final database: the scan shift simulation (8 chains, five
 phases, both outside phases seen one cycle off at the lockup latches, 0

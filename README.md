@@ -29,7 +29,8 @@ are open (R32, R33, and Open below). The latest signed-off release is 1.2
 Run J2's sign-off (`signoff run signoff/ofe.toml --record` on the final
 database of stage 5_9, commit 67f2405 with the shift exception) gave
 `SIGNOFF FAIL`: 26 checks passed and three failed, each now a row of
-`signoff/pending`. Hold at the input ports misses by up to 0.278 ns
+`signoff/pending` but the last, since mended in the constraints (Open).
+Hold at the input ports misses by up to 0.278 ns
 (`axi_rd_rdata` into the read master's data slice, 258 endpoints at the
 fast corner), the port registers of `clk` spread 1.0047 ns from their mean
 (177 of 595 over 0.5 ns), and the shift mode's new false paths leave the
@@ -170,13 +171,15 @@ D1). It is not part of `make signoff`.
 
 ## Open
 
-- Release 2.0 is not signed off: the three rows of `signoff/pending`
-  (hold at the input ports, port skew, the shift mode's unbounded
-  crossing paths), run J2. The skew and the port hold appeared in the last
+- Release 2.0 is not signed off: hold at the input ports and port skew,
+  the two rows of `signoff/pending`, run J2. J2's third failure, the shift
+  mode's unbounded crossing paths, is mended in the constraints (the other
+  modes' maximum delay with only hold set false), which `signoff run
+  --early` on J2's placed database passes (`constrained` 26 of 26); the
+  full sign-off has not run with it. The skew and the port hold appeared in the last
   repair passes: 5_7's own reading left 7 port registers over 0.45 ns and
   5_8's read 193, and the fix for these needs a repair stage and a new
-  sign-off. The shift exception is to become the other modes' maximum delay
-  with only hold set false.
+  sign-off.
 - Design review R32 (a frame that follows the previous one within about
   3,000 cycles waits up to 920 cycles at its row 4) and R33 (a `presetn`
   that reaches the shadow registers before the load edge and the load and
