@@ -634,9 +634,8 @@ Open items
 
 Release 2.0's layout (run J2) is not signed off: hold at the input ports
 misses by up to 0.278 ns (``axi_rd_rdata`` into the read master's data
-slice), the port registers of ``clk`` spread 1.0047 ns from their mean, and
-the shift mode's exception leaves the functional paths between the clocks
-without a bound. Its views are not for integration until these are closed.
+slice), and the port registers of ``clk`` spread 1.0047 ns from their mean.
+Its views are not for integration until these are closed.
 Its hand-off views are written by the same scripts as release 1.2's: the
 Liberty views' setup arcs carry no derate, so a view can read an input up
 to about 0.3 ns more slack than the sign-off (``res_tready``, run H1), and

@@ -913,8 +913,9 @@ had left on the solver's ``carry_y[33]`` path (5_9).
 
 Run J2 signed the layout off with ``SIGNOFF FAIL``: hold at the input ports
 misses by up to 0.278 ns, the port registers of ``clk`` spread 1.0047 ns
-from their mean, and the shift mode's false paths leave the functional
-paths between the clocks without a bound. Setup reads +0.0106 ns, IR at the
+from their mean, and the shift mode's false paths left the functional
+paths between the clocks without a bound (since bounded, and passed by the
+early sign-off on the placed database). Setup reads +0.0106 ns, IR at the
 virus power 0.997%, and every other check passes. The release is not signed
 off until these are closed (README, Open).
 
