@@ -295,17 +295,27 @@ $(BUILD)/ofe_%.lib: $(BUILD)/ofe_%.spef $(BUILD)/views_liberty.sum
 	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views_liberty.tcl,$(BUILD)/views_liberty_$*.log)
 
 $(BUILD)/views_sdc.sum: FORCE
-	$(call stamp,signoff/ofe.toml flow/views_sdc.tcl $(SDC))
+	$(call stamp,signoff/ofe.toml flow/kit.tcl flow/views_sdc.tcl /opt/signoff/sdc.tcl $(SDC))
 
-$(BUILD)/ofe_%.sdc: $(BUILD)/views_sdc.sum
+# each mode's SDC view takes the sign-off's reference arrivals from the final database at the slow and fast corners
+$(BUILD)/ofe_%.sdc: $(BUILD)/ofe_slow.spef $(BUILD)/ofe_fast.spef $(BUILD)/views_sdc.sum
 	$(call run,VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl,$(BUILD)/views_sdc_$*.log)
 
-# the abstract and the slow view read back as a macro in a small top, against the sign-off's timing of the same ports
+# each mode's SDC view read in plain OpenSTA on the slow view; then the abstract, the slow and fast views and the
+# functional SDC view read back as a macro in a small top, against the sign-off's setup (slow) and hold (fast) at every port
 .PHONY: views-load
 SIGNOFF_TIMING ?= build/signoff/ofe/timing/func/slow_1p08V_125C
-views-load: $(BUILD)/ofe.lef $(BUILD)/ofe_slow.lib
-	$(call run,SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(OPENROAD) tests/flow/views_load.tcl,$(BUILD)/views_load.log)
-	@sed -n '/^signal pins/,$$p' $(BUILD)/views_load.log
+views-load: $(BUILD)/ofe.lef $(BUILD)/ofe_slow.lib $(BUILD)/ofe_fast.lib $(MODES:%=$(BUILD)/ofe_%.sdc)
+	@status=0; \
+	for mode in $(MODES); do \
+	  { VIEW_MODE=$$mode sta -no_init -exit tests/flow/views_sdc_read.tcl 2>&1; echo "exit $$?"; } | cat > $(BUILD)/views_sdc_read_$$mode.log; \
+	  grep -E '^(FAIL|Error|mode |  without|views_sdc_read)' $(BUILD)/views_sdc_read_$$mode.log; \
+	  tail -1 $(BUILD)/views_sdc_read_$$mode.log | grep -qx "exit 0" || status=1; \
+	done; \
+	{ SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(OPENROAD) tests/flow/views_load.tcl 2>&1; echo "exit $$?"; } | cat > $(BUILD)/views_load.log; \
+	sed -n '/^signal pins/,$$p' $(BUILD)/views_load.log; \
+	tail -1 $(BUILD)/views_load.log | grep -qx "exit 0" || { tail -30 $(BUILD)/views_load.log; status=1; }; \
+	exit $$status
 
 # the whole layout from a clean checkout, its hand-off views, the sign-off command on it, then the project's own checks
 signoff: views

@@ -636,11 +636,21 @@ Release 2.0's layout (run J2) is not signed off: hold at the input ports
 misses by up to 0.278 ns (``axi_rd_rdata`` into the read master's data
 slice), and the port registers of ``clk`` spread 1.0047 ns from their mean.
 Its views are not for integration until these are closed.
-Its hand-off views are written by the same scripts as release 1.2's: the
-Liberty views' setup arcs carry no derate, so a view can read an input up
-to about 0.3 ns more slack than the sign-off (``res_tready``, run H1), and
-the SDC views source the sign-off installation's ``sdc.tcl``, which a chip
-STA cannot read. Both are to be mended with the next layout.
+The view scripts now write Liberty views whose setup and hold arcs carry
+the sign-off's 5% derates (early 0.95, late 1.05, stated in the library
+comment, so a chip does not derate them again), with every input
+characterized at the slew of the sign-off's driver and without its delay,
+and SDC views in plain SDC: each port delay a number, counted from the
+clock at the block's pin, the -max delays with the slow corner's late
+latency to the sign-off's reference register and the -min delays with the
+fast corner's early one (2.7246 and 1.0992 ns for ``clk``, 0.8171 and
+0.3243 ns for ``pclk`` on run J2's layout). ``make views-load`` reads each
+SDC view in plain OpenSTA and fails unless every port gets both delays, and
+fails when a view's slack at any port exceeds the sign-off's by more than
+0.02 ns. These were run on copies of J2's final database; ``make views``
+has not rewritten J2's build with them. The sign-off's hold miss at
+``res_tready`` (-0.020 ns at the fast corner) shows in the new fast view,
+where the earlier one read +0.114 ns.
 
 Run F9 signed the block off: ``SIGNOFF PASS`` with nothing pending, and
 every own check passed (scan shift, four-state, IR map, per-unit power,

@@ -189,10 +189,10 @@ D1). It is not part of `make signoff`.
   before; `make signoff` from an empty folder with the committed files has
   not run. The shift exception and `flow/eco_fix.tcl`'s listed drivers
   changed after the stages up to 5_7 ran, and make's stamps will redo them.
-- The views of release 2.0 were built with the release 1.2 scripts: their
-  Liberty arcs carry no derate and their SDC sources the sign-off's
-  `sdc.tcl` (integration notes, Hand-off views); resolved SDC and derated
-  Liberty views, with their read-back, are not in this branch yet.
+- The derated Liberty views and the resolved SDC views, with their
+  read-back in `make views-load`, were run on copies of J2's final
+  database; `make views` and the own checks have not run them in J2's
+  build.
 - `write_stall` is a whole-frame run, outside the sign-off's time budget,
   so it runs in CI with `make bench-frames`; the sign-off's build of
   `commit_order` cannot delay the resets and passes on release 1.1's RTL
