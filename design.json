@@ -98,7 +98,8 @@
       "+test=registers",
       "+test=bist",
       "+test=commit_reset",
-      "+test=commit_order"
+      "+test=commit_order",
+      "+test=commit_twice"
     ]
   },
   "spec": "doc/specification.rst",

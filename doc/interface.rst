@@ -283,11 +283,10 @@ Reset during a commit
 
 A ``presetn`` that arrives while a commit crosses leaves the core with one
 of three configurations: the one it held before the ``COMMIT``, the whole
-committed bank, or none, never a bank with reset or mixed fields, apart
-from one open case given below. The
+committed bank, or none, never a bank with reset or mixed fields. The
 outcome follows from the phase of the handshake at which ``presetn``
 reaches the core's synchronizers. The commit raises its request at the
-second ``pclk`` edge after the edge that ends the access phase of the
+third ``pclk`` edge after the edge that ends the access phase of the
 ``COMMIT`` write, and the core's request synchronizer takes it at the next
 ``clk`` edge (C1). The core captures the bank two ``clk`` edges later (C3)
 whether or not ``presetn`` has been asserted in between, since its own view
@@ -343,21 +342,17 @@ of the pin, so no capture can meet a change of the bank.
 
 The bank loads from a registered enable that ``presetn`` clears, set at the
 ``pclk`` edge after the ``COMMIT`` write's access edge and loading the bank
-at the next one, which is also the edge at which the request rises. A
+at the next one. The request rises one edge after the load. A ``presetn``
+that reaches the shadow registers before the load edge has therefore
+cleared the request flop by the request edge, so a bank loaded while the
+shadow registers are being reset is never requested. This holds because
+the reset tree behind the synchronizer is timed within one ``pclk`` period
+by the recovery checks of its release, and in test mode the reset wires to
+every flop are bounded to 8.51 ns (``constraints/crossings.sdc``). A
 ``COMMIT`` written while the ``pclk`` side sends its bank again after
 ``rst_n`` alone waits with its copy pending until that send has completed,
 and a ``presetn`` in between clears the pending copy and the enable
 together, so the bank is not loaded.
-
-One case remains open (design review R33). A ``presetn`` asserted just
-before the edge at which the bank loads and the request rises, that reaches
-the shadow registers before that edge and the enable and request flops after
-it, lets the bank load reset values as the request rises, and the core can
-take them at C1. Whether it can happen depends on the order in which the
-reset reaches those flops, which nothing constrains. Until the next commit
-completes, frames are then written at the reset slot bases (0). Software
-that asserts ``presetn`` during a commit writes the shadowed registers and
-``COMMIT`` again afterwards, as below, which replaces such a bank.
 
 Software cannot tell which configuration the core holds after ``presetn``,
 so the slot bases in use can differ from one reset to the next. After every
@@ -723,7 +718,7 @@ Where requests meet
    * - result back-pressure
      - tracking stops after two records are held, the pixel port goes on, and a frame whose slot is still read is discarded
    * - write master held back by the interconnect (``axi_wr_awready`` or ``axi_wr_wready`` low, ``axi_wr_bvalid`` late), for any time
-     - the pixel port stalls (``pix_tready`` low) before a row that would overwrite a pyramid row or window row not yet written out, and goes on once it is written. No pyramid row or descriptor is lost or changed, and with a write slave that answers at once the port takes a beat every cycle within a frame's lines, apart from the wait at row 4 of a frame that follows the previous one closely (specification, Framing)
+     - the pixel port stalls (``pix_tready`` low) before a row that would overwrite a pyramid row or window row not yet written out, and goes on once it is written. No pyramid row or descriptor is lost or changed, and with a write slave that answers at once the port takes a beat every cycle within a frame's lines
    * - ``rst_n`` alone during traffic
      - see Resets: the frame in progress is lost, records stop without a summary, AXI transactions are abandoned
    * - ``presetn`` alone during traffic

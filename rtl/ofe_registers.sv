@@ -357,7 +357,10 @@ module ofe_registers
   assign commit_write = write_strobe && (access_index == INDEX_COMMIT) && apb_pwdata[0];
   assign bank_idle = !bank_request && !bank_release;
   assign bank_copy = bank_idle && commit_copy;
-  assign bank_start = bank_idle && !commit_copy && bank_send && core_active && !bank_acknowledge_seen;
+  // The request rises one edge after the bank has loaded. A reset that reaches any flop of the commit before
+  // the load edge reaches the request flop before the next edge, since the recovery checks hold every branch
+  // of the reset tree within a pclk period.
+  assign bank_start = bank_idle && !commit_copy && !bank_load && bank_send && core_active && !bank_acknowledge_seen;
   assign bank_complete = bank_release && !bank_acknowledge_seen && core_active;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
@@ -378,9 +381,10 @@ module ofe_registers
     end
   end
 
-  // The bank loads from a registered enable that presetn clears, so that no order in which presetn reaches
-  // the commit and request flops can load it while the shadow registers are being reset. The bank itself has
-  // no reset, so that presetn cannot change it under a capture in flight.
+  // The bank loads from a registered enable that presetn clears, so that a presetn asserted before the edge
+  // that sets it cannot load the bank while the shadow registers are being reset; a bank loaded at the edge
+  // that a presetn meets is not requested, since the request waits for the next edge (bank_start). The bank
+  // itself has no reset, so that presetn cannot change it under a capture in flight.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       bank_load <= 1'b0;
@@ -403,13 +407,14 @@ module ofe_registers
     end
   end
 
-  // a bank that reached the core before its reset is sent again
+  // A send starts only at an edge at which the bank loads, so a presetn that clears bank_load before that edge
+  // sends nothing, whatever the bank held. A bank that reached the core before its reset is sent again.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       bank_send <= 1'b0;
       bank_delivered <= 1'b0;
     end else begin
-      if (bank_copy || (!core_active && bank_delivered)) begin
+      if (bank_load || (!core_active && bank_delivered)) begin
         bank_send <= 1'b1;
       end else if (bank_complete) begin
         bank_send <= 1'b0;

@@ -44,6 +44,7 @@ module ofe_tensor_descriptor (
   logic [2:0]       ready;
   logic             fetch_start;
   logic [1:0]       fetch_level;
+  logic             level1_behind;
   logic             fetching;
   logic             fetch_full;
   logic             fetch_arrival;
@@ -286,8 +287,11 @@ module ofe_tensor_descriptor (
   // Level 2 goes first because its window rows are reused two level-1 rows after their finals appear.
   // The framer holds the pixels until the writer has read out the row that a slot held, so a write port
   // held back stalls the input. Level 1 only has to have read its quarters by then, and level 0 has nine rows.
+  // A level-1 row of the previous frame goes before both: the next frame's row 4 overwrites its quarters,
+  // while level 2 has until row 10 for the previous frame's row 57, row 18 for row 58 and row 26 for row 59.
+  assign level1_behind = ready[1] && (next_frame[1] == column_frame - 2'd1);
   assign fetch_start = !fetching && !fetch_full && (ready != 3'd0);
-  assign fetch_level = ready[2] ? 2'd2 : (ready[1] ? 2'd1 : 2'd0);
+  assign fetch_level = level1_behind ? 2'd1 : (ready[2] ? 2'd2 : (ready[1] ? 2'd1 : 2'd0));
   assign fetch_arrival = fetching && fetch_data_valid[fetch_bank];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1608,12 +1608,13 @@ module ofe_tb;
     check(loop_cycles[31:5] == '0 && loop_cycles >= 1 && loop_cycles <= 10,
           $sformatf("LOOP_CYCLES_MAX is %0d", loop_cycles));
     $display("FIGURE axi_read_toggle_pct %0d", toggle_pct);
+    per_feature = int'((last - first + longint'(count) - 2) / longint'(count - 1));
     if (virus) begin
       $display("FIGURE axi_read_busy_pct %0d", (reads * 100 + 20000) / 40000);
       $display("FIGURE axi_write_busy_pct %0d", (writes * 100 + 20000) / 40000);
+      $display("FIGURE virus_cycles_per_feature %0d", per_feature);
       check(toggle_pct >= 70, $sformatf("only %0d%% of the read data bits change from beat to beat", toggle_pct));
     end else begin
-      per_feature = int'((last - first + longint'(count) - 2) / longint'(count - 1));
       $display("FIGURE cycles_per_feature %0d", per_feature);
       check(per_feature <= 420, $sformatf("%0d cycles a feature", per_feature));
     end
@@ -2476,6 +2477,146 @@ module ofe_tb;
     $display("FIGURE ready_low_longest_responsive %0d", ready_low_longest);
   endtask
 
+  // pix_tready low runs of a stream of whole frames, placed by the beat that waits. A run is the end-of-frame
+  // wait when it holds up one of the first three beats of a frame after the first, which follow the two beats
+  // that the port buffers; anywhere else the frame waits inside its lines.
+  localparam int FRAME_BEATS = 640 * 480;
+  localparam int END_WAIT_LIMIT = 2090;
+
+  logic   flow_watch = 1'b0;
+  longint flow_beats = 0;
+  longint flow_total = 0;
+  int     flow_run = 0;
+  longint flow_place = 0;
+  int     flow_gaps = 0;
+  int     end_wait_longest = 0;
+  longint end_wait_place = -1;
+  int     end_waits = 0;
+
+  function automatic string stream_place(longint beat);
+    return $sformatf("frame %0d line %0d beat %0d", beat / FRAME_BEATS, (beat % FRAME_BEATS) / 640, beat % 640);
+  endfunction
+
+  function automatic void flow_run_end();
+    if (flow_place >= FRAME_BEATS && flow_place % FRAME_BEATS < 3) begin
+      end_waits++;
+      $display("cycle %0d: pix_tready low for %0d cycles before %s", cycle, flow_run, stream_place(flow_place));
+      if (flow_run > end_wait_longest) begin
+        end_wait_longest = flow_run;
+        end_wait_place = flow_place;
+      end
+      check(flow_run <= END_WAIT_LIMIT, $sformatf("pix_tready low for %0d cycles at the end of a frame, before %s",
+                                                  flow_run, stream_place(flow_place)));
+    end else begin
+      fail($sformatf("pix_tready low for %0d cycles inside the lines, before %s", flow_run, stream_place(flow_place)));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (flow_watch && flow_beats < flow_total) begin
+      if (pix_tvalid && !pix_tready) begin
+        flow_place = flow_run == 0 ? flow_beats : flow_place;
+        flow_run++;
+      end else if (flow_run > 0) begin
+        flow_run_end();
+        flow_run = 0;
+      end
+      flow_gaps += int'(!pix_tvalid && flow_beats > 0);
+      flow_beats += longint'(pix_tvalid && pix_tready);
+    end
+  end
+
+  // read answers two to four cycles after the address
+  logic spread_reads = 1'b0;
+
+  always @(posedge clk) begin
+    if (spread_reads) begin
+      memory.read_latency = $urandom_range(4, 2);
+    end
+  end
+
+  // Three frames of random bytes follow each other without a gap, against a write slave that takes every
+  // beat at once and responds one or two cycles after WLAST. With tracked, the first frame is tracked against
+  // the same pyramid preloaded in slot 2, and tracking runs from its first rows. The slots are checked whole
+  // once the writes have stopped, except a slot whose frame was discarded.
+  task automatic run_back_to_back(input logic tracked);
+    localparam logic [31:0] BASES [0:2] = '{32'h0010_0000, 32'h0020_0000, 32'h0030_0000};
+    logic [31:0] status;
+    longint      first_cycle;
+    longint      beats;
+    int          frames;
+    watchdog_limit = 1300000;
+    release_resets();
+
+    set_phase("configuration");
+    pixel_shift = 1;
+    eigen_threshold = 32'h1000;
+    fill_level0(TEXTURE_RANDOM, pixel_shift);
+    build_pyramid();
+    set_regions(BASES[0], BASES[1], BASES[2]);
+    if (tracked) begin
+      preload_slot(BASES[2]);
+    end
+    write_register(REG_STREAM_CONFIG, tracked ? 32'h101 : 32'h1);
+    write_register(REG_SLOT_BASE0, BASES[0]);
+    write_register(REG_SLOT_BASE1, BASES[1]);
+    write_register(REG_SLOT_BASE2, BASES[2]);
+    commit();
+    clear_status();
+    record_check = CHECK_STATIC;
+    memory.response_delay_max = 2;
+    spread_reads = 1'b1;
+
+    set_phase("frames back to back");
+    first_cycle = cycle;
+    beats = beats_accepted;
+    frames = 3;
+    flow_beats = 0;
+    flow_total = frames * FRAME_BEATS;
+    flow_watch = 1'b1;
+    for (int frame = 0; frame < frames; frame++) begin
+      queue_frame(TEXTURE_RANDOM, 480);
+    end
+    wait_stream(1000000);
+    flow_watch = 1'b0;
+    $display("%0d frames streamed in %0d cycles, %0d records taken", frames, cycle - first_cycle, records_total);
+    check(beats_accepted - beats == frames * FRAME_BEATS && flow_beats == flow_total,
+          $sformatf("%0d beats of %0d frames taken", beats_accepted - beats, frames));
+    check(flow_gaps == 0, $sformatf("pix_tvalid low for %0d cycles between the first and the last beat", flow_gaps));
+    check(flow_run == 0, $sformatf("pix_tready low for %0d cycles before %s at the end of the stream", flow_run,
+                                   stream_place(flow_place)));
+    check(end_waits == frames - 1, $sformatf("%0d end-of-frame waits in %0d frames", end_waits, frames));
+    $display("longest end-of-frame wait %0d cycles, before %s; %0d waits, none inside the lines", end_wait_longest,
+             stream_place(end_wait_place), end_waits);
+
+    set_phase("pyramid and descriptors");
+    wait_writes_idle(200000);
+    read_register(REG_STATUS, status);
+    check(status[WRITE_ERROR] == 1'b0 && status[READ_ERROR] == 1'b0 && status[SHORT_LINE] == 1'b0
+          && status[LONG_LINE] == 1'b0 && status[SHORT_FRAME] == 1'b0 && status[LONG_FRAME] == 1'b0
+          && status[UNFRAMED] == 1'b0 && (tracked || status[OVERRUN] == 1'b0),
+          $sformatf("STATUS reads %03h after the frames", status));
+    for (int frame = 0; frame < frames; frame++) begin
+      if (tracked && frame == 2 && status[OVERRUN]) begin
+        $display("frame 2 discarded, slot 2 still read by tracking of frame 0");
+        check(memory.region_write_bursts[2] == 0, $sformatf("%0d bursts written to slot 2 for a discarded frame",
+                                                            memory.region_write_bursts[2]));
+        continue;
+      end
+      check_frame(BASES[frame], $sformatf("frame %0d", frame));
+    end
+    check(!tracked || records_total > 0, "no record of the tracked frame");
+`ifdef OFE_INSIDE
+    check(internals.windows_replaced > 0 && internals.quarters_replaced > 0,
+          $sformatf("the window-sum monitor saw %0d window rows and %0d quarters started", internals.windows_replaced,
+                    internals.quarters_replaced));
+    $display("window-sum monitor: %0d window slots and %0d quarter slots started over, %0d records compared",
+             internals.windows_replaced, internals.quarters_replaced, records_total);
+`endif
+    $display("FIGURE end_wait_longest %0d", end_wait_longest);
+    $display("FIGURE end_wait_longest_frame %0d", end_wait_place / FRAME_BEATS);
+  endtask
+
   // model records, every record of a frame in stream order
   logic [63:0] model_records [$];
   int          model_position = 0;
@@ -2895,19 +3036,19 @@ module ofe_tb;
     return clk_rise + period_ns * ($floor((after - clk_rise) / period_ns) + 1.0);
   endfunction
 
-  // waits for a pclk negedge from which a COMMIT write raises its request (two pclk edges after its access
+  // waits for a pclk negedge from which a COMMIT write raises its request (three pclk edges after its access
   // edge, which comes 1.5 pclk periods after the negedge) 4.3 to 4.7 ns before a clk edge, so that every
   // step meets C1 at the same distance from the write and no whole-ns step lands on it
   task automatic wait_phase();
     real lead;
     do begin
       @(negedge pclk);
-      lead = next_clk_rise($realtime + 3.5 * PCLK_NS) - ($realtime + 3.5 * PCLK_NS);
+      lead = next_clk_rise($realtime + 4.5 * PCLK_NS) - ($realtime + 4.5 * PCLK_NS);
     end while (lead < LEAD_LOW_NS || lead >= LEAD_HIGH_NS);
   endtask
 
   // writes COMMIT and asserts presetn, with rst_n for RESET_BOTH, delay ns after the access edge of the
-  // write, or after C1 if from_c1. C1 is the first clk edge after the request rises two pclk edges after the
+  // write, or after C1 if from_c1. C1 is the first clk edge after the request rises three pclk edges after the
   // access edge, and C3 two clk edges later (interface, Reset during a commit). Both are predicted from the
   // clock edges before the write and then taken from the clk port.
   task automatic reset_commit(input int mode, input real delay, input logic from_c1, input logic aligned);
@@ -2921,7 +3062,7 @@ module ofe_tb;
       @(negedge pclk);
     end
     start = $realtime;
-    predicted_c1 = next_clk_rise(start + 3.5 * PCLK_NS);
+    predicted_c1 = next_clk_rise(start + 4.5 * PCLK_NS);
     reset_time = (from_c1 ? predicted_c1 : start + 1.5 * PCLK_NS) + delay;
     ready = 1'b0;
     error = 1'b0;
@@ -2944,7 +3085,7 @@ module ofe_tb;
         apb_penable = 1'b0;
       end
       begin
-        repeat (4) @(posedge pclk);
+        repeat (5) @(posedge pclk);
         @(posedge clk);
         c1_time = $realtime;
         repeat (2) @(posedge clk);
@@ -3480,17 +3621,208 @@ module ofe_tb;
           $sformatf("the frame after presetn %.1f ns before P1 is written for %s", lead, config_name(seen)));
   endtask
 
+  // presetn near the pclk edge at which bank_load is high, two edges after the COMMIT access edge, with C1
+  // 0.4 to 0.8 ns after that edge. Where the checks on internal nets are built in, presetn reaches some flops
+  // of the commit late, by the delays of a reset order; elsewhere it reaches every flop at the pin.
+  localparam real C1_LOW_NS = 0.4;
+  localparam real C1_HIGH_NS = 0.8;
+  localparam real LATE_NS = 0.3 * PCLK_NS;
+
+  // delays of the slot-base shadows, bank_load, the request flops and the core's presetn synchronizer
+  function automatic void reset_order(int order, output real delays [0:3], output string name);
+    case (order)
+      0: begin
+        delays = '{0.0, LATE_NS, LATE_NS, LATE_NS};
+        name = "shadows early";
+      end
+      1: begin
+        delays = '{0.0, 0.0, LATE_NS, LATE_NS};
+        name = "bank_load early";
+      end
+      2: begin
+        delays = '{0.0, LATE_NS, 0.0, 0.0};
+        name = "bank_load alone late";
+      end
+      3: begin
+        delays = '{0.0, LATE_NS, LATE_NS, 0.0};
+        name = "core synchronizer early";
+      end
+      4: begin
+        delays = '{LATE_NS, LATE_NS, LATE_NS, LATE_NS};
+        name = "slot bases late";
+      end
+      default: begin
+        delays = '{0.0, 0.5 * LATE_NS, LATE_NS, LATE_NS};
+        name = "bank_load between";
+      end
+    endcase
+  endfunction
+
+  task automatic wait_load_phase();
+    real lag;
+    do begin
+      @(negedge pclk);
+      lag = next_clk_rise($realtime + 3.5 * PCLK_NS) - ($realtime + 3.5 * PCLK_NS);
+    end while (lag < C1_LOW_NS || lag >= C1_HIGH_NS);
+  endtask
+
+  function automatic string offset_text(real offset);
+    if (offset < 0.0) begin
+      return $sformatf("%.1f ns before", -offset);
+    end
+    return $sformatf("%.1f ns after", offset);
+  endfunction
+
+  // B written over A, then COMMIT with presetn offset ns from the load edge (negative before it). fresh starts
+  // from both resets and a committed A, and stream judges the outcome by the next frame's first write too.
+  task automatic load_edge_presetn(input int order, input real offset, input logic fresh, input logic stream);
+    real         delays [0:3];
+    string       name;
+    real         start;
+    real         edge_time;
+    real         access_edge;
+    real         c1;
+    logic        ready;
+    logic        error;
+    logic [31:0] value;
+    int          seen;
+`ifdef OFE_INSIDE
+    logic        load_high;
+    logic        slots_reset;
+    logic [19:0] expected_base;
+    int          held;
+`endif
+    reset_order(order, delays, name);
+`ifndef OFE_INSIDE
+    name = "every flop at the pin";
+`endif
+    if (fresh) begin
+      known_state(1'b1);
+    end
+    write_config(CONFIG_B, 1'b1);
+    wait_load_phase();
+    start = $realtime;
+    edge_time = start + 3.5 * PCLK_NS;
+    c1 = next_clk_rise(edge_time);
+    reset_time = edge_time + offset;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_COMMIT;
+    apb_pwdata = 32'h1;
+    fork
+      begin
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        @(posedge pclk);
+        access_edge = $realtime;
+        ready = apb_pready;
+        error = apb_pslverr;
+        @(negedge pclk);
+        apb_drive_time = $realtime;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      begin
+        #(reset_time - $realtime);
+`ifdef OFE_INSIDE
+        internals.hold_groups(delays);
+`endif
+        presetn = 1'b0;
+        fork
+`ifdef OFE_INSIDE
+          internals.delayed_groups(delays);
+`endif
+          begin
+            #(PRESETN_LOW_NS);
+            presetn = 1'b1;
+            release_time = $realtime;
+          end
+        join
+      end
+`ifdef OFE_INSIDE
+      internals.watch_load_edge(edge_time, c1);
+`endif
+    join
+    check(ready && !error && access_edge + 2.0 * PCLK_NS - edge_time < 0.001 && edge_time - access_edge - 2.0 * PCLK_NS < 0.001,
+          $sformatf("the COMMIT access edge at %.3f ns, the load edge predicted at %.3f ns", access_edge, edge_time));
+    read_commit(value);
+    $display("presetn %s the load edge, %s, C1 %.2f ns after it: COMMIT %08h", offset_text(offset), name, c1 - edge_time,
+             value);
+    check(value == 32'h2, $sformatf("COMMIT reads %08h after presetn %s the load edge", value, offset_text(offset)));
+
+`ifdef OFE_INSIDE
+    // the bank loads at the edge unless presetn reached bank_load first, and takes reset slot bases if it
+    // reached the shadows first
+    load_high = offset > 0.0 || offset + delays[1] > 0.0;
+    slots_reset = offset < 0.0 && offset + delays[0] < 0.0;
+    expected_base = !load_high ? internals.bank_base_before_edge : (slots_reset ? 20'h0 : config_slot[CONFIG_B][0][31:12]);
+    held = held_config();
+    $display("  bank slot 0 base %05h after the edge, request taken at C1 %0b, the core holds %s", internals.bank_base_after_edge,
+             internals.request_at_c1, held == CONFIG_NONE ? "a mix of fields" : config_name(held));
+    check(internals.load_at_edge == load_high && internals.bank_base_after_edge == expected_base,
+          $sformatf("bank_load %0b at the load edge and slot 0 base %05h after it, expected %0b and %05h",
+                    internals.load_at_edge, internals.bank_base_after_edge, load_high, expected_base));
+    check(delays[2] == 0.0 || offset + delays[2] > c1 - edge_time,
+          $sformatf("the request flops take presetn %.2f ns after the load edge, before C1", offset + delays[2]));
+    check(held == CONFIG_A || held == CONFIG_B,
+          $sformatf("the core holds %s after presetn %s the load edge (%s)", held == CONFIG_NONE ? "a mix of fields"
+                    : config_name(held), offset_text(offset), name));
+`endif
+    if (stream) begin
+      first_write(seen);
+      $display("  frame written for %s", config_name(seen));
+`ifdef OFE_INSIDE
+      check(seen == held, $sformatf("the frame after presetn is written for %s, the core holds %s", config_name(seen),
+                                    config_name(held)));
+`endif
+      check(seen == CONFIG_A || seen == CONFIG_B,
+            $sformatf("the frame after presetn %s the load edge (%s) is written for %s", offset_text(offset), name,
+                      config_name(seen)));
+    end
+  endtask
+
   task automatic run_commit_order();
-    real leads [0:2];
-    int  seen;
+    real   leads [0:2];
+    real   offsets [0:5];
+    real   delays [0:3];
+    string name;
+    int    seen;
     leads = '{1.0, 3.0, 5.0};
-    watchdog_limit = 200000;
+    offsets = '{-5.0, -3.0, -1.0, -0.2, 1.0, 4.0};
+    watchdog_limit = 400000;
     load_configs(1'b1);
     sweep_regions();
     for (int step = 0; step < 3; step++) begin
       set_phase($sformatf("presetn %.0f ns before P1", leads[step]));
       late_presetn(leads[step], seen);
     end
+
+    // the shadows early and the load and request flops late, around the load edge
+    for (int step = 0; step < 6; step++) begin
+      set_phase($sformatf("presetn %s the load edge", offset_text(offsets[step])));
+      load_edge_presetn(0, offsets[step], 1'b1, 1'b1);
+    end
+
+    // other orders, 1 ns before the load edge
+    for (int order = 1; order < 5; order++) begin
+      reset_order(order, delays, name);
+      set_phase($sformatf("presetn 1.0 ns before the load edge, %s", name));
+      load_edge_presetn(order, -1.0, 1'b1, 1'b1);
+    end
+  endtask
+
+  // one reset order at two phases: bank_load takes presetn after the load edge of the first COMMIT and
+  // before that of the second, which software writes after the first presetn. No frame follows the first,
+  // since its padding would hold up the frame that judges the second.
+  task automatic run_commit_twice();
+    watchdog_limit = 200000;
+    load_configs(1'b1);
+    sweep_regions();
+    set_phase("presetn 1.0 ns before the load edge");
+    load_edge_presetn(5, -1.0, 1'b1, 1'b0);
+    set_phase("presetn 4.0 ns before the load edge of the next COMMIT");
+    load_edge_presetn(5, -4.0, 1'b0, 1'b1);
   endtask
 
   initial begin
@@ -3518,11 +3850,14 @@ module ofe_tb;
       "registers": run_registers();
       "bist": run_bist();
       "write_stall": run_write_stall();
+      "back_to_back": run_back_to_back(1'b0);
+      "back_to_back_tracked": run_back_to_back(1'b1);
       "clusters": run_clusters();
       "slot_moves": run_slot_moves();
       "commit_reset": run_commit_reset();
       "commit_reset_frames": run_commit_reset_frames();
       "commit_order": run_commit_order();
+      "commit_twice": run_commit_twice();
       default: fail({"unknown test ", test_name});
     endcase
     pass();

@@ -172,4 +172,149 @@ module ofe_tb_inside #(
     ofe_tb.check(!ofe_tb.dut.u_registers.commit_copy, "commit_copy is not cleared once the delayed reset has arrived");
   endtask
 
+  // presetn reaching flops of the commit late, each group after its own delay from the pin: the slot-base
+  // shadows, bank_load, the request flops (bank_send, bank_request and both core_active stages) and the
+  // core's presetn synchronizer. A delayed flop keeps its value at the assertion, takes its input at each
+  // pclk edge before the reset arrives, sampled 10 ps ahead of the edge and shown 10 ps after it as a flop
+  // would, and is then cleared and released. The core's synchronizer sees its input high until then.
+  localparam int GROUP_SLOTS = 0;
+  localparam int GROUP_LOAD = 1;
+  localparam int GROUP_REQUEST = 2;
+  localparam int GROUP_VIEW = 3;
+
+  logic [2:0][19:0] delayed_slots;
+  logic             delayed_load;
+  logic             delayed_send;
+  logic             delayed_request;
+  logic [1:0]       delayed_active;
+
+  logic             load_at_edge;
+  logic [19:0]      bank_base_before_edge;
+  logic [19:0]      bank_base_after_edge;
+  logic             request_at_c1;
+
+  // called just before presetn is asserted
+  task automatic hold_groups(input real delays [0:3]);
+    if (delays[GROUP_SLOTS] > 0.0) begin
+      delayed_slots = ofe_tb.dut.u_registers.shadow_slot_base;
+      force ofe_tb.dut.u_registers.shadow_slot_base = delayed_slots;
+    end
+`ifndef OFE_NO_BANK_LOAD
+    if (delays[GROUP_LOAD] > 0.0) begin
+      delayed_load = ofe_tb.dut.u_registers.bank_load;
+      force ofe_tb.dut.u_registers.bank_load = delayed_load;
+    end
+`endif
+    if (delays[GROUP_REQUEST] > 0.0) begin
+      delayed_send = ofe_tb.dut.u_registers.bank_send;
+      delayed_request = ofe_tb.dut.u_registers.bank_request;
+      delayed_active = {ofe_tb.dut.u_registers.u_core_active_sync.q, ofe_tb.dut.u_registers.u_core_active_sync.stage1};
+      force ofe_tb.dut.u_registers.bank_send = delayed_send;
+      force ofe_tb.dut.u_registers.bank_request = delayed_request;
+      force ofe_tb.dut.u_registers.u_core_active_sync.stage1 = delayed_active[0];
+      force ofe_tb.dut.u_registers.u_core_active_sync.q = delayed_active[1];
+    end
+    if (delays[GROUP_VIEW] > 0.0) begin
+      force ofe_tb.dut.u_registers.u_apb_active_sync.stage1 = 1'b1;
+    end
+  endtask
+
+  task automatic release_group(input int group);
+    case (group)
+      GROUP_SLOTS: begin
+        delayed_slots = '0;
+        release ofe_tb.dut.u_registers.shadow_slot_base;
+      end
+`ifndef OFE_NO_BANK_LOAD
+      GROUP_LOAD: begin
+        delayed_load = 1'b0;
+        release ofe_tb.dut.u_registers.bank_load;
+      end
+`endif
+      GROUP_REQUEST: begin
+        delayed_send = 1'b0;
+        delayed_request = 1'b0;
+        delayed_active = 2'b00;
+        release ofe_tb.dut.u_registers.bank_send;
+        release ofe_tb.dut.u_registers.bank_request;
+        release ofe_tb.dut.u_registers.u_core_active_sync.stage1;
+        release ofe_tb.dut.u_registers.u_core_active_sync.q;
+      end
+      GROUP_VIEW: begin
+        release ofe_tb.dut.u_registers.u_apb_active_sync.stage1;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // delayed shadows only hold, since presetn has cleared the access flops that write them
+  task automatic delayed_group(input int group, input real delay);
+    real        arrival;
+    real        edge_time;
+    logic       load_next;
+    logic       send_next;
+    logic       request_next;
+    logic [1:0] active_next;
+    arrival = $realtime + delay;
+    edge_time = ofe_tb.next_pclk_rise($realtime);
+    while (group != GROUP_SLOTS && group != GROUP_VIEW && edge_time < arrival) begin
+      #(edge_time - 0.01 - $realtime);
+      load_next = ofe_tb.dut.u_registers.bank_copy;
+`ifdef OFE_SEND_FROM_COPY
+      if (ofe_tb.dut.u_registers.bank_copy || (!ofe_tb.dut.u_registers.core_active && ofe_tb.dut.u_registers.bank_delivered)) begin
+`else
+      if (ofe_tb.dut.u_registers.bank_load || (!ofe_tb.dut.u_registers.core_active && ofe_tb.dut.u_registers.bank_delivered)) begin
+`endif
+        send_next = 1'b1;
+      end else begin
+        send_next = ofe_tb.dut.u_registers.bank_send && !ofe_tb.dut.u_registers.bank_complete;
+      end
+      if (!ofe_tb.dut.u_registers.core_active) begin
+        request_next = 1'b0;
+      end else if (ofe_tb.dut.u_registers.bank_start) begin
+        request_next = 1'b1;
+      end else begin
+        request_next = ofe_tb.dut.u_registers.bank_request && !ofe_tb.dut.u_registers.bank_acknowledge_seen;
+      end
+      active_next = {ofe_tb.dut.u_registers.u_core_active_sync.stage1, ofe_tb.dut.u_registers.u_core_active_sync.d};
+      #0.02;
+      if (group == GROUP_LOAD) begin
+        delayed_load = load_next;
+      end else begin
+        delayed_send = send_next;
+        delayed_request = request_next;
+        delayed_active = active_next;
+      end
+      edge_time += PCLK_NS;
+    end
+    #(arrival - $realtime);
+    release_group(group);
+  endtask
+
+  // runs from the assertion of presetn
+  task automatic delayed_groups(input real delays [0:3]);
+    fork
+      if (delays[GROUP_SLOTS] > 0.0) delayed_group(GROUP_SLOTS, delays[GROUP_SLOTS]);
+      if (delays[GROUP_LOAD] > 0.0) delayed_group(GROUP_LOAD, delays[GROUP_LOAD]);
+      if (delays[GROUP_REQUEST] > 0.0) delayed_group(GROUP_REQUEST, delays[GROUP_REQUEST]);
+      if (delays[GROUP_VIEW] > 0.0) delayed_group(GROUP_VIEW, delays[GROUP_VIEW]);
+    join
+  endtask
+
+  // the load enable before the load edge, the bank after it and the request synchronizer after C1
+  task automatic watch_load_edge(input real edge_time, input real c1);
+    #(edge_time - 0.1 - $realtime);
+`ifndef OFE_NO_BANK_LOAD
+    load_at_edge = ofe_tb.dut.u_registers.bank_load;
+`else
+    load_at_edge = ofe_tb.dut.u_registers.bank_copy;
+`endif
+    bank_base_before_edge = ofe_tb.dut.u_registers.bank_slot_base[0];
+    #0.2;
+    bank_base_after_edge = ofe_tb.dut.u_registers.bank_slot_base[0];
+    #(c1 + 0.1 - $realtime);
+    request_at_c1 = ofe_tb.dut.u_registers.u_bank_request_sync.stage1;
+  endtask
+
 endmodule

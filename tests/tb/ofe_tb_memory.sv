@@ -79,6 +79,9 @@ module ofe_tb_memory (
 
   logic [31:0] watch_address = 32'hFFFF_FFFF;
 
+  // +read_latency=N, clk cycles from each AR handshake to the handshake of its first beat
+  int          read_latency = 1;
+
   // seen by the bench
   string       violation = "";
   int          watch_writes = 0;
@@ -107,6 +110,7 @@ module ofe_tb_memory (
   int          outstanding = 0;
   int          write_beat = 0;
   burst_t      read_bursts [$];
+  longint      read_due [$];
   int          read_beat = 0;
 
   burst_t      aw_held;
@@ -142,6 +146,9 @@ module ofe_tb_memory (
     for (int k = 0; k < 3; k++) begin
       hold_left[k] = 0;
       hold_owner[k] = -1;
+    end
+    if ($value$plusargs("read_latency=%d", read_latency) && read_latency < 1) begin
+      $fatal(1, "+read_latency must be at least 1, not %0d", read_latency);
     end
   end
 
@@ -234,6 +241,7 @@ module ofe_tb_memory (
       write_responses.delete();
       response_due.delete();
       read_bursts.delete();
+      read_due.delete();
       outstanding = 0;
       for (int k = 0; k < 3; k++) begin
         hold_left[k] = 0;
@@ -373,6 +381,7 @@ module ofe_tb_memory (
         read_handshakes++;
         if (read_beat == int'(read_bursts[0].length)) begin
           void'(read_bursts.pop_front());
+          void'(read_due.pop_front());
           read_beat = 0;
         end else begin
           read_beat++;
@@ -392,10 +401,11 @@ module ofe_tb_memory (
           region_read_bursts[region]++;
         end
         read_bursts.push_back('{address: axi_rd_araddr, length: axi_rd_arlen});
+        read_due.push_back(cycle + longint'(read_latency) - 1);
       end
 
       if (!axi_rd_rvalid || axi_rd_rready) begin
-        if (read_bursts.size() > 0 && !stall(read_stall_percent)) begin
+        if (read_bursts.size() > 0 && cycle >= read_due[0] && !stall(read_stall_percent)) begin
           address = read_bursts[0].address + 32'(16 * read_beat);
           axi_rd_rvalid <= 1'b1;
           axi_rd_rdata <= mem[address[21:4]];

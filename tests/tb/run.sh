@@ -3,13 +3,17 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist commit_reset commit_order"}
+tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist commit_reset commit_order commit_twice"}
 build=${BUILD:-build/tb}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
 
-# DEFINES=-DOFE_NO_BANK_LOAD builds the bench for an RTL without the bank's registered load enable
+# DEFINES=-DOFE_NO_BANK_LOAD builds the bench for an RTL without the bank's registered load enable, and
+# -DOFE_SEND_FROM_COPY for one whose bank send starts with the copy instead of the load
 defines=${DEFINES:-}
+
+# PLUSARGS is added to every run's command line (PLUSARGS=+read_latency=60)
+plusargs=${PLUSARGS:-}
 
 # the checks on nets inside the design are built here only, since the sign-off builds the bench around
 # netlists and mutants that lack those nets
@@ -40,7 +44,7 @@ make -s -C $build/obj -f Vofe_tb.mk -j ${JOBS:-4} OPT_FAST=-O1 OPT_GLOBAL=-O1 >>
 # RUNS runs at a time, each stopped after an hour
 started=0
 for test in $tests; do
-  timeout 3600 $build/obj/ofe_tb +verilator+seed+1 +test=$test +period_ns=8.51 > $build/$test.log 2>&1 &
+  timeout 3600 $build/obj/ofe_tb +verilator+seed+1 +test=$test +period_ns=8.51 $plusargs > $build/$test.log 2>&1 &
   started=$((started + 1))
   if [ $started -ge ${RUNS:-1} ]; then
     wait

@@ -22,8 +22,7 @@ loads the committed configuration bank from a registered enable that
 clocks of one tester source, so that the lockup latches of the scan chain
 that changes domain are checked. The layout keeps the
 frozen outline, pins and taps and release 1.2's 23 um TopMetal1 straps,
-now drawn in the floorplan stage. Two design review findings of the change
-are open (R32, R33, and Open below). The latest signed-off release is 1.2
+now drawn in the floorplan stage. The latest signed-off release is 1.2
 (run I3), built at commit 6ab822f (Earlier releases).
 
 Run J2's sign-off (`signoff run signoff/ofe.toml --record` on the final
@@ -180,10 +179,6 @@ D1). It is not part of `make signoff`.
   repair passes: 5_7's own reading left 7 port registers over 0.45 ns and
   5_8's read 193, and the fix for these needs a repair stage and a new
   sign-off.
-- Design review R32 (a frame that follows the previous one within about
-  3,000 cycles waits up to 920 cycles at its row 4) and R33 (a `presetn`
-  that reaches the shadow registers before the load edge and the load and
-  request flops after it), both open with fixes designed, run J1.
 - Release 2.0's stages ran in three make invocations, the flow from an
   empty build folder to 5_7 and then 5_8 and 5_9 with `-o` on the stage
   before; `make signoff` from an empty folder with the committed files has
