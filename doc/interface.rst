@@ -345,7 +345,9 @@ The bank loads from a registered enable that ``presetn`` clears, set at the
 at the next one. The request rises one edge after the load. A ``presetn``
 that reaches the shadow registers before the load edge has therefore
 cleared the request flop by the request edge, so a bank loaded while the
-shadow registers are being reset is never requested. This holds because
+shadow registers are being reset is never requested. The send starts only
+at an edge at which the bank loads, so a ``presetn`` that clears the
+enable before that edge sends nothing, whatever the bank holds. This holds because
 the reset tree behind the synchronizer is timed within one ``pclk`` period
 by the recovery checks of its release, and in test mode the reset wires to
 every flop are bounded to 8.51 ns (``constraints/crossings.sdc``). A
