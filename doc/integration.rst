@@ -415,9 +415,11 @@ hold while the first beat of each read burst arrives within 40 ``clk``
 cycles of its address handshake, which is the read-latency budget of the
 interconnect. Beyond it each feature waits for its reads. The pixel port
 goes on meanwhile, and a frame whose slot tracking still reads is discarded
-(``OVERRUN``). The figures below were measured with every feature valid at
-five iterations on every level, the latency counted from the address
-handshake to that of the first beat.
+(``OVERRUN``). The figures below are run L1's, from the bench's ``virus``
+run (every feature valid at five iterations on every level) against a
+memory that answers every read burst at a fixed latency, counted from the
+address handshake to that of the first beat (``tests/tb/read_latency.sh``).
+They are rounded up to whole cycles.
 
 .. list-table::
    :header-rows: 1
@@ -432,16 +434,17 @@ handshake to that of the first beat.
      - 115
      - 120
    * - cycles a feature
-     - 417.1
-     - 418.8
-     - 428.9
-     - 448.8
-     - 643.5
-     - 767.7
-     - 800.9
-     - 833.1
+     - 418
+     - 419
+     - 429
+     - 449
+     - 644
+     - 768
+     - 801
+     - 834
 
-At 120 cycles the 4,800 features of a frame take 34.0 ms.
+At 120 cycles the 4,800 features of a frame take 34.1 ms. A latency that
+varies from burst to burst was not measured.
 
 Test access
 -----------
