@@ -10,6 +10,8 @@ MODES := func shift capture
 export OUT_DIR := $(BUILD)
 # the last repair (5_5, then 5_6 and 5_7 on its results) takes the last repair round's database: two rounds unless ECO_ROUNDS=1
 ECO_ROUNDS ?= 2
+# the repaired database that the final stage takes: 5_7, or 5_8 after one more pass
+FINAL_FROM ?= 5_7_eco
 ECO_LAST := $(word $(ECO_ROUNDS),5_3_eco 5_4_eco)
 ifeq ($(ECO_LAST),)
 $(error ECO_ROUNDS is 1 or 2, not $(ECO_ROUNDS))
@@ -41,7 +43,7 @@ image: $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_clocks.log
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_9_eco.odb
+eco: $(BUILD)/$(FINAL_FROM).odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/synth.sum: FORCE
@@ -99,7 +101,7 @@ $(BUILD)/4_1_tree.odb: $(BUILD)/tree.sum
 	$(call run,$(OPENROAD) flow/cts.tcl,$(BUILD)/4_1_tree.log)
 
 $(BUILD)/taps.sum: FORCE | $(BUILD)/4_1_tree.odb
-	$(call stamp,$(BUILD)/4_1_tree.odb flow/kit.tcl flow/cts_taps.tcl flow/sram_clock.tcl flow/sram_tune.tcl $(SDC))
+	$(call stamp,$(BUILD)/4_1_tree.odb flow/kit.tcl flow/cts_taps.tcl flow/port_skew.tcl flow/sram_clock.tcl flow/sram_tune.tcl $(SDC))
 
 $(BUILD)/4_2_taps.odb: $(BUILD)/taps.sum
 	$(call run,$(OPENROAD) flow/cts_taps.tcl,$(BUILD)/4_2_taps.log)
@@ -117,7 +119,7 @@ $(BUILD)/4_cts_clocks.log: $(BUILD)/4_cts.odb flow/clock_report.tcl flow/cts_rep
 	$(call run,$(OPENROAD) flow/cts_report.tcl,$@)
 
 $(BUILD)/grt.sum: FORCE | $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl flow/sram_clock.tcl $(SDC))
+	$(call stamp,$(BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl flow/port_skew.tcl flow/sram_clock.tcl $(SDC))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.sum
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.log)
@@ -154,7 +156,7 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/eco2.sum
 # the last repair, on the last round's result: nets named apart from instances, a fresh extraction,
 # stronger drivers where a pin is over a slew or capacitance limit, port registers moved to branches
 # of their clock that arrive near the mean, hold and setup again, and the changed nets routed
-FIX_FILES := flow/kit.tcl flow/parasitics.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_fix.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC)
+FIX_FILES := flow/kit.tcl flow/parasitics.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_fix.tcl flow/port_skew.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC)
 $(BUILD)/fix.sum: FORCE | $(BUILD)/$(ECO_LAST).odb
 	$(call stamp,$(BUILD)/$(ECO_LAST).odb $(FIX_FILES))
 
@@ -183,32 +185,20 @@ $(BUILD)/5_7_eco.odb: $(BUILD)/fix3.sum
 	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 SPEF_TAG=5_6_after SETUP_MARGIN=0.05 $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_7_1_repair.log)
 	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_7_2_route.log)
 
-# a fourth pass on 5_7's result, from 5_7's extraction: run J2's 5_7 read -0.031 ns of setup and -0.011 ns
-# of hold at the fast corner after its reroute, where the sign-off read the same figures, and the sign-off
-# read 64.79 fF against 64 at an SRAM output that the stage's extraction put under the limit
-LOAD_PINS ?= u_pyramid.u_line0_high.u_macro/B_DOUT[22]
+# a fourth pass on 5_7's result, from 5_7's extraction, for a layout whose 5_7 reroute still reads a miss;
+# FINAL_FROM names the database that the final stage takes
 $(BUILD)/fix4.sum: FORCE | $(BUILD)/5_7_eco.odb
 	$(call stamp,$(BUILD)/5_7_eco.odb $(FIX_FILES))
 
 $(BUILD)/5_8_eco.odb: $(BUILD)/fix4.sum
-	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 SPEF_TAG=5_7_after SETUP_MARGIN=0.05 LOAD_PINS="$(LOAD_PINS)" $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_8_1_repair.log)
+	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 SPEF_TAG=5_7_after SETUP_MARGIN=0.05 $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_8_1_repair.log)
 	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_8_2_route.log)
 
-# 5_8's reroute read the same -0.030 ns at the solver's carry_y[33], through a chain of six single-load
-# buffers that the repair rounds had left there: they are removed and the two nets joined
-UNBUFFER := rebuffer49864 rebuffer49865 rebuffer49866 rebuffer49867 rebuffer49868 rebuffer49869
-$(BUILD)/unbuffer.sum: FORCE | $(BUILD)/5_8_eco.odb
-	$(call stamp,$(BUILD)/5_8_eco.odb flow/kit.tcl flow/eco_unbuffer.tcl flow/eco_route.tcl flow/parasitics.tcl)
-
-$(BUILD)/5_9_eco.odb: $(BUILD)/unbuffer.sum
-	$(call run,ECO_IN=5_8_eco ECO_TAG=5_9 BUFFERS="$(UNBUFFER)" $(OPENROAD) flow/eco_unbuffer.tcl,$(BUILD)/5_9_1_unbuffer.log)
-	$(call run,ECO_IN=5_8_eco ECO_TAG=5_9 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_9_2_route.log)
-
-$(BUILD)/final.sum: FORCE | $(BUILD)/5_9_eco.odb
-	$(call stamp,$(BUILD)/5_9_eco.odb flow/kit.tcl flow/final.tcl flow/gds.py)
+$(BUILD)/final.sum: FORCE | $(BUILD)/$(FINAL_FROM).odb
+	$(call stamp,$(BUILD)/$(FINAL_FROM).odb flow/kit.tcl flow/final.tcl flow/gds.py)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
-	$(call run,FINAL_IN=5_9_eco $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
+	$(call run,FINAL_IN=$(FINAL_FROM) $(OPENROAD) flow/final.tcl,$(BUILD)/6_1_final.log)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(call run,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd top=ofe -rd gds_file=$@,$(BUILD)/6_2_gds.log)
@@ -249,9 +239,9 @@ ci-flow:
 	$(MAKE) -j3 BUILD=build/ci EFFORT=quick checks early check-floorplan
 
 # whole frames beyond the sign-off's time budget for bench runs: tracked frames, the records of tracked frames
-# after a presetn during a commit, and a frame written through a held write port
+# after a presetn during a commit, a frame written through a held write port, and three frames back to back
 bench-frames:
-	JOBS=$(THREADS) RUNS=2 tests/tb/run.sh clusters slot_moves commit_reset_frames write_stall
+	JOBS=$(THREADS) RUNS=2 tests/tb/run.sh clusters slot_moves commit_reset_frames write_stall back_to_back back_to_back_tracked
 
 # the model's tests, the bench with its mutants and coverage, the whole frames, and the flow through
 # placement, side by side

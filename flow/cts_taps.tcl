@@ -66,6 +66,11 @@ puts "clock root copies: $copies"
 estimate_parasitics -placement
 sram_clock::report
 
+# the port registers' clocks on the placement estimate, for the global route stage's reading beside it
+source flow/port_skew.tcl
+port_skew::report $block clk
+port_skew::report $block pclk
+
 # one tie cell a load: a tie net is constant, so repair_design leaves its fanout alone
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI

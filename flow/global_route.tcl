@@ -56,6 +56,13 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 global_route -congestion_iterations 15 -congestion_report_file $out/5_1_congestion.rpt -allow_congestion -verbose
 
+# the port registers' clocks on the global routes, which go round the macros that the placement estimate
+# crosses (run J3)
+source flow/port_skew.tcl
+estimate_parasitics -global_routing
+port_skew::report $block clk
+port_skew::report $block pclk
+
 # repair at global route took over 25 minutes without finishing a pass, and the antenna repair's
 # incremental reroute took 20 minutes for 1,051 nets, so both are left to the routed database
 check_placement -verbose
