@@ -146,7 +146,7 @@ netlist with the reset arcs enabled.
      - Rows for the send after ``rst_n`` and a definition of the ``rst_n`` row.
      - ``commit_reset`` (both resets at three phases); the send after ``rst_n`` is not covered by a bench run
    * - R22
-     - A ``COMMIT`` written during the send after ``rst_n`` leaves a copy pending while the request is up. A ``presetn`` just before a ``pclk`` edge that clears the request before the pending copy lets the bank load the shadow registers as they are being reset, and the core takes them at that send's C3. Timed on both releases' final databases (run E6, ``make reset-order`` and ``make eco-reset-order``), ``commit_copy`` falls at the enable gate 63 ps (fast corner) to 192 ps (slow corner) before the idle term can rise through either flop, so it does not happen in these layouts, but nothing in the flow or the sign-off constrains that order.
+     - A ``COMMIT`` written during the send after ``rst_n`` leaves a copy pending while the request is up. A ``presetn`` just before a ``pclk`` edge that clears the request before the pending copy lets the bank load the shadow registers as they are being reset, and the core takes them at that send's C3. Timed on both releases' final databases (run E6, ``make reset-order`` and ``make eco-reset-order`` at commit 6ab822f), ``commit_copy`` falls at the enable gate 63 ps (fast corner) to 192 ps (slow corner) before the idle term can rise through either flop, so it does not happen in these layouts, but nothing in the flow or the sign-off constrains that order.
      - low
      - Fixed in release 2.0's RTL. The bank loads from ``bank_load``, a registered enable that ``presetn`` clears, in the scan chains like every flop.
      - bench run ``commit_order``: ``presetn`` 1, 3 and 5 ns before a ``pclk`` edge, with the reset reaching ``commit_copy`` and ``bank_load`` 0.3 ``pclk`` periods late
@@ -164,12 +164,12 @@ netlist with the reset arcs enabled.
      - Repair passes read +0.025 to +0.029 ns inside the stage and -0.031 to +0.006 ns after their reroute (run F9), so one repair pass timed without its wires can lose 4 to 9 times release 1.1's setup margin.
      - high
      - Release 1.2 makes no change that needs a repair: no cell moves and no net below TopMetal1 is rerouted, and its timing is read from the extraction of the final database before the sign-off (specification, Release 1.2). A release that moves cells would repair in passes, each from the extraction that the pass before made after its route.
-     - run I3 (``make eco2-timing``: setup +0.00535 ns, hold +0.05022 ns from the views' extraction); no repair pass was run
+     - run I3 (``make eco2-timing`` at commit 6ab822f: setup +0.00535 ns, hold +0.05022 ns from the views' extraction); no repair pass was run
    * - R26
      - The port budgets count from the mean clock arrival of the registers. A change d at a level-4 buffer (about 965 of 15,449 registers) moves that mean by about d/16, so the worst path, ``res_tready`` to ``frames_tracked[10]``, a port path, changes though neither its clock nor its data arrival did.
      - medium
-     - The trial keeps levels 0 to 4 of the tree in place and no buffer moves in release 1.2; ``make eco2-arrivals`` gives the mean arrival of each clock before and after at the slow and fast corners, and the sign-off times every port path.
-     - run I3: the wider straps move ``clk``'s mean arrival by +0.46 ps at the slow corner and +0.16 ps at the fast one (``make eco2-arrivals``); at 30 um it moved by +2.44 ps
+     - The trial keeps levels 0 to 4 of the tree in place and no buffer moves in release 1.2; ``make eco2-arrivals`` at commit 6ab822f gives the mean arrival of each clock before and after at the slow and fast corners, and the sign-off times every port path.
+     - run I3: the wider straps move ``clk``'s mean arrival by +0.46 ps at the slow corner and +0.16 ps at the fast one (``make eco2-arrivals`` at commit 6ab822f); at 30 um it moved by +2.44 ps
    * - R27
      - The VSS cluster sits in the top row of the channel between tile-cache banks 2 and 3 (about 3,000 nets, bank 2's pin registers). A ``sg13g2_buf_16`` is 12 um wide and the widest filler 3.84 um, so a move needs a free run of abutting fillers, and the router also moves neighbouring wires and clock trunks.
      - medium
@@ -178,12 +178,12 @@ netlist with the reset arcs enabled.
    * - R28
      - A placement freeze and goals on ``cells_moved`` and ``cells_added`` set before the repair is known would either fail the release or be set loose after the fact; a repair that displaces a neighbour breaks ``[frozen]`` placement.
      - medium
-     - The goals are the figures of a trial of the whole change with the allowance stated, and ``flow/eco2_except.py`` writes the ``except`` list from the two final databases, which ``make eco2-except`` compares with the configuration (specification, Release 1.2).
+     - The goals are the figures of a trial of the whole change with the allowance stated. ``flow/eco2_except.py`` writes the ``except`` list from the two final databases, and ``make eco2-except`` at commit 6ab822f compares it with the configuration (specification, Release 1.2).
      - run I3: trial and release both 0 cells added, removed, resized or moved and 2 nets rerouted (VDD, VSS); the except list is empty
    * - R29
      - One make target that builds release 1.2 from an empty folder runs release 1.0's flow, release 1.1's ECO, release 1.2's ECO and three sign-offs, about 8.5 hours at run F11's pace, more than a session.
      - low
-     - ``make release-1.2``, planned as two invocations resumed by make's content stamps; the run records how it ran and the SHA-1 sums of the rebuilt databases.
+     - ``make release-1.2`` at commit 6ab822f, planned as two invocations resumed by make's content stamps; the run records how it ran and the SHA-1 sums of the rebuilt databases.
      - runs I2 (releases 1.0 and 1.1 rebuilt with F11's sums) and I3 (release 1.2's stages and sign-off on them); no single invocation from an empty folder has run
    * - R30
      - A move of a clock buffer reroutes the whole of its input and output nets. A long clock net gets a new path whatever the length of the move: a 3.8 um move of ``clkbuf_6_62_0`` took its 1,471 um input net to 1,799 um, and an SRAM's clock buffer on that net then missed hold by 0.066 ns.

@@ -6,16 +6,17 @@ die, with its long north edge against the interconnect switch. Its outline,
 3,313.44 x 2,256.66 um, was frozen with the first RTL freeze (commit
 de44eef) and stays with the present one (commit a50142c). The block
 needs the core supply on two rails, ``clk`` at 117.5 MHz, ``pclk`` at 50 MHz
-and nothing else from the chip. The block is signed off by run F9 (``SIGNOFF
+and nothing else from the chip. Release 1.0 is signed off by run F9 (``SIGNOFF
 PASS``, every own check passing; its stages ran at commits 7d479eb to
 2d09c8e and the sign-off at 9acff68), and again by run F10, one ``make
 signoff`` from an empty build folder at commit 2927193, which gave the
 same layout, views and sign-off figures. The figures below are F9's where F9
 is named, and otherwise those of run F2 (commit b6d7a31) or of the run
-named; the layouts after F2 changed the routing and repair but not the
-outline, pins, taps or grid. The RTL is now release 2.0's, whose layout
-(run J2) keeps the outline, pins and taps, has release 1.2's straps, and is
-not signed off yet (README, Open). What remains open is listed at the end.
+named. The layouts after F2 changed the routing and repair, and release
+1.2 widened the TopMetal1 straps, but none moved the outline, pins or taps.
+Release 1.1 was signed off by run F11 and release 1.2, the release to
+integrate, by run I3. The RTL is now release 2.0's, which has no signed-off
+layout (Open items).
 
 Outline and pins
 ----------------
@@ -139,7 +140,8 @@ reaches x = 30.6 um and the VSS collector x = 33.6 to 55.49 um). Metal5
 straps run east and west over the SRAMs, and Metal1 rails follow the rows.
 The description of releases 1.0 and 1.1 here earlier gave a grid of F2's
 time (10 um straps in 15 pairs); the figures above are read from release
-1.1's database (run I3, ``flow/eco_straps.py``'s listing).
+1.1's database (run I3, the listing of ``flow/eco_straps.py`` at commit
+6ab822f).
 
 A south pin is 20 x 20 um, centred on the strap of its rail, and reaches
 the south edge. A west VDD pin spans 29.6 x 20 um from the edge across the
@@ -402,10 +404,11 @@ propagated clocks, so that the arcs count from the clock at the pins. With
 ideal clocks OpenSTA instead takes the earliest clock tree path from the
 required time of each check and the latest from each clock-to-output
 arrival (``macro clock tree delay``), as if the chip's tree delivered the
-clock to the pin that much ahead of its own registers. With propagated clocks and
-the budgets moved by the mean arrival, the slow view gave slacks 0.23 to
-0.32 ns above the sign-off's on five inputs, the derate that the setup arcs
-lack, and 0.04 to 0.07 ns above on six outputs (H1).
+clock to the pin that much ahead of its own registers. With propagated
+clocks and the budgets moved by the mean arrival, release 1.0's slow view
+gave slacks 0.23 to 0.32 ns above the sign-off's on five inputs, the derate
+that its setup arcs lack, and 0.04 to 0.07 ns above on six outputs (H1).
+Release 1.2's views are written by the same scripts (Hand-off views).
 
 Read latency
 ------------
@@ -509,27 +512,14 @@ interface document (Register file).
 Hand-off views
 --------------
 
-``make views`` writes release 1.0's views into the build folder
-(``build/ofe``) from the final database ``6_final.odb``, and ``make
-signoff`` builds them before it runs the sign-off. ``make eco-views``
-writes release 1.1's views, under the same names, into ``build/ofe_eco``
-from the ECO's final database, and ``make eco-signoff`` signs them off with
-``signoff/ofe_eco.toml``. They are not committed. The sign-off's copy of
-the database and its reports are in ``build/signoff/ofe`` and
-``build/signoff/ofe_eco``. Release 1.1 changes nothing at the pins: its LEF
-abstract and pin table are byte for byte release 1.0's (runs E5 and F11), and its
-Liberty views differ in the cell area and in the timing of the arcs that
-pass near the changed nets.
-
-``make eco2-views`` writes release 1.2's views, under the same names, into
-``build/ofe_eco2`` from its final database, and ``make eco2-signoff`` signs
-them off with ``signoff/ofe_eco2.toml`` (its reports in
-``build/signoff/ofe_eco2``). Release 1.2 changes only the TopMetal1 straps
-(Power): its netlists, pin table and SDC views are byte for byte release
-1.1's, its LEF abstract differs in the 64 TopMetal1 obstruction rectangles
-of the straps, and its Liberty and SPEF views differ by the capacitance
-that the wider straps add to the wires below them (run I3). Each release's
-views belong to its own folder; a chip takes all of them from one.
+``make views`` writes the views of the final database ``6_final.odb`` into
+the build folder (``build/ofe``), and ``make signoff`` builds them before it
+runs the sign-off, which keeps its copy of the database and its reports in
+``build/signoff/ofe``. The views are not committed. The views for
+integration today are release 1.2's, which a target at commit 6ab822f
+writes (Views of each release, below). Release 2.0 has no signed-off layout
+yet, so the views that ``make views`` writes from the present flow are not
+for integration.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +550,7 @@ views belong to its own folder; a chip takes all of them from one.
      - parasitics of the final database at each corner
      - ``flow/views_extract.tcl``
    * - ``ofe_func.sdc``, ``ofe_shift.sdc``, ``ofe_capture.sdc``
-     - constraints of each mode as the sign-off reads them
+     - constraints of each mode in plain SDC
      - ``flow/views_sdc.tcl``
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
@@ -574,88 +564,155 @@ Each Liberty view is written by ``write_timing_model`` in an OpenROAD
 session of its own with only that corner loaded, from the extracted
 database and the functional constraints. With several corners loaded the
 tool merges their arrivals, and the fast view would carry the slow corner's
-clock-to-output. The views are written without ``set_driving_cell`` on
-``clk`` and ``pclk``, because the tool would count the clock driver into
-every arc, and the chip times its own clock driver. The data inputs keep
-their ``sg13g2_buf_4`` driver, whose delay into the block's input net
-(0.015 ns at ``res_tready``, slow corner) is therefore in the setup arcs and
-is counted again with the chip's own driver.
-The standard cells are timed with the flow platform's Liberty, which the
-sign-off reads. The kit's later revision of that Liberty, which the flow's
-own stages read, puts the setup slack of the same layout at -0.732 ns
-instead of -0.488 ns (both in run H1), which is the difference between
-E3's and F2's figures.
+clock-to-output. The arcs count from the block's pins, and the chip times
+its own drivers into them. Every input, ``clk`` and ``pclk`` among them, is
+therefore characterized at the slew that the sign-off's driver gives it
+(``sg13g2_buf_4`` on data inputs, ``sg13g2_buf_8`` on the clocks), taken
+from a session of the corner with every functional constraint, and the
+driver's delay is left out. The standard cells are timed with the flow
+platform's Liberty, which the sign-off reads. The kit's later revision of
+that Liberty, which the flow's own stages read, puts the setup slack of the
+same layout at -0.732 ns instead of -0.488 ns (both in run H1), which is
+the difference between E3's and F2's figures.
 
 Each view has setup and hold arcs on every input that reaches a register,
 clock-to-output arcs on every registered output against the load, and the
-clock tree paths of both clocks. ``rst_n`` and ``presetn`` have setup arcs
-only, from their recovery checks, because the constraints take no hold
-check from them. Inputs held constant in functional mode (``test_mode``,
-``scan_en``), the ignored address bits ``apb_paddr[1:0]``, the constant
-outputs (fixed AXI fields, ``axi_wr_wstrb``) and ``scan_out``, which is held
-low while ``scan_en`` is low, have no arcs. ``scan_in`` has hold arcs only,
-since the functional constraints take no setup check from it. The setup
-arcs carry no derate, while the chip's derates apply to the clock-to-output
-arcs like any cell delay.
+clock tree paths of both clocks. The setup and hold arcs carry the
+sign-off's derates (0.95 early and 1.05 late, on cells and nets), and the
+library's comment states them, so a chip does not derate these arcs again.
+``write_timing_model`` sets derates aside, so the script times every check
+arc again with them after the model is written, and it fails unless the
+same timing without derates gives the tool's own values. The
+clock-to-output arcs carry no derate, and the chip's derates apply to them
+like any cell delay. ``rst_n`` and ``presetn`` have setup arcs only, from
+their recovery checks, because the constraints take no hold check from
+them. These arcs hold the path from the pin with the recovery time and
+without the clock's latency, as the 8.51 ns ``set_max_delay
+-ignore_clock_latency`` of the constraints times them. Inputs held constant
+in functional mode (``test_mode``, ``scan_en``), the ignored address bits
+``apb_paddr[1:0]``, the constant outputs (fixed AXI fields,
+``axi_wr_wstrb``) and ``scan_out``, which is held low while ``scan_en`` is
+low, have no arcs. ``scan_in`` has hold arcs only, since the functional
+constraints take no setup check from it.
 
-The SDC of each mode is the mode's files in the order that
-``signoff/ofe.toml`` lists them, joined into one file. It sources the
-sign-off's ``sdc.tcl`` for ``at_mean_arrival``, so it is read where the
-sign-off command is installed, on the flat netlist with its parasitics.
+The SDC view of a mode holds the commands of the files that
+``signoff/ofe.toml`` lists for the mode, in its order, as plain SDC. It
+sources no file, defines no procedure and names no reference pin. A Tcl loop
+is written out as the SDC commands that it runs, and a port collection such
+as ``all_inputs -no_clocks`` as port names. The sign-off sets each port
+budget against the clock's arrival at one register clock pin, that of the
+register nearest the clock's mean arrival. The view gives each port delay as
+a number counted from the clock at the block's clock pin instead, at the
+slew of the sign-off's clock driver, without the driver's delay and with
+the block's own tree propagated. An input's delay is its budget plus the
+latency from the clock pin to that register, and an output's is its budget
+less the latency. The -max delays take the late latency at the slow corner
+and the -min delays the early latency at the fast corner, both with the
+sign-off's derates. The view's header gives each clock's reference
+register and both latencies, beside the sign-off's own arrival with the
+driver.
 
-``make views-load`` reads ``ofe.lef`` and ``ofe_slow.lib`` back into
-OpenROAD as the only instance of a small top, checks the outline, the edge
-and layer of every pin, the supply pins and the obstruction layers, checks
-that the Liberty view and the abstract have the same ports, and times a few
-ports against the sign-off's slack of the same ports (run H1). It fails on
-a pin moved off the edge and on the fast view read as the slow one.
+The view keeps the sign-off's ``set_driving_cell`` on ``clk`` and ``pclk``.
+A top that times the block by its Liberty views with the functional SDC view
+leaves that command out, as ``make views-load`` does, because the arcs and
+the delays already count from the clock at the pin. The exceptions that name
+pins inside the block stay in the view as well, and a timer without the
+block's netlist drops them with a warning.
 
-.. list-table:: Time to build the views (run H1, two jobs of one thread each)
+``make views-load`` compares the views with the sign-off's reports of the
+same layout (``build/signoff/ofe``, mode ``func``), so it runs after the
+sign-off, as one of the own checks of ``make signoff``. It reads each
+mode's SDC view in plain OpenSTA, with the slow Liberty view as the only
+instance of a small top, and fails on an error, a sourced file, a
+procedure that the view defines, a warning other than for the block's own
+pins, or a port that lacks a -max or a -min delay against a clock. Clock sources, ports held by
+``set_case_analysis`` and the resets, which only a ``set_max_delay`` bounds,
+are set aside by name. It then reads the abstract and the slow and fast
+views into OpenROAD and checks the outline, the edge and layer of every
+signal pin, the six TopMetal1 pins of each rail, the obstruction layers and
+that the slow view and the abstract have the same ports. With the
+functional SDC view as the top's constraints, it checks that both Liberty
+views state the SDC view's derates, that each clock's reference register is
+the sign-off's and that each port's -max delay is the sign-off's budget
+moved by the stated latency. Last it times every port of the sign-off's
+report, setup on the slow view and hold on the fast one, and fails where a
+view's slack exceeds the sign-off's by more than 0.02 ns.
+
+Views of each release
+~~~~~~~~~~~~~~~~~~~~~
+
+Every release has the same view files, each release in its own build
+folder, and a chip takes all of its views from one release's folder.
+Release 2.0's views will be written from its layout once that layout is
+signed off.
+
+.. list-table::
    :header-rows: 1
 
-   * - view
-     - time (s)
-   * - netlists
-     - 15
-   * - abstract and pin table
-     - 28
-   * - extraction, three SPEF files
-     - 101
-   * - Liberty, slow
-     - 91
-   * - Liberty, typical
-     - 91
-   * - Liberty, fast
-     - 81
-   * - SDC, each mode
-     - 0.3
-   * - ``make views`` in all, ``-j2``
-     - 292
+   * - release
+     - views
+     - folder
+     - sign-off and its reports
+   * - 1.0
+     - ``make views`` at commit 6ab822f
+     - ``build/ofe``
+     - ``make signoff`` at commit 6ab822f, ``build/signoff/ofe``
+   * - 1.1
+     - ``make eco-views`` at commit 6ab822f, from the ECO's final database
+     - ``build/ofe_eco``
+     - ``make eco-signoff`` at commit 6ab822f (``signoff/ofe_eco.toml``),
+       ``build/signoff/ofe_eco``
+   * - 1.2
+     - ``make eco2-views`` at commit 6ab822f
+     - ``build/ofe_eco2``
+     - ``make eco2-signoff`` at commit 6ab822f (``signoff/ofe_eco2.toml``),
+       ``build/signoff/ofe_eco2``
+   * - 2.0
+     - ``make views``
+     - ``build/ofe``
+     - no signed-off layout
+
+Release 1.1 changes nothing at the pins. Its LEF abstract and pin table are
+byte for byte release 1.0's (runs E5 and F11), and its Liberty views differ
+in the cell area and in the timing of the arcs that pass near the changed
+nets. Release 1.2 changes only the TopMetal1 straps (Power). Its netlists,
+pin table and SDC views are byte for byte release 1.1's, its LEF abstract
+differs in the 64 TopMetal1 obstruction rectangles of the straps, and its
+Liberty and SPEF views differ by the capacitance that the wider straps add
+to the wires below them (run I3).
+
+The targets at commit 6ab822f run that commit's view scripts, so the views
+of releases 1.0 to 1.2 differ from those described above in three ways.
+Their setup and hold arcs carry no derate. Their clock ports are
+characterized at an ideal edge, and their data inputs with the sign-off's
+``sg13g2_buf_4`` driver, whose delay into the input net (0.015 ns at
+``res_tready``, slow corner) is in the setup arcs and is counted again with
+the chip's own driver. Their SDC views are the mode's files joined into one
+file, which sources the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, so
+they are read where the sign-off command is installed, on the flat netlist
+with its parasitics. Timed at a top, such a view reads more slack at the ports
+than the sign-off (Timing at the boundary). The read-back of that commit's
+``make views-load`` checks the abstract and the slow view and times a few
+ports against the sign-off.
 
 Open items
 ----------
 
-Release 2.0's layout (run J2) is not signed off: hold at the input ports
-misses by up to 0.278 ns (``axi_rd_rdata`` into the read master's data
-slice), and the port registers of ``clk`` spread 1.0047 ns from their mean.
-Its views are not for integration until these are closed.
-The view scripts now write Liberty views whose setup and hold arcs carry
-the sign-off's 5% derates (early 0.95, late 1.05, stated in the library
-comment, so a chip does not derate them again), with every input
-characterized at the slew of the sign-off's driver and without its delay,
-and SDC views in plain SDC: each port delay a number, counted from the
-clock at the block's pin, the -max delays with the slow corner's late
-latency to the sign-off's reference register and the -min delays with the
-fast corner's early one (2.7246 and 1.0992 ns for ``clk``, 0.8171 and
-0.3243 ns for ``pclk`` on run J2's layout). ``make views-load`` reads each
-SDC view in plain OpenSTA and fails unless every port gets both delays, and
-fails when a view's slack at any port exceeds the sign-off's by more than
-0.02 ns. These were run on copies of J2's final database; ``make views``
-has not rewritten J2's build with them. The sign-off's hold miss at
-``res_tready`` (-0.020 ns at the fast corner) shows in the new fast view,
-where the earlier one read +0.114 ns.
+Release 2.0 has no signed-off layout, so it has no views for integration.
+Run J2 laid out its RTL at commit 5caecf8, before the fixes of design
+review R32 and R33, and its sign-off gave ``SIGNOFF FAIL`` on hold at the
+input ports, -0.278 ns at the fast corner (``axi_rd_rdata[82]`` into the
+read master's data slice), and on port skew, with the port registers of
+``clk`` up to 1.0047 ns from their mean against a limit of 0.5 ns. No
+layout of the present RTL exists yet.
 
-Run F9 signed the block off: ``SIGNOFF PASS`` with nothing pending, and
+The present view scripts have run only on copies of run J2's final
+database. There their views passed ``make views-load``, and the views of the
+scripts at commit 6ab822f failed it on the source of ``sdc.tcl``, on about
+565 ports without a delay and on 635 slacks more than 0.02 ns above the
+sign-off's, among them the setup of ``res_tready`` at +0.224 ns.
+
+Run F9 signed release 1.0 off: ``SIGNOFF PASS`` with nothing pending, and
 every own check passed (scan shift, four-state, IR map, per-unit power,
 floorplan check, views read-back). Its margins are thin, and the chip's
 own timing and grid should leave room for them:

@@ -70,10 +70,7 @@ one-row descriptor buffer lets the next row's window sums be fetched. Rows
 the write master is held back, ``pix_tready`` therefore stays low at the
 start of a row for as long as needed, and no row or descriptor is lost.
 With a write slave that answers at once the port takes a beat every cycle
-within a frame's lines, except at row 4 of a frame whose first beat follows
-the previous frame's end-of-frame stall within about 3,000 cycles. That row
-waits for the previous frame's last level-1 descriptor row, 920 cycles with
-frames back to back (design review R32).
+within a frame's lines.
 
 Slots, overrun and the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,7 +673,8 @@ their share of the power of all cells there. "Expected" is the drop that
 the quick analysis gives on release 1.2's database (straps at 23 um, no
 buffer moved; ``make spread-expected``) with release 1.1's instance
 powers; "1.2" is the figure of release 1.2's sign-off (``make
-eco2-hot-spots``, run I3), at the same places.
+eco2-hot-spots``, run I3), at the same places. These three make targets
+run at commit 6ab822f.
 
 .. list-table::
    :header-rows: 1
@@ -896,28 +894,25 @@ Release 2.0
 -----------
 
 Release 2.0 is a new layout from the RTL, with the frozen outline, pins and
-taps. Its RTL is release 1.1's, whose committed bank has no reset, with two
-changes: the framer holds a row until the descriptor writer has read out the
-window rows that the row will overwrite (Framing), and the bank loads from
-``bank_load``, a registered enable that ``presetn`` clears (interface, Reset
-during a commit). The floorplan stage widens the TopMetal1 straps to 23 um as
-release 1.2 did (Power grid). In mode ``shift`` the two clocks are timed as
-clocks of one tester source, so the lockup latches of chain 3 are checked
-with their insertion delays.
+taps. Its RTL is release 1.1's, whose committed bank has no reset, with
+these changes. The framer holds a row until the descriptor writer has read
+out the window rows that the row will overwrite (Framing). The descriptor
+unit fetches a level-1 row of the previous frame ahead of level 2, because
+the next frame's row 4 waits for it (Framing). The bank loads from
+``bank_load``, a registered enable that ``presetn`` clears, and the request
+rises one ``pclk`` edge after the load (interface, Reset during a commit).
+The floorplan stage widens the TopMetal1 straps to 23 um as release 1.2 did
+(Power grid). In mode ``shift`` the two clocks are timed as clocks of one
+tester source, so the lockup latches of chain 3 are checked with their
+insertion delays.
 
-The last setup and hold misses were closed on the routed database by two
-scripted stages: a fourth pass of the last repair (5_8), which also buffers
-the SRAM output that the sign-off's extraction read above its 64 fF limit,
-and the removal of a chain of six single-load buffers that the repair rounds
-had left on the solver's ``carry_y[33]`` path (5_9).
-
-Run J2 signed the layout off with ``SIGNOFF FAIL``: hold at the input ports
-misses by up to 0.278 ns, the port registers of ``clk`` spread 1.0047 ns
-from their mean, and the shift mode's false paths left the functional
-paths between the clocks without a bound (since bounded, and passed by the
-early sign-off on the placed database). Setup reads +0.0106 ns, IR at the
-virus power 0.997%, and every other check passes. The release is not signed
-off until these are closed (README, Open).
+No layout of this RTL is signed off. Run J2, the layout of the RTL before
+the level-1 fetch order and the request after the load, gave ``SIGNOFF
+FAIL`` with hold at the input ports missing by up to 0.278 ns and the port
+registers of ``clk`` 1.0047 ns from their mean. Those registers lie beside
+the north pins, between the top row of engine banks and the die edge, and
+their clock wires cross the banks, which the routes go round (README,
+Open).
 
 Release 1.1
 -----------
@@ -925,9 +920,10 @@ Release 1.1
 Release 1.1 takes the reset off the committed bank, so that ``presetn`` can
 be asserted during a commit (interface, Reset during a commit). It is made
 as an ECO on the final database of release 1.0, whose RTL and flow stay as
-they are. The change of the RTL and bench is the patch in ``eco/``, which
-``make eco-copy`` applies to a copy, and ``flow/eco_bank_reset.tcl`` makes
-the same change on the 1.0 database. The changed RTL, synthesized alone
+they are. The change of the RTL and bench is the patch in ``eco/``, and
+``flow/eco_bank_reset.tcl`` makes the same change on the 1.0 database. The
+release's make targets, among them ``make eco-copy``, which applies the
+patch to a copy, run at commit 6ab822f. The changed RTL, synthesized alone
 with release 1.0's script, is the netlist that the equivalence check
 compares the ECO with.
 
@@ -985,6 +981,8 @@ timing. Release 1.2 is an ECO on release 1.1's final database, measured
 before it was made (runs I2 and I3). What it changes is the grid on
 TopMetal1 alone: the straps of both rails are widened from 20 to 23 um.
 No clock buffer moves, and no cell, net or wire below TopMetal1 changes.
+The make targets named in this section and ``flow/eco_straps.py`` run at
+commit 6ab822f.
 
 1. The hot spots of release 1.1 (Power grid, Hot spots; ``make
    hot-spots``, run I2).

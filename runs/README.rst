@@ -486,6 +486,46 @@ Area is the standard-cell area without the macros
      - clean (sign-off ``drc``)
      - 2,553,577
      - ``i3-release-1-2.rst``
+   * - J1
+     - b141811 and the review's probes
+     - review of release 2.0's RTL changes on the bench; found R32 (920 cycles at row 4 with frames back to back) and R33 (a reset order at the bank load)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
+     - ``j1-review-probe.rst``
+   * - J2
+     - 5caecf8 (stages 5_8 and 5_9 at 67f2405)
+     - release 2.0's layout of the RTL before the R32 and R33 mends; ``SIGNOFF FAIL`` with 26 passed (input-port hold -0.278 ns, port skew 1.0047 ns)
+     - +0.011
+     -
+     - -0.278
+     - 0
+     - clean (sign-off ``drc``)
+     -
+     - ``j2-release-2-0.rst``
+   * - J3
+     - 6695cf2 and its working tree
+     - port skew's cause on J2's placement and trials at the clock stage and global route; the mended RTL through global routing three times, port skew on the routes 0.70 to 1.30 ns; no layout routed in detail
+     - -1.083 (global route, B2)
+     -
+     - -0.348 (B2)
+     - 0 (B2), 3,436 (B1)
+     - not run
+     -
+     - ``j3-port-skew.rst``
+   * - L1
+     - 6695cf2
+     - bench ``virus`` against a fixed read latency, 418 cycles a feature up to 45 cycles, 834 at 120
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
+     - ``l1-read-latency.rst``
    * - T1
      - 5364f76
      - placement, read-address path of loop cycle 3 shortened

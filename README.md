@@ -12,52 +12,58 @@ and a result stream out.
 
 ![routed layout](runs/j2-routed.png)
 
-Release 2.0 is a new layout from the RTL on this branch (run J2,
-`runs/j2-release-2-0.rst`) and is not signed off yet. Against release 1.2
-it stalls the pixel port
-while the AXI write slave holds the descriptor writer back, where release
-1.2 wrote wrong level-2 descriptors after a hold of about 1,600 cycles; it
-loads the committed configuration bank from a registered enable that
-`presetn` clears (design review R22); it times the two shift clocks as
-clocks of one tester source, so that the lockup latches of the scan chain
-that changes domain are checked. The layout keeps the
-frozen outline, pins and taps and release 1.2's 23 um TopMetal1 straps,
-now drawn in the floorplan stage. The latest signed-off release is 1.2
-(run I3), built at commit 6ab822f (Earlier releases).
+Release 2.0's RTL is on this branch, and no layout of it is signed off
+yet. Against release 1.2 it stalls the pixel port while the AXI write slave
+holds the descriptor writer back, where release 1.2 wrote wrong level-2
+descriptors after a hold of about 1,600 cycles, and it fetches the previous
+frame's last level-1 descriptor row ahead of level 2, so that frames back
+to back are taken at a beat a cycle (design review R32). It loads the
+committed configuration bank from a registered enable that `presetn`
+clears and raises the bank's request one `pclk` edge after the load (R22,
+R33). It times the two shift clocks as clocks of one tester source, so
+that the lockup latches of the scan chain that changes domain are checked.
+The layout keeps the frozen outline, pins and taps and release 1.2's 23 um
+TopMetal1 straps, now drawn in the floorplan stage. The latest signed-off
+release is 1.2 (run I3), built at commit 6ab822f (Earlier releases).
 
-Run J2's sign-off (`signoff run signoff/ofe.toml --record` on the final
-database of stage 5_9, commit 67f2405 with the shift exception) gave
-`SIGNOFF FAIL`: 26 checks passed and three failed, each now a row of
-`signoff/pending` but the last, since mended in the constraints (Open).
-Hold at the input ports misses by up to 0.278 ns
-(`axi_rd_rdata` into the read master's data slice, 258 endpoints at the
-fast corner), the port registers of `clk` spread 1.0047 ns from their mean
-(177 of 595 over 0.5 ns), and the shift mode's new false paths leave the
-functional paths between the clocks without a bound. Setup, every other
-timing check, the electrical limits, IR, LVS, DRC, antennas, routing,
-equivalence, bench, mutants and coverage passed. Of the own checks, the
-scan shift simulation, `make shift-window`, the four-state simulation and
-the final floorplan check passed on it; the IR maps, per-unit power and
-views read-back were not run. `--release` was not run.
+The picture is run J2's routed layout, built from the RTL at commit
+5caecf8, before the R32 and R33 mends. Its sign-off (`signoff run
+signoff/ofe.toml --record`) gave `SIGNOFF FAIL` with 26 checks passed.
+Hold at the input ports missed by up to 0.278 ns (`axi_rd_rdata` into the
+read master's data slice, 258 endpoints at the fast corner) and the port
+registers of `clk` spread 1.0047 ns from their mean (177 of 595 over
+0.5 ns), both rows of `signoff/pending`. The registers that miss sit in the
+strip between the top row of engine banks and the north edge, and their
+clock wires cross the banks, which the global routes go round. The clock
+stage's placement estimate takes those wires straight and put the worst
+register 0.30 ns from the mean where the routes put it at 0.77 ns (run J3).
+The clock and global route stages now report the port registers' arrivals
+on the estimate and on the routes. Moving the late registers on the global
+routes lowered the count over 0.5 ns in every trial but not always the
+worst, so the flow does not move them there and the fix is open (run J3).
 
-| target | limit | release 2.0 (J2) | release 1.2 (I3) |
+| target | limit | release 2.0 | release 1.2 (I3) |
 |---|---|---|---|
-| setup slack, every mode, slow corner, extracted | 0 ns | +0.0106 ns | +0.005297 ns |
-| hold slack, every mode, every corner, extracted | 0 ns | -0.278 ns (input ports, pending) | +0.05022 ns |
-| port registers' clock arrival | within 0.5 ns of the mean | 1.0047 ns (pending) | 0.446 ns |
-| clock slew | 150 ps | 101.2 ps | 140.8 ps |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met (28 of 28) | met |
-| static IR drop at the virus power | 1.6% per rail | 0.997% | 0.974% VDD, 0.910% VSS |
-| virus power | | 160.1 mW | 162.0 mW |
-| throughput, cycles a feature at four lanes | at most 420 | 418 (sign-off `goals`), with a memory that answers reads in one cycle | 418 |
+| setup slack, every mode, slow corner, extracted | 0 ns | +0.0106 ns (J2) | +0.005297 ns |
+| hold slack, every mode, every corner, extracted | 0 ns | -0.278 ns (J2, input ports, pending) | +0.05022 ns |
+| port registers' clock arrival | within 0.5 ns of the mean | 1.0047 ns (J2, pending) | 0.446 ns |
+| clock slew | 150 ps | 101.2 ps (J2) | 140.8 ps |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met (J2, 28 of 28) | met |
+| static IR drop at the virus power | 1.6% per rail | 0.997% (J2) | 0.974% VDD, 0.910% VSS |
+| virus power | | 160.1 mW (J2) | 162.0 mW |
+| throughput, cycles a feature at four lanes | at most 420 | 418, with a memory that answers reads in one cycle, 418 up to 45 cycles of read latency (run L1) | 418 |
 | Gauss-Newton loop | at most 10 cycles | 7 | 7 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| line and branch coverage | 90% each | 96.9%, 94.3% | 96.9%, 94.2% |
+| wait after a frame's 480th line, frames back to back (`back_to_back`) | 2,090 cycles, none within the lines | 2,090, none within the lines (J2's RTL: 920 at row 4 of each later frame) | not run |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (J2) | 26 of 30, 19 of 20 |
+| line and branch coverage | 90% each | 96.9%, 94.3% (J2) | 96.9%, 94.2% |
 | descriptors and rows under a held write port (`write_stall`) | none lost | none lost, 30 holds of 2,000 to 6,000 cycles | 480 level-2 descriptors wrong |
-| `presetn` late at the copy flops (`commit_order`) | the interface's outcome | pass | core holds the reset bank |
-| scan shift, shift-clock window | pass | pass; pclk may lead by 16.283 ns and lag by 19.691 ns | not timed |
-| LVS, DRC (main deck), antenna, routing | clean | clean | clean |
-| RTL against the final netlist | proved | proved (`equiv`, `rtl`) | proved |
+| `presetn` at the commit's flops in any order (`commit_order`, `commit_twice`) | the interface's outcome | pass (J2's RTL: core holds the reset bank) | core holds the reset bank |
+| scan shift, shift-clock window | pass | pass (J2); pclk may lead by 16.283 ns and lag by 19.691 ns | not timed |
+| LVS, DRC (main deck), antenna, routing | clean | clean (J2) | clean |
+| RTL against the final netlist | proved | proved (J2, `equiv`, `rtl`) | proved |
+
+The bench figures of release 2.0 are of the RTL at commit 6695cf2; the
+figures marked J2 are of J2's layout and of the RTL it was built from.
 
 ## Earlier releases
 
@@ -136,10 +142,10 @@ of its inputs changes:
 | `floorplan` | outline, macros (`flow/floorplan.py`), pins, grid (`flow/pdn.tcl`), its TopMetal1 straps widened to 23 um (`flow/straps.py`) | `2_floorplan.odb` |
 | `place` | global placement, scan stitching (`flow/scan.py`), repair | `3_place.odb` |
 | `cts` | clock tree with the SRAM clocks set aside, SRAM taps (`flow/sram_tune.tcl`), tie cells, repair at both corners | `4_1_tree.odb`, `4_2_taps.odb`, `4_cts.odb` |
-| `global_route` | SRAM input diodes, repair of slew and load, global routing | `5_1_grt.odb` |
+| `global_route` | SRAM input diodes, repair of slew and load, global routing, the port registers' clock arrivals on its routes (`flow/port_skew.tcl`, run J3) | `5_1_grt.odb` |
 | `route` | detailed routing, antenna repair | `5_2_route.odb` |
-| `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3); then the last repair (`flow/eco_names.tcl`, `flow/eco_fix.tcl`, run E4) on the last round's database: nets that share an instance's name renamed, a fresh extraction, stronger drivers for the pins over a slew or capacitance limit, port registers whose clock arrives over 0.45 ns from the mean moved to a branch of the same clock root near the mean (or their leaf buffer moved), clock buffers left without loads removed, setup and hold repaired again, a buffer put back at each port whose net meets other logic, the changed nets rerouted; then the same repair three more times, each on the result before it and from the extraction that the pass before made after its route: 5_6, 5_7 and 5_8 with a setup margin of 0.05 ns (runs F9 and J2), 5_8 also buffering the SRAM outputs listed in `LOAD_PINS`; then 5_9 removes the buffers listed in `UNBUFFER` (`flow/eco_unbuffer.tcl`, run J2) | `5_3_eco.odb` to `5_9_eco.odb` |
-| `final` | from the last repair's database (`5_9_eco.odb`; the repair passes start from `5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
+| `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3); then the last repair (`flow/eco_names.tcl`, `flow/eco_fix.tcl`, run E4) on the last round's database: nets that share an instance's name renamed, a fresh extraction, stronger drivers for the pins over a slew or capacitance limit, port registers whose clock arrives over 0.45 ns from the mean moved to a branch of the same clock root near the mean (or their leaf buffer moved), clock buffers left without loads removed, setup and hold repaired again, a buffer put back at each port whose net meets other logic, the changed nets rerouted; then the same repair twice more, each on the result before it and from the extraction that the pass before made after its route: 5_6, and 5_7 with a setup margin of 0.05 ns (run F9); `make FINAL_FROM=5_8_eco` adds a fourth pass, 5_8 | `5_3_eco.odb` to `5_7_eco.odb` |
+| `final` | from the last repair's database (`FINAL_FROM`, `5_7_eco.odb` unless set; the repair passes start from `5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
 | `views` | hand-off views of the final database (`flow/views_*.tcl`): netlists with and without physical cells, LEF abstract and pin table, SPEF and Liberty at the slow, typical and fast corners, SDC of each mode (run H1) | `ofe.v`, `ofe_physical.v`, `ofe.lef`, `ofe_pins.csv`, `ofe_{slow,typ,fast}.spef`, `ofe_{slow,typ,fast}.lib`, `ofe_{func,shift,capture}.sdc` |
 
 The stages repeat exactly at a fixed thread count, which is not part of a
@@ -170,28 +176,27 @@ D1). It is not part of `make signoff`.
 
 ## Open
 
-- Release 2.0 is not signed off: hold at the input ports and port skew,
-  the two rows of `signoff/pending`, run J2. J2's third failure, the shift
-  mode's unbounded crossing paths, is mended in the constraints (the other
-  modes' maximum delay with only hold set false), which `signoff run
-  --early` on J2's placed database passes (`constrained` 26 of 26); the
-  full sign-off has not run with it. The skew and the port hold appeared in the last
-  repair passes: 5_7's own reading left 7 port registers over 0.45 ns and
-  5_8's read 193, and the fix for these needs a repair stage and a new
-  sign-off.
-- Release 2.0's stages ran in three make invocations, the flow from an
-  empty build folder to 5_7 and then 5_8 and 5_9 with `-o` on the stage
-  before; `make signoff` from an empty folder with the committed files has
-  not run. The shift exception and `flow/eco_fix.tcl`'s listed drivers
-  changed after the stages up to 5_7 ran, and make's stamps will redo them.
+- Release 2.0 has no signed-off layout. Run J2's layout (the RTL at commit
+  5caecf8) failed hold at the input ports and port skew, the two rows of
+  `signoff/pending`. The cause is the clock wires to the port registers
+  between the top row of engine banks and the north edge, which the global
+  routes take round the banks, so those registers arrive up to 0.75 ns after
+  the mean on the routes of each placement tried (run J3). No move of
+  registers, leaves or chains within the existing tree closed it in J3's
+  trials; the registers of that strip need a feed of their own that
+  arrives near the mean. No layout of the current RTL has been signed off,
+  so `--release`, the own checks and the views of release 2.0 have not run.
+- J2's repair stages 5_8 (`LOAD_PINS`) and 5_9 (`flow/eco_unbuffer.tcl`,
+  `UNBUFFER`) name instances of J2's netlist, so they left the build. They
+  run at commit 5caecf8.
 - The derated Liberty views and the resolved SDC views, with their
   read-back in `make views-load`, were run on copies of J2's final
-  database; `make views` and the own checks have not run them in J2's
-  build.
-- `write_stall` is a whole-frame run, outside the sign-off's time budget,
-  so it runs in CI with `make bench-frames`; the sign-off's build of
-  `commit_order` cannot delay the resets and passes on release 1.1's RTL
-  too, and its failing form runs only through `tests/tb/run.sh`.
+  database only.
+- `write_stall`, `back_to_back` and `back_to_back_tracked` are whole-frame
+  runs, outside the sign-off's time budget, so they run in CI with `make
+  bench-frames`. The sign-off's build of `commit_order` and `commit_twice`
+  cannot delay the resets, and their failing forms run only through
+  `tests/tb/run.sh`.
 - The level-1 descriptor fetch against quarter q + 2's first write is left
   to the fixed rates, as before; its margin was not measured.
 - The kit's density deck was not run on release 2.0's GDS, and the block
