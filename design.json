@@ -98,8 +98,7 @@
       "+test=registers",
       "+test=bist",
       "+test=commit_reset",
-      "+test=commit_order",
-      "+test=commit_twice"
+      "+test=commit_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -204,4 +204,4 @@ netlist with the reset arcs enabled.
      - Since the bank loads at the ``pclk`` edge at which the request rises, a ``presetn`` that reaches the shadow registers before that edge and ``bank_load`` and the request flops after it lets the bank load reset values while a request rises, which the core can take at C1. It was shown with the late resets 1.0 ns after the edge and the early ones 0.2 ns before it, and it depends on the order in which ``presetn`` reaches those flops, as R22 did.
      - low
      - Fixed in release 2.0's RTL. ``bank_start`` also waits for ``bank_load`` to fall, so the request rises one ``pclk`` edge after the load, and a ``presetn`` that reaches the shadow registers before the load edge has cleared the request flop by then. The send itself starts only at an edge at which the bank loads (``bank_send`` is set from ``bank_load``), so a ``presetn`` that clears ``bank_load`` before the load edge and reaches the request flops after it sends nothing, which would otherwise send a bank left from an earlier interrupted commit. A bank loaded under reset is never requested (interface, Reset during a commit).
-     - bench runs ``commit_order`` (``presetn`` at six phases about the load edge with the reset reaching the shadow registers early and ``bank_load`` and the request flops late, and four other orders) and ``commit_twice`` (``bank_load`` reset before the load edge of the commit that follows an interrupted one, the request flops after it)
+     - bench run ``commit_order``: ``presetn`` at six phases about the load edge with the reset reaching the shadow registers early and ``bank_load`` and the request flops late, four other orders, and ``bank_load`` reset before the load edge of the commit that follows an interrupted one with the request flops after it

@@ -3810,16 +3810,10 @@ module ofe_tb;
       set_phase($sformatf("presetn 1.0 ns before the load edge, %s", name));
       load_edge_presetn(order, -1.0, 1'b1, 1'b1);
     end
-  endtask
 
-  // one reset order at two phases: bank_load takes presetn after the load edge of the first COMMIT and
-  // before that of the second, which software writes after the first presetn. No frame follows the first,
-  // since its padding would hold up the frame that judges the second.
-  task automatic run_commit_twice();
-    watchdog_limit = 200000;
-    load_configs(1'b1);
-    sweep_regions();
-    set_phase("presetn 1.0 ns before the load edge");
+    // bank_load reset before the load edge and the request flops after it, at a commit and at the one that
+    // software writes after it, when the bank may hold what the first one loaded
+    set_phase("presetn 1.0 ns before the load edge, bank_load between");
     load_edge_presetn(5, -1.0, 1'b1, 1'b0);
     set_phase("presetn 4.0 ns before the load edge of the next COMMIT");
     load_edge_presetn(5, -4.0, 1'b0, 1'b1);
@@ -3857,7 +3851,6 @@ module ofe_tb;
       "commit_reset": run_commit_reset();
       "commit_reset_frames": run_commit_reset_frames();
       "commit_order": run_commit_order();
-      "commit_twice": run_commit_twice();
       default: fail({"unknown test ", test_name});
     endcase
     pass();

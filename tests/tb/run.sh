@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist commit_reset commit_order commit_twice"}
+tests=${*:-"workload virus margin homography boundary errors slot_error resets registers bist commit_reset commit_order"}
 build=${BUILD:-build/tb}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $build
