@@ -101,7 +101,7 @@ $(BUILD)/4_1_tree.odb: $(BUILD)/tree.sum
 	$(call run,$(OPENROAD) flow/cts.tcl,$(BUILD)/4_1_tree.log)
 
 $(BUILD)/taps.sum: FORCE | $(BUILD)/4_1_tree.odb
-	$(call stamp,$(BUILD)/4_1_tree.odb flow/kit.tcl flow/cts_taps.tcl flow/port_skew.tcl flow/sram_clock.tcl flow/sram_tune.tcl $(SDC))
+	$(call stamp,$(BUILD)/4_1_tree.odb flow/kit.tcl flow/cts_taps.tcl flow/port_skew.tcl flow/clock_feed.tcl flow/sram_clock.tcl flow/sram_tune.tcl $(SDC))
 
 $(BUILD)/4_2_taps.odb: $(BUILD)/taps.sum
 	$(call run,$(OPENROAD) flow/cts_taps.tcl,$(BUILD)/4_2_taps.log)

@@ -906,6 +906,15 @@ The floorplan stage widens the TopMetal1 straps to 23 um as release 1.2 did
 tester source, so the lockup latches of chain 3 are checked with their
 insertion delays.
 
+The register tree reaches the leaves in the channels between the rows of
+engine banks, and in the strip between the top row and the north edge,
+through wires that cross the banks. The clock stage gives those leaves a
+feed of their own, a trunk of buffers up the channel between the two
+columns of banks with a branch along each row channel that has such leaves.
+Each branch is padded to the trunk's full depth and split in balance to its
+leaves, and the feed's source is the tree net whose arrival puts the fed
+port registers nearest the mean (``flow/clock_feed.tcl``).
+
 No layout of this RTL is signed off. Run J2, the layout of the RTL before
 the level-1 fetch order and the request after the load, gave ``SIGNOFF
 FAIL`` with hold at the input ports missing by up to 0.278 ns and the port

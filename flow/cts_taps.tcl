@@ -11,6 +11,20 @@ set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
 
+# the leaves behind the engine banks on a feed of their own, before the SRAM taps are measured
+source flow/port_skew.tcl
+source flow/clock_feed.tcl
+set block [ord::get_db_block]
+port_skew::report $block clk
+set feed [clock_feed::build $block clk]
+if {$feed ne ""} {
+  estimate_parasitics -placement
+  clock_feed::tune $block clk $feed
+  estimate_parasitics -placement
+  clock_feed::tune $block clk $feed
+  estimate_parasitics -placement
+}
+
 # each SRAM's tap chosen again by measurement
 sram_clock::tune 0.6
 sram_clock::report
@@ -67,7 +81,6 @@ estimate_parasitics -placement
 sram_clock::report
 
 # the port registers' clocks on the placement estimate, for the global route stage's reading beside it
-source flow/port_skew.tcl
 port_skew::report $block clk
 port_skew::report $block pclk
 

@@ -88,6 +88,26 @@ registers, as the sign-off measures it:
      -
      - 0.766 to 0.794
      - no
+   * - a feed of its own for the leaves behind the banks (``flow/clock_feed.tcl``)
+     - 0.243 (0 over)
+     - 0.388 (0 over)
+     - yes
+
+The feed serves the leaves of the ungated register tree that lie in a
+channel between two rows of banks, or in the strip above the top row, and
+whose wire from the tree crosses a bank: on J2's placement 71 leaves in the
+channel between ``u_bank1`` and ``u_bank0``, 8 in the strip and 2 in the
+channel between ``u_bank3`` and ``u_bank2``, with 256 port registers behind
+them. A trunk of ``sg13g2_buf_16`` cells every 250 um runs from the tree
+net driven nearest its foot, below the bottom row, up the channel between
+the two columns of banks. Each band's branch is padded to the trunk's full
+depth (four stages) and split west and east of the trunk in balance, eight
+leaves at most a node. The source then moves up or down the tree to the net
+whose arrival brings the fed port registers' mean offset nearest zero at the
+slow corner. On J2's placement the fed port registers' mean offset was
+-0.058 ns on the estimate and -0.040 ns (slow) and -0.027 ns (fast) on the
+global routes, 63 buffers were added and 90 far repeaters left without
+loads were removed.
 
 The channel paths made the estimate agree with the routes but added
 repeaters, so the registers arrived later still. Moving whole chains up the

@@ -37,10 +37,11 @@ strip between the top row of engine banks and the north edge, and their
 clock wires cross the banks, which the global routes go round. The clock
 stage's placement estimate takes those wires straight and put the worst
 register 0.30 ns from the mean where the routes put it at 0.77 ns (run J3).
-The clock and global route stages now report the port registers' arrivals
-on the estimate and on the routes. Moving the late registers on the global
-routes lowered the count over 0.5 ns in every trial but not always the
-worst, so the flow does not move them there and the fix is open (run J3).
+The clock stage now gives the leaves behind the banks a feed of their own,
+a trunk up the channel between the two columns of banks with a branch along
+each row channel, whose source is chosen by the arrival it gives. On J2's
+placement it brought the worst port register from 0.73 to 0.39 ns on the
+global routes (run J3). No layout with it has been routed or signed off.
 
 | target | limit | release 2.0 | release 1.2 (I3) |
 |---|---|---|---|
@@ -57,7 +58,7 @@ worst, so the flow does not move them there and the fix is open (run J3).
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (J2) | 26 of 30, 19 of 20 |
 | line and branch coverage | 90% each | 96.9%, 94.3% (J2) | 96.9%, 94.2% |
 | descriptors and rows under a held write port (`write_stall`) | none lost | none lost, 30 holds of 2,000 to 6,000 cycles | 480 level-2 descriptors wrong |
-| `presetn` at the commit's flops in any order (`commit_order`, `commit_twice`) | the interface's outcome | pass (J2's RTL: core holds the reset bank) | core holds the reset bank |
+| `presetn` at the commit's flops in any order (`commit_order`) | the interface's outcome | pass (J2's RTL: core holds the reset bank) | core holds the reset bank |
 | scan shift, shift-clock window | pass | pass (J2); pclk may lead by 16.283 ns and lag by 19.691 ns | not timed |
 | LVS, DRC (main deck), antenna, routing | clean | clean (J2) | clean |
 | RTL against the final netlist | proved | proved (J2, `equiv`, `rtl`) | proved |
@@ -141,7 +142,7 @@ of its inputs changes:
 | `synth` | Yosys synthesis (`flow/synth.tcl`) | `1_synth.v` |
 | `floorplan` | outline, macros (`flow/floorplan.py`), pins, grid (`flow/pdn.tcl`), its TopMetal1 straps widened to 23 um (`flow/straps.py`) | `2_floorplan.odb` |
 | `place` | global placement, scan stitching (`flow/scan.py`), repair | `3_place.odb` |
-| `cts` | clock tree with the SRAM clocks set aside, SRAM taps (`flow/sram_tune.tcl`), tie cells, repair at both corners | `4_1_tree.odb`, `4_2_taps.odb`, `4_cts.odb` |
+| `cts` | clock tree with the SRAM clocks set aside, a feed of its own for the leaves behind the engine banks (`flow/clock_feed.tcl`, run J3), SRAM taps (`flow/sram_tune.tcl`), tie cells, repair at both corners | `4_1_tree.odb`, `4_2_taps.odb`, `4_cts.odb` |
 | `global_route` | SRAM input diodes, repair of slew and load, global routing, the port registers' clock arrivals on its routes (`flow/port_skew.tcl`, run J3) | `5_1_grt.odb` |
 | `route` | detailed routing, antenna repair | `5_2_route.odb` |
 | `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3); then the last repair (`flow/eco_names.tcl`, `flow/eco_fix.tcl`, run E4) on the last round's database: nets that share an instance's name renamed, a fresh extraction, stronger drivers for the pins over a slew or capacitance limit, port registers whose clock arrives over 0.45 ns from the mean moved to a branch of the same clock root near the mean (or their leaf buffer moved), clock buffers left without loads removed, setup and hold repaired again, a buffer put back at each port whose net meets other logic, the changed nets rerouted; then the same repair twice more, each on the result before it and from the extraction that the pass before made after its route: 5_6, and 5_7 with a setup margin of 0.05 ns (run F9); `make FINAL_FROM=5_8_eco` adds a fourth pass, 5_8 | `5_3_eco.odb` to `5_7_eco.odb` |
@@ -179,13 +180,11 @@ D1). It is not part of `make signoff`.
 - Release 2.0 has no signed-off layout. Run J2's layout (the RTL at commit
   5caecf8) failed hold at the input ports and port skew, the two rows of
   `signoff/pending`. The cause is the clock wires to the port registers
-  between the top row of engine banks and the north edge, which the global
-  routes take round the banks, so those registers arrive up to 0.75 ns after
-  the mean on the routes of each placement tried (run J3). No move of
-  registers, leaves or chains within the existing tree closed it in J3's
-  trials; the registers of that strip need a feed of their own that
-  arrives near the mean. No layout of the current RTL has been signed off,
-  so `--release`, the own checks and the views of release 2.0 have not run.
+  between the rows of engine banks and the north edge, which cross the
+  banks and which the global routes take round them (run J3). The clock
+  stage's feed for those leaves met 0.39 ns on J2's placement at global
+  route; its routed and extracted figures, the sign-off, `--release`, the
+  own checks and the views of release 2.0 have not run.
 - J2's repair stages 5_8 (`LOAD_PINS`) and 5_9 (`flow/eco_unbuffer.tcl`,
   `UNBUFFER`) name instances of J2's netlist, so they left the build. They
   run at commit 5caecf8.
@@ -194,9 +193,8 @@ D1). It is not part of `make signoff`.
   database only.
 - `write_stall`, `back_to_back` and `back_to_back_tracked` are whole-frame
   runs, outside the sign-off's time budget, so they run in CI with `make
-  bench-frames`. The sign-off's build of `commit_order` and `commit_twice`
-  cannot delay the resets, and their failing forms run only through
-  `tests/tb/run.sh`.
+  bench-frames`. The sign-off's build of `commit_order` cannot delay the resets, and its
+  failing form runs only through `tests/tb/run.sh`.
 - The level-1 descriptor fetch against quarter q + 2's first write is left
   to the fixed rates, as before; its margin was not measured.
 - The kit's density deck was not run on release 2.0's GDS, and the block
