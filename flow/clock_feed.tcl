@@ -145,7 +145,19 @@ namespace eval clock_feed {
     }
     set fed [dict create]
     foreach inst [$block getInsts] {
-      if {![string match clkbuf_leaf_* [$inst getName]]} {
+      if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+        continue
+      }
+
+      # a leaf that drives a clock gate stays on the tree, whose shorter branch the gated tree below it is
+      # balanced against (on J2's netlist, a cluster table register 1.3 ns late when its gate was fed)
+      set gates 0
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal] && [string match *lgcp* [[[$load getInst] getMaster] getName]]} {
+          incr gates
+        }
+      }
+      if {$gates} {
         continue
       }
       set input [$inst findITerm A]

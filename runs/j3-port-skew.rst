@@ -109,6 +109,15 @@ slow corner. On J2's placement the fed port registers' mean offset was
 global routes, 63 buffers were added and 90 far repeaters left without
 loads were removed.
 
+On placement B the first form of the feed also took the leaves of the
+tree's short branch that drives the clock gates, and a cluster table
+register behind such a gate (``u_cluster.u_table.entry[5]``) then arrived
+1.325 ns after the mean on the estimate, since the gated tree below the
+gate is balanced against that short branch. The feed now takes only leaves
+of the register tree (``clkbuf_leaf_*_clk_regs``) that drive no clock gate.
+On J2's placement it takes the same 81 leaves as before, with the same
+figures.
+
 The channel paths made the estimate agree with the routes but added
 repeaters, so the registers arrived later still. Moving whole chains up the
 tree loaded the upper nets with their long wires and delayed every branch
@@ -160,9 +169,8 @@ repeaters or from its moves at the clock stage, which were not separated.
 B2's global route read setup -1.083 ns and hold -0.348 ns after the passes.
 With the passes lowering the count over the limit but not the worst, and
 B1 showing that a crowded channel can turn them into a loss, the committed
-flow keeps only the two readings (clock stage and global route) and moves
-nothing there. The moves of ``flow/eco_fix.tcl`` on the routed database are
-as in J2.
+flow moves nothing at global route and reads the arrivals there. The
+moves of ``flow/eco_fix.tcl`` on the routed database are as in J2.
 
 What is committed
 -----------------
@@ -171,6 +179,9 @@ What is committed
   ``flow/eco_fix.tcl``, which sources them, with ``port_skew::report``.
   The clock stage (``flow/cts_taps.tcl``) and the global route stage report
   the worst port register of each clock and the count over 0.5 ns.
+- ``flow/clock_feed.tcl``: the feed, built by the clock stage
+  (``flow/cts_taps.tcl``) before the SRAM taps are measured, and its source
+  tuned twice on the placement estimate.
 - The Makefile ends the repair at 5_7 (``FINAL_FROM``, or ``5_8_eco`` for
   one more pass of ``flow/eco_fix.tcl`` with no listed driver). J2's 5_8
   listed one of J2's SRAM pins and 5_9 named six of J2's buffers, so both
@@ -180,8 +191,8 @@ Not done
 --------
 
 No layout of J3 was routed in detail, extracted or signed off, so no
-figure of J3 stands for a sign-off check. The passes at global route were
-judged on the global routes only. Their effect on the routed arrivals, and
-on hold, was not measured. The strip's registers need a clock feed that
-arrives near the mean without crossing the banks, built at the clock stage.
-That was not tried.
+figure of J3 stands for a sign-off check. The feed was judged on the
+estimate and the global routes of J2's placement, and on the estimate of
+placement B. Its routed and extracted arrivals, its effect on hold and
+setup after repair, its clock slew and its share of the IR drop were not
+measured.

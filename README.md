@@ -33,10 +33,11 @@ Hold at the input ports missed by up to 0.278 ns (`axi_rd_rdata` into the
 read master's data slice, 258 endpoints at the fast corner) and the port
 registers of `clk` spread 1.0047 ns from their mean (177 of 595 over
 0.5 ns), both rows of `signoff/pending`. The registers that miss sit in the
-strip between the top row of engine banks and the north edge, and their
-clock wires cross the banks, which the global routes go round. The clock
-stage's placement estimate takes those wires straight and put the worst
-register 0.30 ns from the mean where the routes put it at 0.77 ns (run J3).
+channels between the rows of engine banks and in the strip between the top
+row and the north edge, and their clock wires cross the banks, which the
+global routes go round. The clock stage's placement estimate takes those
+wires straight and read such registers up to 0.47 ns earlier than the
+global routes did (run J3).
 The clock stage now gives the leaves behind the banks a feed of their own,
 a trunk up the channel between the two columns of banks with a branch along
 each row channel, whose source is chosen by the arrival it gives. On J2's
