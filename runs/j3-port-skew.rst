@@ -7,7 +7,7 @@ ports' budgets count from the reference register at the mean arrival, so a
 port register whose clock arrives late by more than its input path loses
 hold. J3 finds the cause on J2's placement, tries fixes at the clock stage
 and at global route, and builds the mended RTL through global routing
-three times. No layout of J3 was routed in detail or signed off.
+four times. No layout of J3 was routed in detail or signed off.
 
 Port skew: cause
 ----------------
@@ -135,8 +135,9 @@ crossing to one unbuffered wire whose delay the prediction does not count.
 Layouts of the mended RTL through global routing
 ------------------------------------------------
 
-Three builds from an empty build folder under make (``make place``, then
-``make views`` stopped after global routing).
+Four builds from an empty build folder under make (``make place``, then
+``make views`` stopped after global routing, or for B3 during detailed
+routing).
 Placement A is of the RTL with the R32 mend and the request after the load
 only; placement B of the RTL of commit 6695cf2.
 
@@ -163,6 +164,20 @@ only; placement B of the RTL of commit 6695cf2.
      - 0
      - 0.699 (145 over)
      - 0.614 (61 over), then 0.754 (55 over)
+   * - B3
+     - the feed (``flow/clock_feed.tcl``)
+     - 0
+     - 0.479 (0 over)
+     - no passes
+
+B3 is placement B with the committed clock stage. The feed took 75 leaves
+(13 in the channel between ``u_bank3`` and ``u_bank2``, 55 between
+``u_bank1`` and ``u_bank0``, 7 in the strip) with 196 port registers
+behind them, whose mean offset was -0.198 ns on the estimate from the first
+source and -0.023 ns (slow) and 0.000 ns (fast) after its source moved one
+level down the tree. The clock stage's repair ended at setup +0.021 ns and
+hold +0.037 ns on the estimate, and the global route read setup -1.205 ns,
+hold -0.158 ns and port skew 0.479 ns with no port register over 0.5 ns.
 
 B1 and B2 share a placement, so B1's overflow came from its larger far
 repeaters or from its moves at the clock stage, which were not separated.
@@ -192,7 +207,6 @@ Not done
 
 No layout of J3 was routed in detail, extracted or signed off, so no
 figure of J3 stands for a sign-off check. The feed was judged on the
-estimate and the global routes of J2's placement, and on the estimate of
-placement B. Its routed and extracted arrivals, its effect on hold and
+estimate and the global routes of J2's placement and of placement B (B3). Its routed and extracted arrivals, its effect on hold and
 setup after repair, its clock slew and its share of the IR drop were not
 measured.

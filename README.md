@@ -42,7 +42,8 @@ The clock stage now gives the leaves behind the banks a feed of their own,
 a trunk up the channel between the two columns of banks with a branch along
 each row channel, whose source is chosen by the arrival it gives. On J2's
 placement it brought the worst port register from 0.73 to 0.39 ns on the
-global routes (run J3). No layout with it has been routed or signed off.
+global routes, and on a placement of the current RTL from 0.70 to 0.48 ns,
+none over 0.5 ns (run J3). No layout with it has been routed or signed off.
 
 | target | limit | release 2.0 | release 1.2 (I3) |
 |---|---|---|---|
@@ -183,9 +184,10 @@ D1). It is not part of `make signoff`.
   `signoff/pending`. The cause is the clock wires to the port registers
   between the rows of engine banks and the north edge, which cross the
   banks and which the global routes take round them (run J3). The clock
-  stage's feed for those leaves met 0.39 ns on J2's placement at global
-  route; its routed and extracted figures, the sign-off, `--release`, the
-  own checks and the views of release 2.0 have not run.
+  stage's feed for those leaves met 0.39 ns on J2's placement and 0.48 ns
+  on a placement of the current RTL at global route; its routed and
+  extracted figures, the sign-off, `--release`, the own checks and the
+  views of release 2.0 have not run.
 - J2's repair stages 5_8 (`LOAD_PINS`) and 5_9 (`flow/eco_unbuffer.tcl`,
   `UNBUFFER`) name instances of J2's netlist, so they left the build. They
   run at commit 5caecf8.
