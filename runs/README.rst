@@ -508,11 +508,11 @@ Area is the standard-cell area without the macros
      - ``j2-release-2-0.rst``
    * - J3
      - 6695cf2 and its working tree
-     - port skew's cause on J2's placement and trials at the clock stage and global route; the mended RTL through global routing three times, port skew on the routes 0.70 to 1.30 ns; no layout routed in detail
-     - -1.083 (global route, B2)
+     - port skew's cause on J2's placement and trials at the clock stage and global route; the clock stage's feed for the leaves behind the engine banks (0.73 to 0.39 ns on J2's placement at global route); the mended RTL through global routing four times, port skew on the routes 0.48 ns with the feed (B3), 0.70 to 1.30 ns without; no layout signed off
+     - -1.205 (global route, B3)
      -
-     - -0.348 (B2)
-     - 0 (B2), 3,436 (B1)
+     - -0.158 (B3)
+     - 0 (B3), 3,436 (B1)
      - not run
      -
      - ``j3-port-skew.rst``
