@@ -178,6 +178,15 @@ source and -0.023 ns (slow) and 0.000 ns (fast) after its source moved one
 level down the tree. The clock stage's repair ended at setup +0.021 ns and
 hold +0.037 ns on the estimate, and the global route read setup -1.205 ns,
 hold -0.158 ns and port skew 0.479 ns with no port register over 0.5 ns.
+B3's detailed route ended with 0 router violations (2 antenna nets left for
+the repair rounds). On the extraction that its first repair round made of
+the routed database (``5_3_before_*.spef``, read by hand with
+``port_skew::report`` before any repair), the port registers of ``clk``
+were 0.503 ns from the mean at worst, 2 over 0.5 ns, against J2's 0.893 ns
+and 172 over 0.45 ns at its first reading after routing. Setup read
+-1.958 ns and hold -0.171 ns there, before repair (J2's first round read
+-2.825 ns). The repair rounds and the sign-off of B3 had not run when this
+record was written.
 
 B1 and B2 share a placement, so B1's overflow came from its larger far
 repeaters or from its moves at the clock stage, which were not separated.
@@ -207,6 +216,8 @@ Not done
 
 No layout of J3 was routed in detail, extracted or signed off, so no
 figure of J3 stands for a sign-off check. The feed was judged on the
-estimate and the global routes of J2's placement and of placement B (B3). Its routed and extracted arrivals, its effect on hold and
-setup after repair, its clock slew and its share of the IR drop were not
-measured.
+estimate and the global routes of J2's placement and of placement B (B3),
+and on B3's extraction before repair. Its effect on hold and setup after repair, its clock
+slew and its share of the IR drop were not measured, and the two port
+registers over 0.5 ns on B3's extraction were left to the repair passes,
+which had not run.

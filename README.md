@@ -43,7 +43,9 @@ a trunk up the channel between the two columns of banks with a branch along
 each row channel, whose source is chosen by the arrival it gives. On J2's
 placement it brought the worst port register from 0.73 to 0.39 ns on the
 global routes, and on a placement of the current RTL from 0.70 to 0.48 ns,
-none over 0.5 ns (run J3). No layout with it has been routed or signed off.
+none over 0.5 ns. That layout, routed and extracted before any repair,
+read 0.503 ns with 2 port registers over 0.5 ns, where J2 read 0.893 ns
+(run J3). No layout with the feed has been repaired or signed off.
 
 | target | limit | release 2.0 | release 1.2 (I3) |
 |---|---|---|---|
@@ -185,9 +187,10 @@ D1). It is not part of `make signoff`.
   between the rows of engine banks and the north edge, which cross the
   banks and which the global routes take round them (run J3). The clock
   stage's feed for those leaves met 0.39 ns on J2's placement and 0.48 ns
-  on a placement of the current RTL at global route; its routed and
-  extracted figures, the sign-off, `--release`, the own checks and the
-  views of release 2.0 have not run.
+  on a placement of the current RTL at global route, and that layout read
+  0.503 ns (2 over 0.5 ns) on its extraction before repair. The repair
+  passes, the sign-off, `--release`, the own checks and the views of
+  release 2.0 have not run on it.
 - J2's repair stages 5_8 (`LOAD_PINS`) and 5_9 (`flow/eco_unbuffer.tcl`,
   `UNBUFFER`) name instances of J2's netlist, so they left the build. They
   run at commit 5caecf8.
