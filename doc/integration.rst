@@ -15,8 +15,11 @@ is named, and otherwise those of run F2 (commit b6d7a31) or of the run
 named. The layouts after F2 changed the routing and repair, and release
 1.2 widened the TopMetal1 straps, but none moved the outline, pins or taps.
 Release 1.1 was signed off by run F11 and release 1.2, the release to
-integrate, by run I3. The RTL is now release 2.0's, which has no signed-off
-layout (Open items).
+integrate, by run I3. Release 1.2 writes wrong level-2 descriptors when the
+AXI write port is held back for about 1,600 cycles (``axi_wr_wready`` low
+once the address of a level-2 descriptor row has been taken, for example),
+and only release 2.0's RTL mends it. The RTL is now release 2.0's, which
+has no signed-off layout (Open items).
 
 Outline and pins
 ----------------
@@ -517,7 +520,9 @@ the build folder (``build/ofe``), and ``make signoff`` builds them before it
 runs the sign-off, which keeps its copy of the database and its reports in
 ``build/signoff/ofe``. The views are not committed. The views for
 integration today are release 1.2's, which a target at commit 6ab822f
-writes (Views of each release, below). Release 2.0 has no signed-off layout
+writes (Views of each release, below). Release 1.2 writes wrong level-2
+descriptors when the write port is held back for about 1,600 cycles, and
+only release 2.0's RTL mends it. Release 2.0 has no signed-off layout
 yet, so the views that ``make views`` writes from the present flow are not
 for integration.
 
