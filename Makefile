@@ -10,7 +10,7 @@ MODES := func shift capture
 export OUT_DIR := $(BUILD)
 # the last repair (5_5, then 5_6 and 5_7 on its results) takes the last repair round's database: two rounds unless ECO_ROUNDS=1
 ECO_ROUNDS ?= 2
-# the repaired database that the final stage takes: 5_8 (the clock gate enables), or 5_9 after one more pass
+# the repaired database that the final stage takes: 5_8 (buffers at clock gate enables and SRAM outputs), or 5_9 after one more pass
 FINAL_FROM ?= 5_8_eco
 ECO_LAST := $(word $(ECO_ROUNDS),5_3_eco 5_4_eco)
 ifeq ($(ECO_LAST),)
@@ -185,14 +185,15 @@ $(BUILD)/5_7_eco.odb: $(BUILD)/fix3.sum
 	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 SPEF_TAG=5_6_after SETUP_MARGIN=0.05 $(OPENROAD) flow/eco_fix.tcl,$(BUILD)/5_7_1_repair.log)
 	$(call run,ECO_IN=5_6_eco ECO_TAG=5_7 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_7_2_route.log)
 
-# the enables of clock gates that 5_7's extraction reads under the setup margin, when their nets run far
-# from their drivers, get a buffer at the driver (flow/eco_enable.tcl), from 5_7's extraction
-ENABLE_FILES := flow/kit.tcl flow/parasitics.tcl flow/eco_enable.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC)
-$(BUILD)/enable.sum: FORCE | $(BUILD)/5_7_eco.odb
-	$(call stamp,$(BUILD)/5_7_eco.odb $(ENABLE_FILES))
+# buffers beside two kinds of driver (flow/eco_drivers.tcl), from 5_7's extraction: the enables of clock gates
+# under the setup margin whose nets run far from their drivers, and SRAM outputs within 3% of their
+# capacitance limit, which the sign-off's extraction reads about 1% above this flow's
+DRIVER_FILES := flow/kit.tcl flow/parasitics.tcl flow/eco_drivers.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC)
+$(BUILD)/drivers.sum: FORCE | $(BUILD)/5_7_eco.odb
+	$(call stamp,$(BUILD)/5_7_eco.odb $(DRIVER_FILES))
 
-$(BUILD)/5_8_eco.odb: $(BUILD)/enable.sum
-	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 SPEF_TAG=5_7_after SETUP_MARGIN=0.05 $(OPENROAD) flow/eco_enable.tcl,$(BUILD)/5_8_1_repair.log)
+$(BUILD)/5_8_eco.odb: $(BUILD)/drivers.sum
+	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 SPEF_TAG=5_7_after SETUP_MARGIN=0.05 $(OPENROAD) flow/eco_drivers.tcl,$(BUILD)/5_8_1_repair.log)
 	$(call run,ECO_IN=5_7_eco ECO_TAG=5_8 $(OPENROAD) flow/eco_route.tcl,$(BUILD)/5_8_2_route.log)
 
 # a further pass of flow/eco_fix.tcl on 5_8's result, from 5_8's extraction, for a layout whose 5_8 reroute
