@@ -187,7 +187,7 @@ $(BUILD)/5_7_eco.odb: $(BUILD)/fix3.sum
 
 # buffers beside two kinds of driver (flow/eco_drivers.tcl), from 5_7's extraction: the enables of clock gates
 # under the setup margin whose nets run far from their drivers, and SRAM outputs within 3% of their
-# capacitance limit, which the sign-off's extraction reads about 1% above this flow's
+# capacitance limit, which the limit check of the passes before it left unlisted
 DRIVER_FILES := flow/kit.tcl flow/parasitics.tcl flow/eco_drivers.tcl flow/eco_route.tcl flow/sram_clock.tcl $(SDC)
 $(BUILD)/drivers.sum: FORCE | $(BUILD)/5_7_eco.odb
 	$(call stamp,$(BUILD)/5_7_eco.odb $(DRIVER_FILES))

@@ -7,15 +7,16 @@
 #   on placement B of release 2.0, a descriptor gate of the fetch unit 433 um from its nor3_2, whose output
 #   slewed 1.88 ns and took 1.52 ns at the slow corner. The repair passes before this one judge their edits
 #   without the wires of the nets that they change, and read such a path met each time, while each
-#   extraction after their route read it missed again (-0.261, -0.571, -0.280 and -0.226 ns after 5_4 to
+#   extraction after their route read it missed again (-0.261, -0.250, -0.280 and -0.226 ns after 5_4 to
 #   5_7). Each clock gate whose enable pin has a setup slack under the margin (SETUP_MARGIN, 0.05 ns unless
 #   set) and whose enable net runs more than 100 um from its driver to the gate gets an sg13g2_buf_8 at the
 #   driver. The buffer only adds delay to the enable's short paths.
-# - An SRAM output near its capacitance limit. The sign-off's extraction reads such a load about 1% above
-#   this flow's (u_line0_low's B_DOUT[17]: 64.73 fF against 64 on placement B's 5_8; J2's B_DOUT[22] of
-#   u_line0_high 64.79 fF), so the passes, which repair only what their own extraction puts over the
-#   limit, leave it. Each SRAM output whose load at the slow corner is within LOAD_MARGIN (3% unless set)
-#   of its Liberty limit gets an sg13g2_buf_4 beside the macro, as flow/eco.tcl does for one over it.
+# - An SRAM output near its capacitance limit. On placement B's 5_8 the sign-off read u_line0_low's
+#   B_DOUT[17] at 64.73 fF against 64 (J2: u_line0_high's B_DOUT[22] at 64.79 fF). This flow's timer reads
+#   the same load (report_net at the slow corner), but the limit check of the passes before this one
+#   (report_check_types) did not list the pin, so they left it; the cause of that was not found. Each SRAM
+#   output whose load at the slow corner is within LOAD_MARGIN (3% unless set) of the limit in its slow
+#   Liberty view gets an sg13g2_buf_4 beside the macro, as flow/eco.tcl does for a listed one.
 #
 # The new cells are legalized with the other cells locked, and the changed nets lose their wires for
 # flow/eco_route.tcl.
