@@ -17,6 +17,17 @@
 #   (report_check_types) did not list the pin, so they left it; the cause of that was not found. Each SRAM
 #   output whose load at the slow corner is within LOAD_MARGIN (3% unless set) of the limit in its slow
 #   Liberty view gets an sg13g2_buf_4 beside the macro, as flow/eco.tcl does for a listed one.
+# - The clock pin of a register that a repair pass moved away from its clock net's other sinks. A pass
+#   that gives a register a stronger cell legalizes it with its neighbours locked, and in a full row the
+#   placer can put it some hundred microns away: on placement B, 5_5 made u_core's bank_read_address[15]
+#   an sg13g2_sdfrbpq_2 and moved it 298 um, 333 um from its leaf buffer, and the sign-off read 200.96 ps
+#   of clock slew at its clock pin at the typical corner against 150. The tree builder clusters a leaf's
+#   sinks within 60 um, and its gated trees leave registers up to about 220 um from their branch's driver
+#   (placement B's 5_7: 24, none over 218 um, all under 150 ps at the typical corner); the port skew
+#   repair of flow/eco_fix.tcl moves a port register to a branch within 150 um. So each register whose
+#   clock pin lies more than 100 um from every other register or buffer on its clock net and more than
+#   250 um from the net's driver gets an sg13g2_buf_8 beside it on its own branch, as the clock stage does
+#   for far loads (flow/cts.tcl).
 #
 # The new cells are legalized with the other cells locked, and the changed nets lose their wires for
 # flow/eco_route.tcl.
@@ -200,6 +211,74 @@ foreach inst [$block getInsts] {
   }
 }
 puts "load: $outputs SRAM outputs, $loaded buffered (within [expr {$load_margin * 100}]% of the limit)"
+
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set strays 0
+set strays_found {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [regexp {lgcp} [$master getName]]} {
+      continue
+    }
+    set from_driver [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$from_driver <= 250} {
+      continue
+    }
+    set nearest ""
+    foreach other $sinks {
+      lassign $other other_iterm other_x other_y
+      if {$other_iterm eq $iterm || [regexp {^sg13g2_antenna} [[[$other_iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest <= 100} {
+      continue
+    }
+    lappend strays_found [list $iterm $net $driver $x $y $from_driver $nearest]
+  }
+}
+# the edits come after the walk over the nets, which they change
+foreach entry $strays_found {
+  lassign $entry iterm net driver x y from_driver nearest
+  set name eco${eco_tag}_clock_buffer_$strays
+  set cell [odb::dbInst_create $block $clock_buffer $name]
+  set branch [odb::dbNet_create $block eco${eco_tag}_clock_net_$strays]
+  $branch setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $branch
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $branch
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  incr strays
+  puts [format "clock: %s/%s %.0f um from %s on %s, %.0f um from its nearest other sink, now on %s" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $from_driver [[$driver getInst] getName] \
+    [$net getName] $nearest $name]
+}
+puts "clock: $strays registers put on a branch of their own"
 
 # only the new cells move: the others are locked while the placer legalizes
 set changed {}
