@@ -5,19 +5,20 @@ ofe,bench_axi_write_busy_pct,11
 ofe,bench_cycles_per_feature,418
 ofe,bench_loop_cycles,7
 ofe,bench_track_start_ns,187301
-ofe,cell_area_um2,2.54589e+06
+ofe,bench_virus_cycles_per_feature,418
+ofe,cell_area_um2,2.55914e+06
 ofe,core_area_um2,7.23474e+06
 ofe,die_area_um2,7.47731e+06
-ofe,excepted_endpoints,2655
-ofe,exceptions,16
-ofe,hold_slack_ns,-0.278076
+ofe,excepted_endpoints,3178
+ofe,exceptions,17
+ofe,hold_slack_ns,0.050583
 ofe,max_delays_ns,8.51
 ofe,period_ns,8.51
-ofe,power_mw,160.149
-ofe,setup_slack_ns,0.0106
-ofe,synth_cells,127913
-ofe,timed_endpoints,122207
-ofe,wire_length_um,8.65256e+06
+ofe,power_mw,158.931
+ofe,setup_slack_ns,0.002039
+ofe,synth_cells,128181
+ofe,timed_endpoints,122225
+ofe,wire_length_um,8.80487e+06
 ofe_eco,bench_axi_read_busy_pct,58
 ofe_eco,bench_axi_read_toggle_pct,73
 ofe_eco,bench_axi_write_busy_pct,11
