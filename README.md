@@ -149,8 +149,8 @@ of its inputs changes:
 | `cts` | clock tree with the SRAM clocks set aside, a feed of its own for the leaves behind the engine banks (`flow/clock_feed.tcl`, run J3), SRAM taps (`flow/sram_tune.tcl`), tie cells, repair at both corners | `4_1_tree.odb`, `4_2_taps.odb`, `4_cts.odb` |
 | `global_route` | SRAM input diodes, repair of slew and load, global routing, the port registers' clock arrivals on its routes (`flow/port_skew.tcl`, run J3) | `5_1_grt.odb` |
 | `route` | detailed routing, antenna repair | `5_2_route.odb` |
-| `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3); then the last repair (`flow/eco_names.tcl`, `flow/eco_fix.tcl`, run E4) on the last round's database: nets that share an instance's name renamed, a fresh extraction, stronger drivers for the pins over a slew or capacitance limit, port registers whose clock arrives over 0.45 ns from the mean moved to a branch of the same clock root near the mean (or their leaf buffer moved), clock buffers left without loads removed, setup and hold repaired again, a buffer put back at each port whose net meets other logic, the changed nets rerouted; then the same repair twice more, each on the result before it and from the extraction that the pass before made after its route: 5_6, and 5_7 with a setup margin of 0.05 ns (run F9); `make FINAL_FROM=5_8_eco` adds a fourth pass, 5_8 | `5_3_eco.odb` to `5_7_eco.odb` |
-| `final` | from the last repair's database (`FINAL_FROM`, `5_7_eco.odb` unless set; the repair passes start from `5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
+| `eco` | post-route repair in two rounds (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`), each from its own extraction at the slow, typical and fast corners: constant nets split onto tie cells, slew and load, SRAM output buffers, setup and hold, delay cells where hold repair stops, rerouting of the changed nets, antenna repair (run E3); then the last repair (`flow/eco_names.tcl`, `flow/eco_fix.tcl`, run E4) on the last round's database: nets that share an instance's name renamed, a fresh extraction, stronger drivers for the pins over a slew or capacitance limit, port registers whose clock arrives over 0.45 ns from the mean moved to a branch of the same clock root near the mean (or their leaf buffer moved), clock buffers left without loads removed, setup and hold repaired again, a buffer put back at each port whose net meets other logic, the changed nets rerouted; then the same repair twice more, each on the result before it and from the extraction that the pass before made after its route: 5_6, and 5_7 with a setup margin of 0.05 ns (run F9); then 5_8 (`flow/eco_drivers.tcl`, run J4) from 5_7's extraction: a buffer at the driver of each clock gate enable under 0.05 ns of setup slack whose net runs over 100 um, beside each SRAM output within 3% of its capacitance limit, and beside each register that a pass moved over 250 um from its clock driver and over 100 um from the net's other sinks, then the changed nets rerouted; `make FINAL_FROM=5_9_eco` adds a further pass of `flow/eco_fix.tcl`, 5_9 | `5_3_eco.odb` to `5_8_eco.odb` |
+| `final` | from the last repair's database (`FINAL_FROM`, `5_8_eco.odb` unless set; the repair passes start from `5_4_eco.odb`, or `5_3_eco.odb` with `ECO_ROUNDS=1`): filler cells (no decap), final database, DEF, netlist, GDS (`flow/gds.py`) | `6_final.odb`, `6_final.gds` |
 | `views` | hand-off views of the final database (`flow/views_*.tcl`): netlists with and without physical cells, LEF abstract and pin table, SPEF and Liberty at the slow, typical and fast corners, SDC of each mode (run H1) | `ofe.v`, `ofe_physical.v`, `ofe.lef`, `ofe_pins.csv`, `ofe_{slow,typ,fast}.spef`, `ofe_{slow,typ,fast}.lib`, `ofe_{func,shift,capture}.sdc` |
 
 The stages repeat exactly at a fixed thread count, which is not part of a
