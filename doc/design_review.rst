@@ -199,9 +199,9 @@ netlist with the reset arcs enabled.
      - With frames back to back and a write slave that answers at once, each frame after the first waits at its row 4 for the previous frame's last level-1 descriptor row to be read out, 920 ``clk`` cycles when the next frame follows the end-of-frame stall within about 2,000 cycles, 156 at 2,900 and none from 3,100. The descriptor unit serves the previous frame's level-2 rows 57 to 59 first, so the fetch of level-1 row 59 starts only during the next frame's row 3.
      - medium
      - Fixed in release 2.0's RTL. A level-1 row of the previous frame (``level1_behind``) is fetched ahead of level 2, which has until row 10 of the next frame for the previous frame's row 57, row 18 for row 58 and row 26 for row 59.
-     - bench run ``back_to_back``: three 640 x 480 frames back to back with a write slave that answers at once, with ``PREVIOUS_VALID`` 0 and with ``PREVIOUS_VALID`` 1 and tracking; ``pix_tready`` stays high within each frame's lines, and the wait after the 480th line is at most 2,090 cycles
+     - bench run ``back_to_back``: three 640 x 480 frames back to back with a write slave that answers at once, with ``PREVIOUS_VALID`` 0 and with ``PREVIOUS_VALID`` 1 and tracking; ``pix_tready`` stays high within each frame's lines, and the wait after the 480th line is at most 2,090 cycles; run J4 signs off the layout of this RTL
    * - R33
      - Since the bank loads at the ``pclk`` edge at which the request rises, a ``presetn`` that reaches the shadow registers before that edge and ``bank_load`` and the request flops after it lets the bank load reset values while a request rises, which the core can take at C1. It was shown with the late resets 1.0 ns after the edge and the early ones 0.2 ns before it, and it depends on the order in which ``presetn`` reaches those flops, as R22 did.
      - low
      - Fixed in release 2.0's RTL. ``bank_start`` also waits for ``bank_load`` to fall, so the request rises one ``pclk`` edge after the load, and a ``presetn`` that reaches the shadow registers before the load edge has cleared the request flop by then. The send itself starts only at an edge at which the bank loads (``bank_send`` is set from ``bank_load``), so a ``presetn`` that clears ``bank_load`` before the load edge and reaches the request flops after it sends nothing, which would otherwise send a bank left from an earlier interrupted commit. A bank loaded under reset is never requested (interface, Reset during a commit).
-     - bench run ``commit_order``: ``presetn`` at six phases about the load edge with the reset reaching the shadow registers early and ``bank_load`` and the request flops late, four other orders, and ``bank_load`` reset before the load edge of the commit that follows an interrupted one with the request flops after it
+     - bench run ``commit_order``: ``presetn`` at six phases about the load edge with the reset reaching the shadow registers early and ``bank_load`` and the request flops late, four other orders, and ``bank_load`` reset before the load edge of the commit that follows an interrupted one with the request flops after it; run J4 signs off the layout of this RTL

@@ -14,12 +14,11 @@ same layout, views and sign-off figures. The figures below are F9's where F9
 is named, and otherwise those of run F2 (commit b6d7a31) or of the run
 named. The layouts after F2 changed the routing and repair, and release
 1.2 widened the TopMetal1 straps, but none moved the outline, pins or taps.
-Release 1.1 was signed off by run F11 and release 1.2, the release to
-integrate, by run I3. Release 1.2 writes wrong level-2 descriptors when the
-AXI write port is held back for about 1,600 cycles (``axi_wr_wready`` low
-once the address of a level-2 descriptor row has been taken, for example),
-and only release 2.0's RTL mends it. The RTL is now release 2.0's, which
-has no signed-off layout (Open items).
+Release 1.1 was signed off by run F11, release 1.2 by run I3, and release
+2.0, the release to integrate, by run J4, a new layout of release 2.0's RTL
+with the same outline, pins and taps (``make signoff`` from an empty
+build folder, then ``--release``). Where this document gives a figure of
+release 2.0, it is J4's.
 
 Outline and pins
 ----------------
@@ -260,9 +259,12 @@ was derived from the virus power: 33.38 mV and 34.09 mV at 1.25 times).
 Release 1.2, with its straps at 23 um, measured 11.7 mV (0.974%) on VDD
 and 10.9 mV (0.910%) on VSS at the virus power, and 14.60 and 13.65 mV at
 1.25 times (run I3; maps ``runs/i3-ir-vdd.png`` and
-``runs/i3-ir-vss.png``). The currents of the pins in the table above are
-F9's; they were not measured again for release 1.2, whose wider straps
-change how the current divides between the pins.
+``runs/i3-ir-vss.png``). Release 2.0 measured 11.5 mV (0.960%) on VDD and
+10.2 mV (0.849%) on VSS at its virus power of 158.9 mW, and 14.40 and
+12.74 mV at 1.25 times (run J4; maps ``runs/j4-ir-vdd.png`` and
+``runs/j4-ir-vss.png``). The currents of the pins in the table above are
+F9's; they were not measured again for releases 1.2 and 2.0, whose wider
+straps change how the current divides between the pins.
 
 Clocks and resets
 -----------------
@@ -477,32 +479,33 @@ Test access
 
 The tester holds ``rst_n`` and ``presetn`` released in ``shift`` and
 ``capture``. In ``shift`` both clocks must come from one tester source at
-25 MHz, with the rising edge of ``pclk`` at its pin no more than 16.2 ns
+25 MHz, with the rising edge of ``pclk`` at its pin no more than 17.0 ns
 before and no more than 19.6 ns after the rising edge of ``clk`` at its
 pin. The window is the lockup latches' setup and hold slack at the slow and
-fast corners of release 2.0 (``make shift-window``, run J2). Outside it the
+fast corners of release 2.0 (``make shift-window``, run J4: 17.038 and
+19.653 ns at the slow corner, 18.517 and 19.845 ns at the fast one). Outside it the
 latches of chain 3 pass their bits a cycle early or late, and the chain's
 ``pclk`` flops load one position off. ``scan_en`` also opens every clock gate. Every flop is a scan
-flop, 16,679 in all, on eight chains from ``scan_in[n]`` to
+flop, 16,698 in all, on eight chains from ``scan_in[n]`` to
 ``scan_out[n]``, and ``scan_out`` is held low while ``scan_en`` is low. A
-full load takes 2,085 shift cycles, 83.4 us at 25 MHz.
+full load takes 2,088 shift cycles, 83.52 us at 25 MHz.
 
-.. list-table:: Scan chains of the final netlist (F9)
+.. list-table:: Scan chains of the final netlist (J4)
    :header-rows: 1
 
    * - chains
      - flops each
      - domains
-   * - 0, 1, 2, 4, 5, 6
-     - 2,085
+   * - 0, 1
+     - 2,088
+     - ``clk``
+   * - 2, 4, 5, 6, 7
+     - 2,087
      - ``clk``
    * - 3
-     - 2,085
-     - ``clk`` 508, ``pclk`` 1,069, ``clk`` 508, with a lockup latch at each
+     - 2,087
+     - ``clk`` 508, ``pclk`` 1,070, ``clk`` 509, with a lockup latch at each
        change
-   * - 7
-     - 2,084
-     - ``clk``
 
 The SRAMs are tested by the built-in March C- controller, started by a
 rising edge of ``START`` (bit 0 of ``BIST_CONTROL``, offset 0x070) and read
@@ -519,12 +522,10 @@ Hand-off views
 the build folder (``build/ofe``), and ``make signoff`` builds them before it
 runs the sign-off, which keeps its copy of the database and its reports in
 ``build/signoff/ofe``. The views are not committed. The views for
-integration today are release 1.2's, which a target at commit 6ab822f
-writes (Views of each release, below). Release 1.2 writes wrong level-2
-descriptors when the write port is held back for about 1,600 cycles, and
-only release 2.0's RTL mends it. Release 2.0 has no signed-off layout
-yet, so the views that ``make views`` writes from the present flow are not
-for integration.
+integration are release 2.0's, which ``make views`` writes at the commit
+that run J4 was built from or later (Views of each release, below). In
+J4's build their read-back (``make views-load``) passed against J4's
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -648,8 +649,6 @@ Views of each release
 
 Every release has the same view files, each release in its own build
 folder, and a chip takes all of its views from one release's folder.
-Release 2.0's views will be written from its layout once that layout is
-signed off.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +672,9 @@ signed off.
      - ``make eco2-signoff`` at commit 6ab822f (``signoff/ofe_eco2.toml``),
        ``build/signoff/ofe_eco2``
    * - 2.0
-     - ``make views``
+     - ``make views`` (run J4)
      - ``build/ofe``
-     - no signed-off layout
+     - ``make signoff`` (run J4), ``build/signoff/ofe``
 
 Release 1.1 changes nothing at the pins. Its LEF abstract and pin table are
 byte for byte release 1.0's (runs E5 and F11), and its Liberty views differ
@@ -703,45 +702,42 @@ ports against the sign-off.
 Open items
 ----------
 
-Release 2.0 has no signed-off layout, so it has no views for integration.
-Run J2 laid out its RTL at commit 5caecf8, before the fixes of design
-review R32 and R33, and its sign-off gave ``SIGNOFF FAIL`` on hold at the
-input ports, -0.278 ns at the fast corner (``axi_rd_rdata[82]`` into the
-read master's data slice), and on port skew, with the port registers of
-``clk`` up to 1.0047 ns from their mean against a limit of 0.5 ns. No
-layout of the present RTL exists yet.
-
-The present view scripts have run only on copies of run J2's final
-database. There their views passed ``make views-load``, and the views of the
-scripts at commit 6ab822f failed it on the source of ``sdc.tcl``, on about
-565 ports without a delay and on 635 slacks more than 0.02 ns above the
-sign-off's, among them the setup of ``res_tready`` at +0.224 ns.
-
-Run F9 signed release 1.0 off: ``SIGNOFF PASS`` with nothing pending, and
-every own check passed (scan shift, four-state, IR map, per-unit power,
-floorplan check, views read-back). Its margins are thin, and the chip's
-own timing and grid should leave room for them:
+Run J4 signed release 2.0 off: ``SIGNOFF PASS`` with ``--release`` and
+nothing pending, and every own check passed (scan shift, shift-clock
+window, four-state, IR maps, per-unit power, floorplan check, views
+read-back). Its margins are thin, and the chip's own timing and grid should
+leave room for them:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (F9)
+     - figure (J4)
+     - release 1.2 (I3)
      - limit
    * - setup slack
-     - +0.006 ns at the slow corner, ``res_tready`` to ``frames_tracked[10]`` (+0.005297 ns in release 1.2, run I3)
+     - +0.002039 ns at the slow corner, ``u_cluster.incoming_cells[0]`` to ``incoming_cells[12]``
+     - +0.005297 ns
      - 0 ns
    * - hold slack
-     - +0.050 ns at the fast corner, +0.100 ns slow
+     - +0.050583 ns at the fast corner, +0.106089 ns slow
+     - +0.05022 ns
      - 0 ns
    * - capacitance
-     - 63.71 fF at ``u_engine.u_bank2_low.u_macro/B_DOUT[0]``, slow corner
+     - 61.99 fF at ``u_engine.u_bank2_low.u_macro/B_DOUT[27]``, slow corner
+     - 63.71 fF (F9)
      - 64 fF
    * - port registers' clock arrival
-     - 0.446 ns from the mean at the slow corner, 0 of 595 over
+     - 0.4449 ns from the mean at the slow corner, 0 of 595 over
+     - 0.44611 ns
      - 0.5 ns
+   * - clock slew
+     - 137.18 ps at the typical corner
+     - 140.8 ps
+     - 150 ps
    * - static IR drop at 1.25 times the virus power
-     - 15.35 mV VDD, 14.47 mV VSS (14.60 and 13.65 mV in release 1.2, run I3)
+     - 14.40 mV VDD, 12.74 mV VSS (0.960% and 0.849% at 158.9 mW)
+     - 14.60 and 13.65 mV
      - 24 mV
 
 The block has no fill. The sign-off does not run the kit's extra DRC
@@ -753,5 +749,6 @@ Metal1 26.91%, Metal2 17.80%, Metal3 22.12%, Metal4 14.53%, Metal5 9.57%
 39.61% (45.1% in release 1.2 by ``flow/tm1_density.py``, run I3; the deck
 was not run on release 1.2's GDS), TopMetal2 0% (25% minimum). The chip's fill must bring the block's
 area to the kit's densities. The block's extraction and timing have no
-fill coupling, and its setup margin at sign-off is 5.8 ps (F9). LVS, the main DRC deck and the antenna
-check are clean in F9 and F10.
+fill coupling, and its setup margin at sign-off is 2.0 ps (J4). LVS, the main DRC deck and the antenna
+check are clean in J4. The kit's density deck was not run on release 2.0's
+GDS.

@@ -674,11 +674,17 @@ the quick analysis gives on release 1.2's database (straps at 23 um, no
 buffer moved; ``make spread-expected``) with release 1.1's instance
 powers; "1.2" is the figure of release 1.2's sign-off (``make
 eco2-hot-spots``, run I3), at the same places. These three make targets
-run at commit 6ab822f.
+run at commit 6ab822f. "2.0" is the figure of release 2.0's sign-off at the
+same places (``make hot-spots``, run J4), a new layout whose cells and
+clock buffers around each place differ from release 1.2's. Eighteen spots
+fell by 0.03 to 1.87 mV; VDD 9 and VSS 8, in the strip between the top row
+of engine banks and the north edge, where release 2.0 has the clock feed's
+branch, rose by 0.41 and 0.39 mV. Release 2.0's worst pins are 14.40 mV on
+VDD and 12.74 mV on VSS, against a limit of 24 mV.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 8 20 12 8 8
+   :widths: 14 30 8 20 12 8 8 8
 
    * - rail, spot (um)
      - beneath
@@ -687,6 +693,7 @@ run at commit 6ab822f.
      - clock buffers (mW), share
      - expected (mV)
      - 1.2 (mV)
+     - 2.0 (mV)
    * - VDD 1 (2,090.9, 2,029.9)
      - row channel between tile-cache banks 0 and 1, west column
      - 15.35
@@ -694,6 +701,7 @@ run at commit 6ab822f.
      - 0.190, 45%
      - 14.60
      - 14.60
+     - 13.64
    * - VDD 2 (2,216.4, 1,606.0)
      - row below tile-cache bank 2, west column: ``clkbuf_6_61_0`` and ``clkbuf_6_60_0``
      - 14.99
@@ -701,6 +709,7 @@ run at commit 6ab822f.
      - 0.303, 63%
      - 14.30
      - 14.30
+     - 13.06
    * - VDD 3 (1,691.8, 1,350.0)
      - west of tile-cache bank 3: the clock's delay buffers ``delaybuf_15`` to ``_18``, ``clkbuf_3_6_1``
      - 14.95
@@ -708,6 +717,7 @@ run at commit 6ab822f.
      - 0.228, 88%
      - 14.25
      - 14.26
+     - 12.39
    * - VDD 4 (2,293.6, 2,022.6)
      - row channel between banks 0 and 1, west column, fill unit
      - 14.89
@@ -715,6 +725,7 @@ run at commit 6ab822f.
      - 0.185, 52%
      - 14.14
      - 14.15
+     - 13.67
    * - VDD 5 (2,180.4, 2,029.4)
      - row channel between banks 0 and 1, west column
      - 14.82
@@ -722,6 +733,7 @@ run at commit 6ab822f.
      - 0.072, 19%
      - 14.08
      - 14.08
+     - 13.72
    * - VDD 6 (2,405.0, 2,022.3)
      - row channel between banks 0 and 1, west column, AXI read unit
      - 14.80
@@ -729,6 +741,7 @@ run at commit 6ab822f.
      - 0.097, 41%
      - 14.05
      - 14.05
+     - 13.49
    * - VDD 7 (2,100.4, 1,606.0)
      - row below bank 2, west column
      - 14.73
@@ -736,6 +749,7 @@ run at commit 6ab822f.
      - 0.152, 59%
      - 14.04
      - 14.04
+     - 13.01
    * - VDD 8 (1,999.9, 2,234.0)
      - north of bank 0 at the core's north edge, AXI read unit
      - 14.72
@@ -743,6 +757,7 @@ run at commit 6ab822f.
      - 0.026, 14%
      - 13.98
      - 13.98
+     - 13.95
    * - VDD 9 (2,068.6, 2,234.5)
      - north of bank 0 at the core's north edge
      - 14.69
@@ -750,6 +765,7 @@ run at commit 6ab822f.
      - 0.026, 14%
      - 13.94
      - 13.94
+     - 14.35
    * - VDD 10 (2,551.7, 1,666.8)
      - channel between the tile-cache columns beside bank 2: ``clkbuf_6_62_0``
      - 14.68
@@ -757,6 +773,7 @@ run at commit 6ab822f.
      - 0.156, 68%
      - 13.97
      - 13.97
+     - 12.84
    * - VSS 1 (2,216.4, 1,603.1)
      - as VDD 2
      - 14.47
@@ -764,6 +781,7 @@ run at commit 6ab822f.
      - 0.303, 61%
      - 13.65
      - 13.65
+     - 12.01
    * - VSS 2 (2,127.4, 1,602.7)
      - row below bank 2, west column
      - 13.58
@@ -771,6 +789,7 @@ run at commit 6ab822f.
      - 0.136, 51%
      - 12.76
      - 12.76
+     - 11.92
    * - VSS 3 (2,454.5, 1,602.7)
      - row below bank 2, at the channel between the columns
      - 13.58
@@ -778,6 +797,7 @@ run at commit 6ab822f.
      - 0.109, 72%
      - 12.75
      - 12.76
+     - 12.07
    * - VSS 4 (2,075.3, 2,026.1)
      - row channel between banks 0 and 1, west column
      - 13.55
@@ -785,6 +805,7 @@ run at commit 6ab822f.
      - 0.141, 41%
      - 12.69
      - 12.70
+     - 11.65
    * - VSS 5 (2,139.4, 2,026.1)
      - row channel between banks 0 and 1, west column
      - 13.49
@@ -792,6 +813,7 @@ run at commit 6ab822f.
      - 0.045, 14%
      - 12.63
      - 12.63
+     - 12.00
    * - VSS 6 (2,257.9, 2,026.1)
      - row channel between banks 0 and 1, west column
      - 13.13
@@ -799,6 +821,7 @@ run at commit 6ab822f.
      - 0.102, 33%
      - 12.26
      - 12.27
+     - 11.85
    * - VSS 7 (2,272.8, 1,950.5)
      - row channel between banks 0 and 1, just above bank 1
      - 13.01
@@ -806,6 +829,7 @@ run at commit 6ab822f.
      - 0.071, 32%
      - 12.15
      - 12.15
+     - 12.01
    * - VSS 8 (2,169.6, 2,230.2)
      - north of bank 0 at the core's north edge
      - 13.00
@@ -813,6 +837,7 @@ run at commit 6ab822f.
      - 0.024, 16%
      - 12.14
      - 12.14
+     - 12.53
    * - VSS 9 (2,499.8, 2,063.9)
      - channel between the tile-cache columns, at the row channel between banks 0 and 1
      - 13.00
@@ -820,6 +845,7 @@ run at commit 6ab822f.
      - 0.136, 38%
      - 12.09
      - 12.09
+     - 11.89
    * - VSS 10 (2,559.4, 2,063.9)
      - as VSS 9
      - 12.98
@@ -827,6 +853,7 @@ run at commit 6ab822f.
      - 0.045, 19%
      - 12.07
      - 12.08
+     - 11.84
 
 At every spot 79% to 95% of release 1.1's drop lies in the collector and
 the strap, so no placement change can move most of it; a clock-buffer move
@@ -915,13 +942,44 @@ Each branch is padded to the trunk's full depth and split in balance to its
 leaves, and the feed's source is the tree net whose arrival puts the fed
 port registers nearest the mean (``flow/clock_feed.tcl``).
 
-No layout of this RTL is signed off. Run J2, the layout of the RTL before
-the level-1 fetch order and the request after the load, gave ``SIGNOFF
-FAIL`` with hold at the input ports missing by up to 0.278 ns and the port
-registers of ``clk`` 1.0047 ns from their mean. Those registers lie beside
-the north pins, between the top row of engine banks and the die edge, and
-their clock wires cross the banks, which the routes go round (README,
-Open).
+The last repair stage (``flow/eco_drivers.tcl``) puts a buffer beside
+three kinds of driver. The tree builder moves each clock gate to the middle
+of the registers that it gates, which left the fetch unit's descriptor
+gates over 400 um from the logic that computes their enables, so the
+driver of each clock gate enable under 0.05 ns of setup slack, on a net
+over 100 um long, gets an ``sg13g2_buf_8``. Each SRAM output within 3% of
+its capacitance limit gets an ``sg13g2_buf_4`` beside the macro, and each
+register that a repair pass moved over 250 um from its clock net's driver,
+and over 100 um from the net's other sinks, gets an ``sg13g2_buf_8`` on a
+clock branch of its own.
+
+Run J4 signed release 2.0 off, from one ``make signoff`` in an empty build
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (J4)
+     - release 1.2 (I3)
+   * - setup slack, slow corner
+     - +0.002039 ns
+     - +0.005297 ns
+   * - hold slack, fast corner
+     - +0.050583 ns
+     - +0.05022 ns
+   * - port registers of ``clk``, from their mean arrival
+     - 0.4449 ns, 0 of 595 over 0.5 ns
+     - 0.44611 ns
+   * - clock slew, typical corner
+     - 137.18 ps
+     - 140.8 ps
+   * - static IR drop at the virus power
+     - 0.960% VDD, 0.849% VSS, at 158.9 mW
+     - 0.974% VDD, 0.910% VSS, at 162.0 mW
+   * - Gauss-Newton loop, cycles a feature
+     - 7 and 418, on the RTL and on the final netlist
+     - 7 and 418
 
 Release 1.1
 -----------

@@ -5,7 +5,7 @@ Each run that decided something has a record beside this table. Slack is
 setup at the slow corner in ``func``, with 0.26 ns of setup uncertainty and
 5% derates, from placement parasitics up to C1 and in Q1, T1, S3 and C3,
 from global routes in G1 to G3, I1 and F3, and from extracted parasitics in
-F1, E1 to E3, F2, X1, F6, F7, F8, F9, F10, F11, I3 and E4's routed trial (E4's second trial gives
+F1, E1 to E3, F2, X1, F6, F7, F8, F9, F10, F11, I3, J4 and E4's routed trial (E4's second trial gives
 the timer's reading inside the stage); hold is the worst hold slack at the
 fast corner, and in E3, F2, X1, C3, G3, F6, F7, F8, F9, F10, F11, I3 and E4 the worst over the
 slow, typical and fast corners.
@@ -516,6 +516,16 @@ Area is the standard-cell area without the macros
      - not run
      -
      - ``j3-port-skew.rst``
+   * - J4
+     - 9b4c117 to 5_7, f214451 from 5_8
+     - release 2.0 signed off: ``make signoff`` from an empty build folder, with the repair stage 5_8 (``flow/eco_drivers.tcl``) added on the way; ``SIGNOFF PASS`` with ``--release``, every own check passing (port skew 0.4449 ns, clock slew 137.18 ps, IR 0.960%)
+     - +0.002
+     -
+     - +0.051
+     - 0
+     - clean (sign-off ``drc``)
+     - 2,559,142
+     - ``j4-release-2-0-signoff.rst``
    * - L1
      - 6695cf2
      - bench ``virus`` against a fixed read latency, 418 cycles a feature up to 45 cycles, 834 at 120

@@ -29,3 +29,11 @@ check-final: $(BUILD)/6_final.odb
 	openroad -no_init -python tests/flow/check_floorplan.py $< routed > $(BUILD)/check_final.log 2>&1 || \
 	  (grep '^FAIL' $(BUILD)/check_final.log; exit 1)
 	grep -E '^(utilization|[0-9]+ routed|PASS)' $(BUILD)/check_final.log
+
+# the drop at 1.25 times the virus power at release 1.1's hot spots (specification, Power grid, Hot spots;
+# flow/hot_spots.tsv holds their places, from that table), from the sign-off's IR and power of this build
+.PHONY: hot-spots
+hot-spots: $(BUILD)/6_final.odb
+	openroad -no_init -python flow/ir_spots.py $< $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/power/instances.tsv $(BUILD)/hot_spots flow/hot_spots.tsv > $(BUILD)/hot_spots.log 2>&1 || \
+	  (tail -5 $(BUILD)/hot_spots.log; exit 1)
+	grep -E '^(VDD|VSS)|^ +[0-9]+ \(' $(BUILD)/hot_spots.txt | cut -c1-60

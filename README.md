@@ -10,65 +10,53 @@ SG13G2 with 15 two-port SRAMs, clocked at 117.5 MHz, with an APB register
 file at 50 MHz, AXI4 read and write masters toward DRAM, a pixel stream in
 and a result stream out.
 
-![routed layout](runs/j2-routed.png)
+![routed layout](runs/j4-routed.png)
 
-Release 2.0's RTL is on this branch, and no layout of it is signed off
-yet. Against release 1.2 it stalls the pixel port while the AXI write slave
-holds the descriptor writer back, where release 1.2 wrote wrong level-2
-descriptors after a hold of about 1,600 cycles, and it fetches the previous
-frame's last level-1 descriptor row ahead of level 2, so that frames back
-to back are taken at a beat a cycle (design review R32). It loads the
-committed configuration bank from a registered enable that `presetn`
-clears and raises the bank's request one `pclk` edge after the load (R22,
-R33). It times the two shift clocks as clocks of one tester source, so
-that the lockup latches of the scan chain that changes domain are checked.
-The layout keeps the frozen outline, pins and taps and release 1.2's 23 um
-TopMetal1 straps, now drawn in the floorplan stage. The latest signed-off
-release is 1.2 (run I3), built at commit 6ab822f (Earlier releases).
+Release 2.0 is signed off (run J4). `make signoff` from an empty build
+folder built its layout and views, and its sign-off passed every item but
+the two rows of `signoff/pending` left from run J2, under which nothing
+failed any more. With those rows removed, `signoff run signoff/ofe.toml
+--release` on the same build gave `SIGNOFF PASS`, and every own check
+passed. Against release 1.2 its RTL stalls the
+pixel port while the AXI write slave holds the descriptor writer back,
+where release 1.2 wrote wrong level-2 descriptors after a hold of about
+1,600 cycles, and it fetches the previous frame's last level-1 descriptor
+row ahead of level 2, so that frames back to back are taken at a beat a
+cycle (design review R32). It loads the committed configuration bank from a
+registered enable that `presetn` clears and raises the bank's request one
+`pclk` edge after the load (R22, R33). It times the two shift clocks as
+clocks of one tester source, so that the lockup latches of the scan chain
+that changes domain are checked. The layout keeps the frozen outline, pins
+and taps and release 1.2's 23 um TopMetal1 straps, now drawn in the
+floorplan stage. The clock stage gives the port registers behind the
+engine banks a feed of their own (run J3), and the last repair stage
+buffers the clock gate enables that the tree builder left far from their
+logic, the SRAM outputs near their load limit and a register that a repair
+moved away from its clock leaf (run J4). The picture is J4's routed
+layout.
 
-The picture is run J2's routed layout, built from the RTL at commit
-5caecf8, before the R32 and R33 mends. Its sign-off (`signoff run
-signoff/ofe.toml --record`) gave `SIGNOFF FAIL` with 26 checks passed.
-Hold at the input ports missed by up to 0.278 ns (`axi_rd_rdata` into the
-read master's data slice, 258 endpoints at the fast corner) and the port
-registers of `clk` spread 1.0047 ns from their mean (177 of 595 over
-0.5 ns), both rows of `signoff/pending`. The registers that miss sit in the
-channels between the rows of engine banks and in the strip between the top
-row and the north edge, and their clock wires cross the banks, which the
-global routes go round. The clock stage's placement estimate takes those
-wires straight and read such registers up to 0.47 ns earlier than the
-global routes did (run J3).
-The clock stage now gives the leaves behind the banks a feed of their own,
-a trunk up the channel between the two columns of banks with a branch along
-each row channel, whose source is chosen by the arrival it gives. On J2's
-placement it brought the worst port register from 0.73 to 0.39 ns on the
-global routes, and on a placement of the current RTL from 0.70 to 0.48 ns,
-none over 0.5 ns. That layout, routed and extracted before any repair,
-read 0.503 ns with 2 port registers over 0.5 ns, where J2 read 0.893 ns
-(run J3). No layout with the feed has been repaired or signed off.
-
-| target | limit | release 2.0 | release 1.2 (I3) |
+| target | limit | release 2.0 (J4) | release 1.2 (I3) |
 |---|---|---|---|
-| setup slack, every mode, slow corner, extracted | 0 ns | +0.0106 ns (J2) | +0.005297 ns |
-| hold slack, every mode, every corner, extracted | 0 ns | -0.278 ns (J2, input ports, pending) | +0.05022 ns |
-| port registers' clock arrival | within 0.5 ns of the mean | 1.0047 ns (J2, pending) | 0.446 ns |
-| clock slew | 150 ps | 101.2 ps (J2) | 140.8 ps |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met (J2, 28 of 28) | met |
-| static IR drop at the virus power | 1.6% per rail | 0.997% (J2) | 0.974% VDD, 0.910% VSS |
-| virus power | | 160.1 mW (J2) | 162.0 mW |
-| throughput, cycles a feature at four lanes | at most 420 | 418, with a memory that answers reads in one cycle, 418 up to 45 cycles of read latency (run L1) | 418 |
-| Gauss-Newton loop | at most 10 cycles | 7 | 7 |
-| wait after a frame's 480th line, frames back to back (`back_to_back`) | 2,090 cycles, none within the lines | 2,090, none within the lines (J2's RTL: 920 at row 4 of each later frame) | not run |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (J2) | 26 of 30, 19 of 20 |
-| line and branch coverage | 90% each | 96.9%, 94.3% (J2) | 96.9%, 94.2% |
+| setup slack, every mode, slow corner, extracted | 0 ns | +0.002039 ns | +0.005297 ns |
+| hold slack, every mode, every corner, extracted | 0 ns | +0.050583 ns | +0.05022 ns |
+| port registers' clock arrival | within 0.5 ns of the mean | 0.4449 ns, 0 of 595 over | 0.446 ns |
+| clock slew | 150 ps | 137.18 ps | 140.8 ps |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met (28 of 28) | met |
+| static IR drop at the virus power | 1.6% per rail | 0.960% VDD, 0.849% VSS | 0.974% VDD, 0.910% VSS |
+| virus power | | 158.9 mW | 162.0 mW |
+| throughput, cycles a feature at four lanes | at most 420 | 418 on the RTL and on the final netlist; 418 up to 45 cycles of read latency (run L1) | 418 |
+| Gauss-Newton loop | at most 10 cycles | 7 on the RTL and on the final netlist | 7 |
+| wait after a frame's 480th line, frames back to back (`back_to_back`) | 2,090 cycles, none within the lines | 2,090, none within the lines | not run |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| line and branch coverage | 90% each | 96.9%, 94.2% | 96.9%, 94.2% |
 | descriptors and rows under a held write port (`write_stall`) | none lost | none lost, 30 holds of 2,000 to 6,000 cycles | 480 level-2 descriptors wrong |
-| `presetn` at the commit's flops in any order (`commit_order`) | the interface's outcome | pass (J2's RTL: core holds the reset bank) | core holds the reset bank |
-| scan shift, shift-clock window | pass | pass (J2); pclk may lead by 16.283 ns and lag by 19.691 ns | not timed |
-| LVS, DRC (main deck), antenna, routing | clean | clean (J2) | clean |
-| RTL against the final netlist | proved | proved (J2, `equiv`, `rtl`) | proved |
+| `presetn` at the commit's flops in any order (`commit_order`) | the interface's outcome | pass | core holds the reset bank |
+| scan shift, shift-clock window | pass | pass; pclk may lead by 17.038 ns and lag by 19.653 ns | not timed |
+| LVS, DRC (main deck), antenna, routing | clean | clean | clean |
+| RTL against the final netlist | proved | proved (`equiv`, `rtl`) | proved |
 
-The bench figures of release 2.0 are of the RTL at commit 6695cf2; the
-figures marked J2 are of J2's layout and of the RTL it was built from.
+The figures of release 2.0 are J4's: its sign-off, its own checks, and the
+bench on the RTL at the commit that J4 was built from.
 
 ## Earlier releases
 
@@ -174,6 +162,12 @@ hours and runs outside CI. The block is flat, so the flat timing across a
 hierarchy that the specification asks of a partitioned design does not
 apply.
 
+`make hot-spots` reads the drop at 1.25 times the virus power at release
+1.1's twenty hot spots (`flow/hot_spots.tsv`, from the specification's Power
+grid, Hot spots) from the sign-off's IR and power of the build, with
+`flow/ir_spots.py` (run J4). It runs after `make signoff` and is not one of
+its own checks.
+
 `make drc-full` runs the sign-off's `drc` check alone on the final GDS with
 the kit's extra rules and density rules turned on, from a copy of
 `signoff/ofe.toml` that it writes into the build folder (over an hour; run
@@ -181,22 +175,16 @@ D1). It is not part of `make signoff`.
 
 ## Open
 
-- Release 2.0 has no signed-off layout. Run J2's layout (the RTL at commit
-  5caecf8) failed hold at the input ports and port skew, the two rows of
-  `signoff/pending`. The cause is the clock wires to the port registers
-  between the rows of engine banks and the north edge, which cross the
-  banks and which the global routes take round them (run J3). The clock
-  stage's feed for those leaves met 0.39 ns on J2's placement and 0.48 ns
-  on a placement of the current RTL at global route, and that layout read
-  0.503 ns (2 over 0.5 ns) on its extraction before repair. The repair
-  passes, the sign-off, `--release`, the own checks and the views of
-  release 2.0 have not run on it.
-- J2's repair stages 5_8 (`LOAD_PINS`) and 5_9 (`flow/eco_unbuffer.tcl`,
-  `UNBUFFER`) name instances of J2's netlist, so they left the build. They
-  run at commit 5caecf8.
-- The derated Liberty views and the resolved SDC views, with their
-  read-back in `make views-load`, were run on copies of J2's final
-  database only.
+- Setup closes at +0.002039 ns on a path of about 30 cells through the
+  cluster unit's count of incoming cells, the thinnest margin of any
+  release (release 1.2: +0.005297 ns).
+- The repair passes' limit check did not list an SRAM output whose load
+  was over its limit in the flow's own timer (64.73 fF against 64); the
+  cause was not found, and stage 5_8 buffers such outputs by their load
+  (run J4).
+- Run J2's own repair stages 5_8 (`LOAD_PINS`) and 5_9
+  (`flow/eco_unbuffer.tcl`, `UNBUFFER`) name instances of J2's netlist, so
+  they are outside the build and CI. They run at commit 5caecf8.
 - `write_stall`, `back_to_back` and `back_to_back_tracked` are whole-frame
   runs, outside the sign-off's time budget, so they run in CI with `make
   bench-frames`. The sign-off's build of `commit_order` cannot delay the resets, and its
